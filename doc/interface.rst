@@ -1,0 +1,301 @@
+rake_rx interface
+=================
+
+This page gives what is seen at the ports and registers of ``rake_rx``. The
+behaviour behind them is in ``plan.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge of the block
+     - budget
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     -
+     - southwest corner
+     - reset asynchronous
+   * - ``clk_fe``, ``rst_fe_n``
+     - in
+     - 1
+     -
+     - west, beside the samples
+     - reset asynchronous
+   * - ``samp_valid``, ``samp_data``
+     - in
+     - 1, 20
+     - ``clk_fe``
+     - west
+     - input delay 0 to 11.4 ns
+   * - ``sym_valid``, ``sym_data``
+     - out
+     - 1, 40
+     - ``clk_core``
+     - east
+     - output delay 0 to 3.9 ns
+   * - ``sym_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - input delay 0 to 4.3 ns
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     -
+     - north, beside APB
+     - reset asynchronous
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - 12, 1, 1, 1, 32
+     - ``pclk``
+     - north
+     - input delay 0 to 10 ns
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - north
+     - output delay 0 to 10 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - each chain's clock
+     - west, south of the samples
+     - shift mode only
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - each chain's clock
+     - west, south of the samples
+     - 40% of the shift period
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs see 20 fF.
+``scan_in[13:0]`` and ``scan_out[13:0]`` are the ``clk_core`` chains,
+``scan_in[14]`` and ``scan_out[14]`` the ``clk_fe`` chain and ``scan_in[15]`` and
+``scan_out[15]`` the ``pclk`` chain. ``scan_out`` is tied low in the RTL and
+driven by the chains after scan insertion. ``test_mode`` opens the clock gates
+and bypasses the reset synchronizers.
+
+Samples
+~~~~~~~
+
+``samp_data`` is ``{antenna, carrier[1:0], phase, Q[7:0], I[7:0]}``, taken on
+every ``clk_fe`` edge with ``samp_valid`` high. The stream has no ready. The
+front end sends the 12 samples of a chip in the order of ``plan.rst`` within 32
+``clk_fe`` cycles. Samples sent while either ``rst_fe_n`` or ``rst_core_n``
+holds its side in reset are dropped.
+
+Soft symbols
+~~~~~~~~~~~~
+
+``sym_data`` is one beat of two soft symbols, laid out as ``plan.rst`` gives
+(Output staging). ``sym_valid`` holds with stable ``sym_data`` until a cycle with
+``sym_ready`` high, which takes the beat. ``sym_ready`` may be high while
+``sym_valid`` is low. After a core reset the first beat belongs to the period that
+starts at ``c = 0``, about 527 chips after frames start.
+
+APB
+~~~
+
+APB3 with wait states. The first access phase of a transfer is held with
+``pready`` low until the request has crossed into ``clk_core`` and back, about two
+``clk_core`` and three ``pclk`` cycles. ``pslverr`` and ``prdata`` are valid with
+``pready``. Addresses are byte addresses of 32-bit registers, ``paddr[1:0]``
+ignored.
+
+Registers
+---------
+
+Configuration registers are written at once but used only from the next apply
+frame (``plan.rst``, Apply frames and shadow registers). A read returns the last
+written value. Counters are 16 bits, stop at 65,535 and are cleared by a write of
+any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x5241_4B45
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - read
+     - ``NUM_FINGERS``
+     - [3:0] number of fingers
+   * - 0x008
+     - ``CTRL``
+     - read, write
+     - 0x7
+     - [0] ``SEARCH_EN``, [1] ``NLMS_EN``, [2] ``TRACK_EN``
+   * - 0x00C
+     - ``STATUS``
+     - read
+     - 0
+     - [0] frames running, [1] RAM clear in progress, [15:8] active fingers,
+       [23:16] included fingers
+   * - 0x010
+     - ``CHIP_COUNT``
+     - read
+     - 0
+     - [14:0] chip counter ``n``
+   * - 0x014
+     - ``W0``
+     - read, write
+     - 0
+     - [8:0] search window start in chips, 0 to 383
+   * - 0x018, 0x01C, 0x020
+     - ``PN_OFFSET0`` to ``PN_OFFSET2``
+     - read, write
+     - 0
+     - [8:0] PN offset of carrier 0 to 2, in units of 64 chips
+   * - 0x024
+     - ``SLEW``
+     - read, write
+     - 0
+     - [9:0] pending slew in chips, two's complement; reads 0 once applied
+   * - 0x028
+     - ``DWELL``
+     - read, write
+     - 2
+     - [3:0] half-slots in a dwell, 1 to 8
+   * - 0x02C
+     - ``THRESH_LOW``
+     - read, write
+     - 0x0001_0000
+     - peak list entry threshold
+   * - 0x030
+     - ``THRESH_HIGH``
+     - read, write
+     - 0x0004_0000
+     - assignment threshold
+   * - 0x034
+     - ``SPACING``
+     - read, write
+     - 4
+     - [5:0] minimum peak spacing in half-chips, 1 to 63
+   * - 0x038
+     - ``DROP_COUNT``
+     - read, write
+     - 2
+     - [3:0] misses that drop a finger, 1 to 15
+   * - 0x03C
+     - ``MU_SHIFT``
+     - read, write
+     - 4
+     - [3:0] NLMS step as a power of two
+   * - 0x040
+     - ``PILOT_AMP``
+     - read, write
+     - 64
+     - [7:0] pilot reference amplitude
+   * - 0x044
+     - ``TRACK_THRESH``
+     - read, write
+     - 256
+     - [15:0] early-late margin for a timing move
+   * - 0x048
+     - ``SCALE``
+     - read, write
+     - 4
+     - [3:0] soft symbol shift
+   * - 0x050
+     - ``BAD_TAG_COUNT``
+     - read, clear
+     - 0
+     - samples with a bad or out-of-order tag, and discarded partial chips
+   * - 0x054
+     - ``MISSED_CHIP_COUNT``
+     - read, clear
+     - 0
+     - frames that found no chip
+   * - 0x058
+     - ``SLIP_COUNT``
+     - read, clear
+     - 0
+     - chips dropped from a full queue
+   * - 0x05C
+     - ``OVERFLOW_COUNT``
+     - read, clear
+     - 0
+     - symbol periods discarded
+   * - 0x060
+     - ``SAVED_VALID``
+     - read
+     - 0
+     - [9:0] valid bits of the saved tap sets
+   * - 0x080 + 4f
+     - ``FINGER0`` to ``FINGER7``
+     - read
+     - 0
+     - [9:0] delay in half-chips, [19:16] miss count, [30] included, [31] active;
+       0 for ``f`` at or above ``NUM_FINGERS``
+
+Errors
+~~~~~~
+
+An access completes with ``pslverr`` high, and changes nothing, when it
+
+* addresses no register in the table,
+* writes a read-only register,
+* writes ``W0`` above 383, ``DWELL`` outside 1 to 8, ``SPACING`` of 0 or
+  ``DROP_COUNT`` of 0,
+* or finds the core in reset (``rst_core_n`` low, or its release not yet seen in
+  ``pclk``); it then completes in the cycle after its setup phase.
+
+A read with an error returns 0.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - APB write and the apply frame's edge
+     - the write lands in the written copy; the apply takes the value from before
+       the write, and the new value applies at the next apply frame
+   * - counter clear and a counted event in the same cycle
+     - the counter reads 1 afterwards
+   * - APB access while ``rst_core_n`` is low
+     - completes at once with ``pslverr``; nothing is written
+   * - ``rst_core_n`` falls while an access waits for the core
+     - the access completes with ``pslverr`` within four ``pclk`` cycles; whether
+       a write reached the register file is undefined, and its other registers are
+       unchanged
+   * - ``presetn`` falls while a request is in the core
+     - the core finishes that request, and its register is written whole or not
+       at all; a new request is taken only after ``presetn`` is released
+   * - energy RAM port: accumulation and the manager
+     - no conflict: the manager takes the final sums from the accumulation
+   * - tap RAM port: save and load of one assignment
+     - saves of every dropped finger come before any load
+   * - finger tap bank: NLMS update and a tap load
+     - no conflict: loads reach only excluded fingers, which make no update
+   * - shadow registers and the searcher
+     - a search uses the registers applied at its apply frame until it ends
+   * - staging buffer full when a period finishes
+     - the period is discarded and counted, and so is every period up to the next
+       first period of a half-slot, which resumes the output
+   * - sample FIFO full
+     - the sample is dropped, and its chip is lost at assembly
+   * - chip queue full when a chip completes
+     - the oldest queued chip is dropped and counted in ``SLIP_COUNT``
+   * - ``clk_fe`` reset in the middle of a chip
+     - that chip is lost, and counted in ``MISSED_CHIP_COUNT`` when its frame
+       finds no chip
