@@ -1,0 +1,161 @@
+rake_rx design review
+=====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and once more later in the same way. Each finding
+below was worked through a concrete case. The table keeps the failing case, its
+severity, the fix that the specification now carries (or the reason for none)
+and the bench run or flow result that covers it. Bench runs are the ``+test``
+names of ``tb/tb_rake_rx.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Both clocks are locked to the chip rate, so a chip completes at a fixed
+       frame phase. Near the take point one frame finds no chip and the next
+       finds two; taking the newest drops one, and every path moves by two
+       hypotheses. A bad tag or a ``clk_fe`` reset in mid-chip loses a chip the
+       same way.
+     - serious
+     - RAM clear and FIFO flush after a core reset, frames start at one and a
+       half queued chips, the oldest complete chip is taken, a missing chip is
+       written as zeros and counted, a full queue drops and counts its oldest
+       chip. All counts in ``clk_core``.
+     - ``phase`` (84 stream phases, bad tag, ``clk_fe`` reset in mid-chip),
+       ``tagerr``
+   * - R2
+     - The tap bank's clock gate opened only on pilot updates, so a tap load after
+       a dwell was lost, and a moved finger fed stale samples to the combiner and
+       the NLMS while its window refilled.
+     - serious
+     - The gate also opens on loads, shifts and initialization. A moved or
+       assigned finger is excluded until its window is full (five frames, eight
+       after an assignment).
+     - ``reassign``
+   * - R3
+     - Writing ``W0`` moved every finger and the Walsh period, and a PN offset
+       written in mid-half-slot trained the NLMS on MAC chips.
+     - serious
+     - Finger delays are relative to the combiner chip, whose latency is fixed.
+       All configuration is shadowed and applied at half-slot boundaries. The
+       effects of a slew, a PN offset and ``W0`` are specified.
+     - ``config``
+   * - R4
+     - With carrier PN offsets such as 0, 320 and 704 chips no frame was free of
+       accumulation for the energy scan.
+     - serious
+     - The final sums of each block go from the accumulation to the finger
+       manager, which keeps a running peak list, so no scan is needed.
+     - ``offsets``
+   * - R5
+     - The batch order and deadlines were unstated.
+     - minor
+     - Batches run block by block, six streams each, released when complete;
+       the deadline is about 400 frames after release.
+     - searcher assertion that no batch reads an overwritten word
+   * - R6
+     - Energies, unsaved tap sets and unwritten buffer words started random and
+       could place fingers on random hypotheses.
+     - serious
+     - Every RAM is cleared after each core reset; saved-set valid bits are flops
+       cleared by reset; the first accumulation of a dwell writes.
+     - ``random_start``, ``resets``, gate simulation from random starts
+   * - R7
+     - A drop count kept in ``clk_fe`` during a reset needed an unlisted
+       crossing.
+     - minor
+     - Missing chips and bad tags are counted in ``clk_core``.
+     - ``tagerr``, ``phase``
+   * - R8
+     - Port-1 pins of every SRAM lie on all four sides, so tie-offs need routing
+       room all round.
+     - serious
+     - Every port-1 input is tied; macros stay 20 um inside the core and 60 um
+       apart.
+     - floorplan check; routed layout with no unconnected macro pin
+   * - R9
+     - Rows of four 512-word macros needed a core over 3,000 um wide, reached
+       only above about 0.97 mm2 of cells.
+     - serious
+     - Rows of three chip buffers and a tap RAM, energy RAMs at the east edge.
+     - floorplan script and check at the chosen finger count and at three
+   * - R10
+     - A rotated tap RAM's supply bars run beside the met5 straps and cannot be
+       reached.
+     - serious
+     - Macros are never rotated.
+     - floorplan check (orientations), sign-off grid and macros checks
+   * - R11
+     - A flat 90,000-cell flow was expected to need hours to route, against a
+       30-minute CI aim.
+     - serious, not accepted
+     - No change; the run time is measured and recorded in ``runs/``.
+     - CI log of the full-size flow
+   * - R12
+     - Sign-off holds port registers within 0.5 ns of the mean clock arrival,
+       tighter than the 0.7 ns skew budget.
+     - minor
+     - The tree places port registers within 0.3 ns of the mean.
+     - sign-off clocks check, skew script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The PN offset moved the pilot burst, but EV-DO slots follow system time in
+       every sector. Carrier 1 at offset 8 had its burst expected at chips 976 to
+       1071, so its search and NLMS used traffic chips, and its search block 0
+       was complete only at chip 1086.
+     - serious
+     - The PN offset moves only the carrier's PN sequence. Burst, half-slots and
+       Walsh periods are the same for all carriers.
+     - ``offsets``, ``config``
+   * - S2
+     - A reset of one domain cleared flops that another domain was sampling: a
+       write could land in part or in another register, and a failed read could
+       look good.
+     - serious
+     - Resets reach other domains only through synchronizers, which block the
+       crossing before the sending half clears it, three of its own cycles later.
+       Held address, data and response have no reset. Minimum reset lengths
+       include this time.
+     - ``resets`` (each reset in each cycle of a transfer)
+   * - S3
+     - A dwell restarted by a ``W0`` write kept the energies of the abandoned
+       half-slots, and the manager placed a finger where there was no path.
+     - serious
+     - The first accumulation of a dwell writes instead of adding. A slew or a
+       PN offset change restarts the dwell too.
+     - ``config``
+   * - S4
+     - The energy RAMs covered the pin faces of both tap RAMs and left no cell
+       area within 100 um of their read registers.
+     - serious
+     - 120-um cell channels between each tap RAM's pin face and the energy RAM.
+     - floorplan script and check
+   * - S5
+     - After a long ``sym_ready`` stall the decoder could not tell that a Walsh
+       period was lost, because only the first period of a half-slot is tagged.
+     - serious
+     - The new period is discarded whole and counted, and output resumes only
+       with the next period tagged first of a half-slot.
+     - ``backpressure``
