@@ -146,8 +146,8 @@ any value.
      - ``STATUS``
      - read
      - 0
-     - [0] frames running, [1] RAM clear in progress, [15:8] active fingers,
-       [23:16] included fingers
+     - [0] frames running, [1] RAM clear in progress, [15:8] active fingers and
+       [23:16] included fingers, one bit a finger
    * - 0x010
      - ``CHIP_COUNT``
      - read
@@ -243,7 +243,8 @@ any value.
      - read
      - 0
      - [9:0] delay in half-chips, [19:16] miss count, [30] included, [31] active;
-       0 for ``f`` at or above ``NUM_FINGERS``
+       0 for ``f`` at or above ``NUM_FINGERS``; a dropped finger keeps its last
+       delay and miss count
 
 Errors
 ~~~~~~
@@ -298,4 +299,5 @@ Concurrent requests
      - the oldest queued chip is dropped and counted in ``SLIP_COUNT``
    * - ``clk_fe`` reset in the middle of a chip
      - that chip is lost, and counted in ``MISSED_CHIP_COUNT`` when its frame
-       finds no chip
+       finds no chip; the samples of the chip that arrive after the reset may add to
+       ``BAD_TAG_COUNT``, by an amount that depends on the synchronizers

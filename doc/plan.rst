@@ -162,8 +162,9 @@ applies at the next apply frame), and a pending slew ``S`` is added to ``n`` and
 then cleared. The apply frame's ``c`` is then ``1024*m + S``. The first apply
 frame after a core reset is frame 511 (``n = 511``, ``c = 0``).
 
-Configuration therefore changes only at half-slot boundaries. The effects of a
-change are:
+Configuration therefore changes only at half-slot boundaries. A register changes
+when its applied value differs from the one before; a write of the same value or a
+slew of 0 changes nothing. The effects of a change are:
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +172,8 @@ change are:
    * - change
      - effect at the apply frame
    * - slew ``S`` (chips, -512 to 511)
-     - ``n`` and ``c`` move by ``S``; every active finger's delay changes by
-       ``2*S`` half-chips and its window is refilled; a finger whose delay
+     - ``n`` and ``c`` move by ``S``; every active finger's delay ``d`` becomes
+       ``d + 2*S`` half-chips and its window is refilled; a finger whose delay
        leaves 4 to 1,018 is dropped without saving; saved tap sets are
        invalidated; the dwell restarts; no search starts in this frame; the
        combiner discards a partial Walsh period
@@ -182,7 +183,8 @@ change are:
    * - ``W0``
      - the dwell restarts; fingers are unchanged
    * - other registers
-     - used from this frame on
+     - used from this frame on; a new ``DWELL`` takes effect when the
+       current dwell ends
 
 Searches start at apply frames, so a slew, which moves the chip counter, is
 followed by a half-slot without search. The symbol stream keeps the fixed
@@ -198,8 +200,8 @@ polynomials
 * ``PQ(x) = x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1``
 
 extended to a period of 32,768 chips. For index ``i`` from 0 to 32,766 the bit is
-the coefficient of ``x^14`` in ``x^i mod P(x)``; bit 32,767 is 0. Index 0
-therefore follows the run of 15 zeros. Carrier ``k`` with PN offset ``OFFSET_k``
+the coefficient of ``x^14`` in ``x^i mod P(x)``; bit 32,767 is 0. Bits 32,767
+and 0 to 13 are the run of 15 zeros. Carrier ``k`` with PN offset ``OFFSET_k``
 (0 to 511, in units of 64 chips) uses index ``(t - 64*OFFSET_k) mod 32768`` for
 chip ``t`` of the chip counter. A unit that needs the PN at an arbitrary chip
 computes ``x^i mod P(x)`` by square-and-multiply over the 15 index bits, and a

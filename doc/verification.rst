@@ -9,6 +9,16 @@ channel on two antennas and three carriers with noise, and the soft symbols that
 the block must deliver for it, into ``tests/cases/NAME/``. ``make cases``
 regenerates them with the committed generator.
 
+Reference model
+---------------
+
+The model steps the block one frame at a time and is exact at the beats and the
+registers. ``model/README.rst`` gives its commands, its timing assumptions for
+APB accesses and its readings of the specification.
+``python3 model/check_model.py`` checks the PN sequences, the Walsh despreading
+and the committed cases without the RTL, and ``make cases`` regenerates the cases,
+whose figures are in ``tests/cases/README.rst``.
+
 Case files
 ----------
 
