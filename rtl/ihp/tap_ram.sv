@@ -1,0 +1,36 @@
+module tap_ram (
+    input  logic        clk,
+    input  logic        en,
+    input  logic        we,
+    input  logic [7:0]  addr,
+    input  logic [31:0] wdata,
+    output logic [31:0] rdata
+);
+
+    logic [31:0] macro_rdata;
+
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (en),
+        .A_WEN       (we),
+        .A_REN       (~we),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_rdata),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+    // the extra register matches the sky130 read latency
+    always_ff @(posedge clk)
+        rdata <= macro_rdata;
+
+endmodule
