@@ -56,10 +56,10 @@ module correlator_bank (
         endcase
     endfunction
 
-    logic              term_valid;
-    logic [15:0]       term_reach;
-    logic [15:0]       term_start;
-    logic [1:0]        pn_shift [16];
+    logic        term_valid;
+    logic [15:0] term_reach;
+    logic [15:0] term_start;
+    logic [1:0]  pn_shift [16];
     logic signed [8:0] term_i [2];
     logic signed [8:0] term_q [2];
     logic signed [8:0] term_neg_i [2];
@@ -96,11 +96,11 @@ module correlator_bank (
         end
     end
 
-    // accumulate; a pair not reached adds zero, so the sums need no enable
+    // accumulate, adding zero to pairs not reached
     always_ff @(posedge clk) begin
         for (int i = 0; i < 16; i++) begin
             for (int phase = 0; phase < 2; phase++) begin
-                logic               add;
+                logic add;
                 logic signed [14:0] base_i;
                 logic signed [14:0] base_q;
                 logic signed [8:0]  step_i;

@@ -56,8 +56,8 @@ module finger_manager #(
 );
 
     localparam int F = NUM_FINGERS;
-    localparam int FB = (NUM_FINGERS > 4) ? 3 : (NUM_FINGERS > 2) ? 2 : 1;
-    localparam logic [FB-1:0] LAST_FINGER = FB'(NUM_FINGERS - 1);
+    localparam int FINGER_BITS = (NUM_FINGERS > 4) ? 3 : (NUM_FINGERS > 2) ? 2 : 1;
+    localparam logic [FINGER_BITS-1:0] LAST_FINGER = FINGER_BITS'(NUM_FINGERS - 1);
     localparam logic [63:0] DEFAULT_TAP = {16'd0, 16'd8192, 16'd0, 16'd8192};
 
     // |a - b| < spacing
@@ -65,12 +65,12 @@ module finger_manager #(
         return ({1'b0, a} + {6'd0, spacing} > {2'b00, b}) && ({2'b00, b} + {6'd0, spacing} > {1'b0, a});
     endfunction
 
-    function automatic logic [FB-1:0] first_finger(input logic [F-1:0] mask);
-        logic [FB-1:0] index;
+    function automatic logic [FINGER_BITS-1:0] first_finger(input logic [F-1:0] mask);
+        logic [FINGER_BITS-1:0] index;
         index = '0;
         for (int f = F - 1; f >= 0; f--)
             if (mask[f])
-                index = FB'(f);
+                index = FINGER_BITS'(f);
         return index;
     endfunction
 
@@ -139,71 +139,71 @@ module finger_manager #(
         DECIDE_DONE
     } decide_state_t;
 
-    decide_state_t decide_state;
-    logic [FB-1:0] finger;
-    logic [3:0]    scan_count;
-    logic [3:0]    scan_items;
-    logic [9:0]    ref_delay;
-    logic [F-1:0]  active_then;
-    logic [7:0]    unused;
-    logic          plan_ready;
+    decide_state_t          decide_state;
+    logic [FINGER_BITS-1:0] finger;
+    logic [3:0]             scan_count;
+    logic [3:0]             scan_items;
+    logic [9:0]             probe_delay;
+    logic [F-1:0]           active_then;
+    logic [7:0]             unused;
+    logic                   plan_ready;
 
     // plan per finger
-    logic [F-1:0]  dropped;
-    logic [F-1:0]  assigned;
-    logic [9:0]    plan_delay [F];
-    logic [3:0]    plan_miss [F];
-    logic [F-1:0]  save_en;
-    logic [3:0]    save_set [F];
-    logic [F-1:0]  load_en;
-    logic [3:0]    load_set [F];
-    logic [F-1:0]  default_load;
+    logic [F-1:0] dropped;
+    logic [F-1:0] assigned;
+    logic [9:0]   plan_delay [F];
+    logic [3:0]   plan_miss [F];
+    logic [F-1:0] save_en;
+    logic [3:0]   save_set [F];
+    logic [F-1:0] load_en;
+    logic [3:0]   load_set [F];
+    logic [F-1:0] default_load;
 
     // sets as the plan leaves them
-    logic [9:0]    work_valid;
-    logic [9:0]    work_tag [10];
-    logic [3:0]    work_pointer;
+    logic [9:0] work_valid;
+    logic [9:0] work_tag [10];
+    logic [3:0] work_pointer;
 
-    // scan: a takes the item, b forms its delay, c judges it, d keeps the result
-    logic          item_valid;
-    logic [3:0]    item_index;
-    logic          item_flag;
-    logic          item_is_entry;
-    logic [9:0]    item_value;
-    logic [31:0]   item_energy;
+    // scan pipeline, stages a to d
+    logic        item_valid;
+    logic [3:0]  item_index;
+    logic        item_flag;
+    logic        item_is_entry;
+    logic [9:0]  item_value;
+    logic [31:0] item_energy;
 
-    logic          formed_valid;
-    logic [3:0]    formed_index;
-    logic          formed_flag;
-    logic [10:0]   formed_delay;
-    logic [31:0]   formed_energy;
-    logic [9:0]    formed_h;
+    logic        formed_valid;
+    logic [3:0]  formed_index;
+    logic        formed_flag;
+    logic [10:0] formed_delay;
+    logic [31:0] formed_energy;
+    logic [9:0]  formed_h;
 
-    logic          judged_valid;
-    logic [3:0]    judged_index;
-    logic          judged_flag;
-    logic          judged_near;
-    logic          judged_in_range;
-    logic          judged_eligible;
-    logic [9:0]    judged_delay;
-    logic [31:0]   judged_energy;
-    logic [9:0]    judged_h;
+    logic        judged_valid;
+    logic [3:0]  judged_index;
+    logic        judged_flag;
+    logic        judged_near;
+    logic        judged_in_range;
+    logic        judged_eligible;
+    logic [9:0]  judged_delay;
+    logic [31:0] judged_energy;
+    logic [9:0]  judged_h;
 
-    logic [7:0]    near;
-    logic          best_found;
-    logic [2:0]    best_index;
-    logic [31:0]   best_energy;
-    logic [9:0]    best_h;
-    logic [9:0]    best_delay;
-    logic          match_found;
-    logic [3:0]    match_index;
-    logic          invalid_found;
-    logic [3:0]    invalid_index;
+    logic [7:0]  near;
+    logic        best_found;
+    logic [2:0]  best_index;
+    logic [31:0] best_energy;
+    logic [9:0]  best_h;
+    logic [9:0]  best_delay;
+    logic        match_found;
+    logic [3:0]  match_index;
+    logic        invalid_found;
+    logic [3:0]  invalid_index;
 
-    logic          judged_better;
-    logic [F-1:0]  free_left;
-    logic [FB-1:0] free_finger;
-    logic [3:0]    save_target;
+    logic                   judged_better;
+    logic [F-1:0]           free_left;
+    logic [FINGER_BITS-1:0] free_finger;
+    logic [3:0]             save_target;
 
     assign judged_better = !best_found
                         || (judged_energy > best_energy)
@@ -213,13 +213,13 @@ module finger_manager #(
     assign save_target   = match_found ? match_index : invalid_found ? invalid_index : work_pointer;
 
     // values of the finger in hand
-    logic        this_active;
-    logic        this_dropped;
-    logic        this_assigned;
-    logic [3:0]  this_miss;
-    logic [9:0]  this_delay;
-    logic [9:0]  this_plan_delay;
-    logic [9:0]  next_delay;
+    logic       this_active;
+    logic       this_dropped;
+    logic       this_assigned;
+    logic [3:0] this_miss;
+    logic [9:0] this_delay;
+    logic [9:0] this_plan_delay;
+    logic [9:0] next_delay;
 
     always_comb begin
         this_active     = 1'b0;
@@ -230,7 +230,7 @@ module finger_manager #(
         this_plan_delay = '0;
         next_delay      = '0;
         for (int f = 0; f < F; f++) begin
-            if (FB'(f) == finger) begin
+            if (FINGER_BITS'(f) == finger) begin
                 this_active     = active_then[f];
                 this_dropped    = dropped[f];
                 this_assigned   = assigned[f];
@@ -238,7 +238,7 @@ module finger_manager #(
                 this_delay      = delay[f];
                 this_plan_delay = plan_delay[f];
             end
-            if (FB'(f) == finger + 1'b1)
+            if (FINGER_BITS'(f) == finger + 1'b1)
                 next_delay = delay[f];
         end
     end
@@ -271,7 +271,7 @@ module finger_manager #(
 
         judged_index    <= formed_index;
         judged_flag     <= formed_flag;
-        judged_near     <= within_spacing(formed_delay, ref_delay, cfg_spacing);
+        judged_near     <= within_spacing(formed_delay, probe_delay, cfg_spacing);
         judged_in_range <= (formed_delay >= 11'd4) && (formed_delay <= 11'd1018);
         judged_eligible <= (formed_energy >= cfg_thresh_high);
         judged_delay    <= formed_delay[9:0];
@@ -281,34 +281,34 @@ module finger_manager #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decide_state <= DECIDE_IDLE;
-            finger       <= '0;
-            scan_count   <= '0;
-            ref_delay    <= '0;
-            active_then  <= '0;
-            unused       <= '0;
-            plan_ready   <= 1'b0;
-            dropped      <= '0;
-            assigned     <= '0;
-            save_en      <= '0;
-            load_en      <= '0;
-            default_load <= '0;
-            work_valid   <= '0;
-            work_pointer <= '0;
-            item_valid   <= 1'b0;
-            item_index   <= '0;
-            item_flag    <= 1'b0;
+            decide_state  <= DECIDE_IDLE;
+            finger        <= '0;
+            scan_count    <= '0;
+            probe_delay   <= '0;
+            active_then   <= '0;
+            unused        <= '0;
+            plan_ready    <= 1'b0;
+            dropped       <= '0;
+            assigned      <= '0;
+            save_en       <= '0;
+            load_en       <= '0;
+            default_load  <= '0;
+            work_valid    <= '0;
+            work_pointer  <= '0;
+            item_valid    <= 1'b0;
+            item_index    <= '0;
+            item_flag     <= 1'b0;
             item_is_entry <= 1'b0;
-            item_value   <= '0;
-            item_energy  <= '0;
-            near         <= '0;
-            best_found   <= 1'b0;
-            best_index   <= '0;
-            best_energy  <= '0;
-            best_h       <= '0;
-            best_delay   <= '0;
-            match_found  <= 1'b0;
-            match_index  <= '0;
+            item_value    <= '0;
+            item_energy   <= '0;
+            near          <= '0;
+            best_found    <= 1'b0;
+            best_index    <= '0;
+            best_energy   <= '0;
+            best_h        <= '0;
+            best_delay    <= '0;
+            match_found   <= 1'b0;
+            match_index   <= '0;
             invalid_found <= 1'b0;
             invalid_index <= '0;
             for (int f = 0; f < F; f++) begin
@@ -386,7 +386,7 @@ module finger_manager #(
                         decide_state <= DECIDE_CONFIRM_SCAN;
                         finger       <= '0;
                         scan_count   <= '0;
-                        ref_delay    <= delay[0];
+                        probe_delay  <= delay[0];
                         active_then  <= active;
                         unused       <= 8'hff;
                         near         <= '0;
@@ -425,7 +425,7 @@ module finger_manager #(
                         decide_state <= DECIDE_PICK_SCAN;
                     end else begin
                         finger       <= finger + 1'b1;
-                        ref_delay    <= next_delay;
+                        probe_delay  <= next_delay;
                         decide_state <= DECIDE_CONFIRM_SCAN;
                     end
                 end
@@ -455,7 +455,7 @@ module finger_manager #(
                     scan_count    <= '0;
                     match_found   <= 1'b0;
                     invalid_found <= 1'b0;
-                    ref_delay     <= this_delay;
+                    probe_delay   <= this_delay;
                     if (this_dropped) begin
                         decide_state <= DECIDE_SAVE_SCAN;
                     end else if (finger == LAST_FINGER) begin
@@ -473,13 +473,13 @@ module finger_manager #(
                     if (!match_found && !invalid_found)
                         work_pointer <= (work_pointer == 4'd9) ? 4'd0 : work_pointer + 4'd1;
                     work_valid[save_target] <= 1'b1;
-                    work_tag[save_target]   <= ref_delay;
+                    work_tag[save_target]   <= probe_delay;
                     save_set[finger]        <= save_target;
                     // a later save into the same set makes an earlier one pointless
                     for (int f = 0; f < F; f++) begin
-                        if (FB'(f) == finger)
+                        if (FINGER_BITS'(f) == finger)
                             save_en[f] <= 1'b1;
-                        else if (FB'(f) < finger && save_set[f] == save_target)
+                        else if (FINGER_BITS'(f) < finger && save_set[f] == save_target)
                             save_en[f] <= 1'b0;
                     end
                     if (finger == LAST_FINGER) begin
@@ -496,7 +496,7 @@ module finger_manager #(
                     scan_count    <= '0;
                     match_found   <= 1'b0;
                     invalid_found <= 1'b0;
-                    ref_delay     <= this_plan_delay;
+                    probe_delay   <= this_plan_delay;
                     if (this_assigned) begin
                         decide_state <= DECIDE_LOAD_SCAN;
                     end else if (finger == LAST_FINGER) begin
@@ -635,33 +635,34 @@ module finger_manager #(
         end
     end
 
-    // tap transfers: saves, two idle cycles for the ram to turn, then loads
+    // tap transfers, with two idle cycles between the last save and the first load
+    // so that the ram never gets a read and a write at once
     typedef enum logic [1:0] {
-        XFER_IDLE,
-        XFER_SAVE,
-        XFER_TURN,
-        XFER_LOAD
-    } xfer_state_t;
+        TRANSFER_IDLE,
+        TRANSFER_SAVE,
+        TRANSFER_TURN,
+        TRANSFER_LOAD
+    } transfer_state_t;
 
-    xfer_state_t  xfer_state;
-    logic [FB-1:0] xfer_finger;
-    logic [3:0]   xfer_set;
-    logic [4:0]   xfer_tap;
-    logic         xfer_turn;
-    logic         xfer_from_ram;
-    logic         xfer_first;
-    logic [F-1:0] save_left;
-    logic [F-1:0] load_left;
-    logic [F-1:0] default_left;
-    logic [FB-1:0] next_save;
-    logic [FB-1:0] next_load;
+    transfer_state_t        transfer_state;
+    logic [FINGER_BITS-1:0] transfer_finger;
+    logic [3:0]             transfer_set;
+    logic [4:0]             transfer_tap;
+    logic                   transfer_turn;
+    logic                   transfer_from_ram;
+    logic                   transfer_first;
+    logic [F-1:0]           save_left;
+    logic [F-1:0]           load_left;
+    logic [F-1:0]           default_left;
+    logic [FINGER_BITS-1:0] next_save;
+    logic [FINGER_BITS-1:0] next_load;
 
-    logic [FB-1:0] first_save;
-    logic [FB-1:0] first_load;
-    logic [3:0]    next_save_set;
-    logic [3:0]    next_load_set;
-    logic [3:0]    first_save_set;
-    logic [3:0]    first_load_set;
+    logic [FINGER_BITS-1:0] first_save;
+    logic [FINGER_BITS-1:0] first_load;
+    logic [3:0]             next_save_set;
+    logic [3:0]             next_load_set;
+    logic [3:0]             first_save_set;
+    logic [3:0]             first_load_set;
 
     assign next_save  = first_finger(save_left);
     assign next_load  = first_finger(load_left);
@@ -674,23 +675,23 @@ module finger_manager #(
         first_save_set = '0;
         first_load_set = '0;
         for (int f = 0; f < F; f++) begin
-            if (FB'(f) == next_save)
+            if (FINGER_BITS'(f) == next_save)
                 next_save_set = save_set[f];
-            if (FB'(f) == next_load)
+            if (FINGER_BITS'(f) == next_load)
                 next_load_set = load_set[f];
-            if (FB'(f) == first_save)
+            if (FINGER_BITS'(f) == first_save)
                 first_save_set = save_set[f];
-            if (FB'(f) == first_load)
+            if (FINGER_BITS'(f) == first_load)
                 first_load_set = load_set[f];
         end
     end
 
-    // save pipeline: tap address, tap data, then ram write
-    logic         save_valid [2];
-    logic [FB-1:0] save_finger [2];
-    logic [7:0]   save_addr [2];
+    // save pipeline
+    logic                   save_valid [2];
+    logic [FINGER_BITS-1:0] save_finger [2];
+    logic [7:0]             save_addr [2];
 
-    // load pipeline: ram read, two cycles, then tap write
+    // load pipeline
     logic         load_valid [3];
     logic [F-1:0] load_mask [3];
     logic [F-1:0] load_default [3];
@@ -715,74 +716,74 @@ module finger_manager #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            xfer_state    <= XFER_IDLE;
-            xfer_finger   <= '0;
-            xfer_set      <= '0;
-            xfer_tap      <= '0;
-            xfer_turn     <= 1'b0;
-            xfer_from_ram <= 1'b0;
-            xfer_first    <= 1'b0;
-            save_left     <= '0;
-            load_left     <= '0;
-            default_left  <= '0;
+            transfer_state    <= TRANSFER_IDLE;
+            transfer_finger   <= '0;
+            transfer_set      <= '0;
+            transfer_tap      <= '0;
+            transfer_turn     <= 1'b0;
+            transfer_from_ram <= 1'b0;
+            transfer_first    <= 1'b0;
+            save_left         <= '0;
+            load_left         <= '0;
+            default_left      <= '0;
         end else if (apply_plan) begin
-            load_left    <= load_en;
-            default_left <= default_load;
-            xfer_tap     <= '0;
-            xfer_first   <= 1'b1;
+            load_left      <= load_en;
+            default_left   <= default_load;
+            transfer_tap   <= '0;
+            transfer_first <= 1'b1;
             if (save_en != '0) begin
-                xfer_state  <= XFER_SAVE;
-                xfer_finger <= first_save;
-                xfer_set    <= first_save_set;
-                save_left   <= save_en & ~(F'(1) << first_save);
+                transfer_state  <= TRANSFER_SAVE;
+                transfer_finger <= first_save;
+                transfer_set    <= first_save_set;
+                save_left       <= save_en & ~(F'(1) << first_save);
             end else begin
-                xfer_state    <= XFER_LOAD;
-                xfer_from_ram <= (load_en != '0);
-                xfer_finger   <= first_load;
-                xfer_set      <= first_load_set;
-                load_left     <= load_en & ~(F'(1) << first_load);
+                transfer_state    <= TRANSFER_LOAD;
+                transfer_from_ram <= (load_en != '0);
+                transfer_finger   <= first_load;
+                transfer_set      <= first_load_set;
+                load_left         <= load_en & ~(F'(1) << first_load);
                 if (load_en == '0 && default_load == '0)
-                    xfer_state <= XFER_IDLE;
+                    transfer_state <= TRANSFER_IDLE;
             end
         end else begin
-            case (xfer_state)
-                XFER_SAVE: begin
-                    xfer_tap <= xfer_tap + 5'd1;
-                    if (xfer_tap == 5'd23) begin
-                        xfer_tap <= '0;
+            case (transfer_state)
+                TRANSFER_SAVE: begin
+                    transfer_tap <= transfer_tap + 5'd1;
+                    if (transfer_tap == 5'd23) begin
+                        transfer_tap <= '0;
                         if (save_left != '0) begin
-                            xfer_finger <= next_save;
-                            xfer_set    <= next_save_set;
+                            transfer_finger      <= next_save;
+                            transfer_set         <= next_save_set;
                             save_left[next_save] <= 1'b0;
                         end else begin
-                            xfer_state <= XFER_TURN;
-                            xfer_turn  <= 1'b0;
+                            transfer_state <= TRANSFER_TURN;
+                            transfer_turn  <= 1'b0;
                         end
                     end
                 end
-                XFER_TURN: begin
-                    xfer_turn <= 1'b1;
-                    if (xfer_turn) begin
-                        xfer_from_ram <= (load_left != '0);
-                        xfer_finger   <= next_load;
-                        xfer_set      <= next_load_set;
+                TRANSFER_TURN: begin
+                    transfer_turn <= 1'b1;
+                    if (transfer_turn) begin
+                        transfer_from_ram    <= (load_left != '0);
+                        transfer_finger      <= next_load;
+                        transfer_set         <= next_load_set;
                         load_left[next_load] <= 1'b0;
-                        xfer_state    <= (load_left != '0 || default_left != '0) ? XFER_LOAD : XFER_IDLE;
+                        transfer_state       <= (load_left != '0 || default_left != '0) ? TRANSFER_LOAD : TRANSFER_IDLE;
                     end
                 end
-                XFER_LOAD: begin
-                    xfer_tap <= xfer_tap + 5'd1;
-                    if (xfer_tap == 5'd23) begin
-                        xfer_tap     <= '0;
-                        xfer_first   <= 1'b0;
-                        default_left <= '0;
+                TRANSFER_LOAD: begin
+                    transfer_tap <= transfer_tap + 5'd1;
+                    if (transfer_tap == 5'd23) begin
+                        transfer_tap   <= '0;
+                        transfer_first <= 1'b0;
+                        default_left   <= '0;
                         if (load_left != '0) begin
-                            xfer_from_ram <= 1'b1;
-                            xfer_finger   <= next_load;
-                            xfer_set      <= next_load_set;
+                            transfer_from_ram    <= 1'b1;
+                            transfer_finger      <= next_load;
+                            transfer_set         <= next_load_set;
                             load_left[next_load] <= 1'b0;
                         end else begin
-                            xfer_state <= XFER_IDLE;
+                            transfer_state <= TRANSFER_IDLE;
                         end
                     end
                 end
@@ -805,17 +806,17 @@ module finger_manager #(
                 load_tap[stage]     <= '0;
             end
         end else begin
-            save_valid[0]  <= (xfer_state == XFER_SAVE);
-            save_finger[0] <= xfer_finger;
-            save_addr[0]   <= tap_address(xfer_set, xfer_tap);
+            save_valid[0]  <= (transfer_state == TRANSFER_SAVE);
+            save_finger[0] <= transfer_finger;
+            save_addr[0]   <= tap_address(transfer_set, transfer_tap);
             save_valid[1]  <= save_valid[0];
             save_finger[1] <= save_finger[0];
             save_addr[1]   <= save_addr[0];
 
-            load_valid[0]   <= (xfer_state == XFER_LOAD);
-            load_mask[0]    <= (xfer_from_ram ? (F'(1) << xfer_finger) : '0) | (xfer_first ? default_left : '0);
-            load_default[0] <= xfer_first ? default_left : '0;
-            load_tap[0]     <= xfer_tap;
+            load_valid[0]   <= (transfer_state == TRANSFER_LOAD);
+            load_mask[0]    <= (transfer_from_ram ? (F'(1) << transfer_finger) : '0) | (transfer_first ? default_left : '0);
+            load_default[0] <= transfer_first ? default_left : '0;
+            load_tap[0]     <= transfer_tap;
             for (int stage = 1; stage < 3; stage++) begin
                 load_valid[stage]   <= load_valid[stage - 1];
                 load_mask[stage]    <= load_mask[stage - 1];
@@ -847,15 +848,15 @@ module finger_manager #(
                 tap_ram_en   <= 1'b1;
                 tap_ram_we   <= 1'b1;
                 tap_ram_addr <= save_addr[1];
-            end else if (xfer_state == XFER_LOAD) begin
-                tap_ram_en   <= xfer_from_ram;
-                tap_ram_addr <= tap_address(xfer_set, xfer_tap);
+            end else if (transfer_state == TRANSFER_LOAD) begin
+                tap_ram_en   <= transfer_from_ram;
+                tap_ram_addr <= tap_address(transfer_set, transfer_tap);
             end
 
-            if (xfer_state == XFER_SAVE) begin
-                tap_en_q[xfer_finger] <= 1'b1;
-                tap_we_q              <= 1'b0;
-                tap_index_q           <= xfer_tap;
+            if (transfer_state == TRANSFER_SAVE) begin
+                tap_en_q[transfer_finger] <= 1'b1;
+                tap_we_q                  <= 1'b0;
+                tap_index_q               <= transfer_tap;
             end else if (load_valid[2]) begin
                 tap_en_q      <= load_mask[2];
                 tap_we_q      <= 1'b1;
@@ -872,7 +873,7 @@ module finger_manager #(
     always_comb begin
         save_word = '0;
         for (int f = 0; f < F; f++)
-            if (FB'(f) == save_finger[1])
+            if (FINGER_BITS'(f) == save_finger[1])
                 save_word = tap_rdata[f];
     end
 
@@ -941,7 +942,7 @@ module finger_manager #(
 
         // every transfer ends within three frames of the apply frame
         if (frames_since_plan == 2'd3)
-            assert (xfer_state == XFER_IDLE && !save_valid[1] && !load_valid[2] && tap_en == '0);
+            assert (transfer_state == TRANSFER_IDLE && !save_valid[1] && !load_valid[2] && tap_en == '0);
     end
 
 endmodule

@@ -15,27 +15,27 @@ module peak_list (
 );
 
     // candidate
-    logic        cand_valid;
-    logic [9:0]  cand_h;
-    logic [31:0] cand_energy;
+    logic        candidate_valid;
+    logic [9:0]  candidate_h;
+    logic [31:0] candidate_energy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            cand_valid <= 1'b0;
+            candidate_valid <= 1'b0;
         else
-            cand_valid <= in_valid && !clear && (in_energy >= thresh_low);
+            candidate_valid <= in_valid && !clear && (in_energy >= thresh_low);
     end
 
     always_ff @(posedge clk) begin
         if (in_valid) begin
-            cand_h      <= in_h;
-            cand_energy <= in_energy;
+            candidate_h      <= in_h;
+            candidate_energy <= in_energy;
         end
     end
 
-    // Entry a ranks below entry b (a < b) when E_a < E_b, or E_a == E_b.
-    // The order is kept as a matrix so that the weakest entry, the lowest
-    // index among equals, is found without comparing energies again.
+    // For a < b, bit pair(a, b) is set when entry a ranks below entry b
+    // (E_a <= E_b). Keeping the order lets the weakest entry, the lowest index
+    // among equals, be found without comparing energies again.
     logic [27:0] below;
 
     function automatic int pair(input int a, input int b);
@@ -55,10 +55,10 @@ module peak_list (
     always_comb begin
         for (int e = 0; e < 8; e++) begin
             logic [9:0] distance;
-            distance      = cand_h - entry_h[e];
+            distance      = candidate_h - entry_h[e];
             neighbour[e]  = entry_valid[e] && (distance < {4'd0, spacing});
-            stronger[e]   = entry_energy[e] > cand_energy;
-            not_weaker[e] = entry_energy[e] >= cand_energy;
+            stronger[e]   = entry_energy[e] > candidate_energy;
+            not_weaker[e] = entry_energy[e] >= candidate_energy;
         end
 
         discard = |(neighbour & not_weaker);
@@ -78,10 +78,10 @@ module peak_list (
 
         if (free != 8'd0) begin
             target = lowest_free;
-            write  = cand_valid && !discard;
+            write  = candidate_valid && !discard;
         end else begin
             target = weakest;
-            write  = cand_valid && ((weakest & ~not_weaker) != 8'd0);
+            write  = candidate_valid && ((weakest & ~not_weaker) != 8'd0);
         end
     end
 
@@ -107,8 +107,8 @@ module peak_list (
     always_ff @(posedge clk) begin
         for (int e = 0; e < 8; e++) begin
             if (write && target[e]) begin
-                entry_h[e]      <= cand_h;
-                entry_energy[e] <= cand_energy;
+                entry_h[e]      <= candidate_h;
+                entry_energy[e] <= candidate_energy;
             end
         end
     end

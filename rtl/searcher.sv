@@ -117,9 +117,9 @@ module searcher #(
     end
 
     // half-slot of the search
-    logic [9:0]  frame_count;
-    logic [4:0]  search_half_slot;
-    logic [8:0]  search_w0;
+    logic [9:0] frame_count;
+    logic [4:0] search_half_slot;
+    logic [8:0] search_w0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -282,7 +282,7 @@ module searcher #(
     logic        pn_bit_i [2];
     logic        pn_bit_q [2];
     logic [1:0]  next_carrier;
-    logic        word_gen;
+    logic        word_generator;
 
     function automatic logic [14:0] pilot_index(input logic [4:0] half_slot, input logic [8:0] offset);
         return {half_slot, 10'd464} - {offset, 6'd0};
@@ -296,7 +296,7 @@ module searcher #(
         endcase
     end
 
-    assign word_gen = read_stream_delay[5][0];
+    assign word_generator = read_stream_delay[5][0];
 
     logic [8:0] next_offset;
 
@@ -323,8 +323,8 @@ module searcher #(
                 pn_load_index[0] <= pilot_index(comb_chip[14:10], cfg_pn_offset[0]);
                 pn_load_index[1] <= pilot_index(comb_chip[14:10], cfg_pn_offset[1]);
             end else if (read_valid[5] && read_q_delay[5] == LAST_READ) begin
-                pn_load[word_gen]       <= 1'b1;
-                pn_load_index[word_gen] <= pilot_index(search_half_slot, next_offset);
+                pn_load[word_generator]       <= 1'b1;
+                pn_load_index[word_generator] <= pilot_index(search_half_slot, next_offset);
             end
         end
     end
@@ -333,7 +333,7 @@ module searcher #(
         pn_step[0] = 1'b0;
         pn_step[1] = 1'b0;
         if (read_valid[5])
-            pn_step[word_gen] = 1'b1;
+            pn_step[word_generator] = 1'b1;
     end
 
     for (genvar gen = 0; gen < 2; gen++) begin : g_pn
@@ -351,8 +351,8 @@ module searcher #(
     end
 
     // correlators
-    logic               drain_run;
-    logic [4:0]         drain_index;
+    logic       drain_run;
+    logic [4:0] drain_index;
     logic signed [14:0] drain_i;
     logic signed [14:0] drain_q;
 
@@ -362,8 +362,8 @@ module searcher #(
         .in_valid    (read_valid[5]),
         .in_q        (read_q_delay[5]),
         .in_word     (word),
-        .in_pn_i     (pn_bit_i[word_gen]),
-        .in_pn_q     (pn_bit_q[word_gen]),
+        .in_pn_i     (pn_bit_i[word_generator]),
+        .in_pn_q     (pn_bit_q[word_generator]),
         .drain_index (drain_index),
         .drain_i     (drain_i),
         .drain_q     (drain_q)
@@ -404,25 +404,25 @@ module searcher #(
     end
 
     // energy pipeline
-    logic               turn_valid;
-    logic               square_valid;
-    logic               energy_valid;
-    logic               sum_valid;
-    logic [4:0]         turn_index;
-    logic [4:0]         square_index;
-    logic [4:0]         energy_index;
-    logic [4:0]         sum_index;
+    logic       turn_valid;
+    logic       square_valid;
+    logic       energy_valid;
+    logic       sum_valid;
+    logic [4:0] turn_index;
+    logic [4:0] square_index;
+    logic [4:0] energy_index;
+    logic [4:0] sum_index;
     logic signed [14:0] rotated_i;
     logic signed [14:0] rotated_q;
     logic signed [11:0] corr_i;
     logic signed [11:0] corr_q;
     logic signed [11:0] scaled_i;
     logic signed [11:0] scaled_q;
-    logic [21:0]        product_i;
-    logic [21:0]        product_q;
-    logic [21:0]        square_i;
-    logic [21:0]        square_q;
-    logic [22:0]        energy;
+    logic [21:0] product_i;
+    logic [21:0] product_q;
+    logic [21:0] square_i;
+    logic [21:0] square_q;
+    logic [22:0] energy;
 
     // corr = (1 - j) * sum, then asr by 4
     assign corr_i    = 12'((16'(rotated_i) + 16'(rotated_q)) >>> 4);
@@ -581,8 +581,8 @@ module searcher #(
 
         // read q takes the pn of chip 1024*H + 464 + q of its carrier
         if (read_valid[5])
-            assert (!pn_busy[word_gen]
-                    && pn_index[word_gen] == pilot_index(search_half_slot, word_offset)
+            assert (!pn_busy[word_generator]
+                    && pn_index[word_generator] == pilot_index(search_half_slot, word_offset)
                                              + 15'(read_q_delay[5]));
 
         // a search starts at c = 1024*H with the previous one finished
