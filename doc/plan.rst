@@ -620,7 +620,9 @@ Unit interfaces
 ---------------
 
 All signals below are in ``clk_core`` unless stated, active high, and driven from
-registers except where a unit's table says otherwise. ``F`` is ``NUM_FINGERS``.
+registers except the finger manager's commands, which are decoded in slot 83 from
+the fingers' metrics and the pending slew of that same slot. ``F`` is
+``NUM_FINGERS``.
 
 Frame timing
 ~~~~~~~~~~~~
