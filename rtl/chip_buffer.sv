@@ -68,7 +68,9 @@ module chip_buffer #(
             next_addr = wr_addr;
         end else if (frame_run && finger_slot) begin
             next_en   = 1'b1;
-            next_addr = finger_word_a ? fing_addr_a[9*finger +: 9] : fing_addr_b[9*finger +: 9];
+            for (int f = 0; f < NUM_FINGERS; f++)
+                if (finger == 3'(f))
+                    next_addr = finger_word_a ? fing_addr_a[9*f +: 9] : fing_addr_b[9*f +: 9];
         end else if (frame_run && search_window && srch_rd_en && srch_rd_stream == 3'(STREAM)) begin
             next_en   = 1'b1;
         end

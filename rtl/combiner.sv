@@ -32,6 +32,22 @@ module combiner #(
     localparam logic [6:0] SUM_SLOT    = 7'd64;
     localparam logic [6:0] FINISH_SLOT = 7'd66;
 
+    function automatic logic carrier_bit(input logic [2:0] word, input logic [1:0] carrier);
+        case (carrier)
+            2'd1:    return word[1];
+            2'd2:    return word[2];
+            default: return word[0];
+        endcase
+    endfunction
+
+    function automatic logic [11:0] carrier_field(input logic [35:0] word, input logic [1:0] carrier);
+        case (carrier)
+            2'd1:    return word[23:12];
+            2'd2:    return word[35:24];
+            default: return word[11:0];
+        endcase
+    endfunction
+
     function automatic logic [8:0] sat8(input logic signed [20:0] value);
         if (value > 21'sd127)
             return {1'b1, 8'sd127};
@@ -100,8 +116,8 @@ module combiner #(
         sum_i = '0;
         sum_q = '0;
         for (int f = 0; f < NUM_FINGERS; f++) begin
-            sum_i = sum_i + 15'($signed(est_i[12*(3*f + int'(sum_carrier)) +: 12]));
-            sum_q = sum_q + 15'($signed(est_q[12*(3*f + int'(sum_carrier)) +: 12]));
+            sum_i = sum_i + 15'($signed(carrier_field(est_i[36*f +: 36], sum_carrier)));
+            sum_q = sum_q + 15'($signed(carrier_field(est_q[36*f +: 36], sum_carrier)));
         end
     end
 
@@ -137,8 +153,10 @@ module combiner #(
                 v_q[k] <= '0;
             end
         end else if (z_valid) begin
-            v_i[z_carrier] <= (pn_i[z_carrier] ? -z_i_signed : z_i_signed) + (pn_q[z_carrier] ? -z_q_signed : z_q_signed);
-            v_q[z_carrier] <= (pn_i[z_carrier] ? -z_q_signed : z_q_signed) - (pn_q[z_carrier] ? -z_i_signed : z_i_signed);
+            v_i[z_carrier] <= (carrier_bit(pn_i, z_carrier) ? -z_i_signed : z_i_signed)
+                            + (carrier_bit(pn_q, z_carrier) ? -z_q_signed : z_q_signed);
+            v_q[z_carrier] <= (carrier_bit(pn_i, z_carrier) ? -z_q_signed : z_q_signed)
+                            - (carrier_bit(pn_q, z_carrier) ? -z_i_signed : z_i_signed);
         end
     end
 
@@ -223,7 +241,7 @@ module combiner #(
     end
 
     // accumulators, beat j holds {Q1, I1, Q0, I0} of codes 2k and 2k+1 of carrier j / 8
-    logic [23:0][83:0] walsh;
+    logic [2:0][7:0][83:0] walsh;
     logic       [83:0] walsh_read;
     logic signed [15:0] beat_v_i;
     logic signed [15:0] beat_v_q;
@@ -242,9 +260,23 @@ module combiner #(
             add_valid <= walsh_run;
             add_beat  <= walsh_beat;
             if (walsh_run) begin
-                walsh_read <= walsh[walsh_beat];
-                beat_v_i   <= v_i[walsh_beat[4:3]];
-                beat_v_q   <= v_q[walsh_beat[4:3]];
+                case (walsh_beat[4:3])
+                    2'd1: begin
+                        walsh_read <= walsh[1][walsh_beat[2:0]];
+                        beat_v_i   <= v_i[1];
+                        beat_v_q   <= v_q[1];
+                    end
+                    2'd2: begin
+                        walsh_read <= walsh[2][walsh_beat[2:0]];
+                        beat_v_i   <= v_i[2];
+                        beat_v_q   <= v_q[2];
+                    end
+                    default: begin
+                        walsh_read <= walsh[0][walsh_beat[2:0]];
+                        beat_v_i   <= v_i[0];
+                        beat_v_q   <= v_q[0];
+                    end
+                endcase
             end
         end
     end
@@ -281,7 +313,7 @@ module combiner #(
         always_ff @(posedge walsh_clk)
             pair <= walsh_sum;
 
-        assign walsh[j] = pair;
+        assign walsh[j / 8][j % 8] = pair;
     end
 
     // scaling of the final sums, rnd(acc, SCALE) taken as asr(asr(2*acc, SCALE) + 1, 1)
@@ -320,7 +352,8 @@ module combiner #(
     end
 
     // staging buffer, beat j holds {clip1, clip0, Q1, I1, Q0, I0}
-    logic [23:0][33:0] staging;
+    logic [2:0][7:0][33:0] staging;
+    logic       [33:0] staging_read;
     logic       [33:0] staging_word;
 
     assign staging_word = {limited[2][8] || limited[3][8], limited[0][8] || limited[1][8],
@@ -340,7 +373,15 @@ module combiner #(
         always_ff @(posedge staging_clk)
             beat <= staging_word;
 
-        assign staging[j] = beat;
+        assign staging[j / 8][j % 8] = beat;
+    end
+
+    always_comb begin
+        case (read_beat[4:3])
+            2'd1:    staging_read = staging[1][read_beat[2:0]];
+            2'd2:    staging_read = staging[2][read_beat[2:0]];
+            default: staging_read = staging[0][read_beat[2:0]];
+        endcase
     end
 
     // output beats
@@ -360,7 +401,7 @@ module combiner #(
                 written_beats <= scale_beat[2] + 5'd1;
             if ((!sym_valid || sym_ready) && read_beat < written_beats) begin
                 sym_valid <= 1'b1;
-                sym_data  <= {read_beat[4:3], read_beat[2:0], period_first, staging[read_beat]};
+                sym_data  <= {read_beat[4:3], read_beat[2:0], period_first, staging_read};
                 read_beat <= read_beat + 5'd1;
             end else if (sym_ready) begin
                 sym_valid <= 1'b0;

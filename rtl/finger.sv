@@ -75,6 +75,22 @@ module finger #(
             return value[15:0];
     endfunction
 
+    function automatic logic [11:0] carrier_field(input logic [35:0] word, input logic [1:0] carrier);
+        case (carrier)
+            2'd1:    return word[23:12];
+            2'd2:    return word[35:24];
+            default: return word[11:0];
+        endcase
+    endfunction
+
+    function automatic logic carrier_bit(input logic [2:0] word, input logic [1:0] carrier);
+        case (carrier)
+            2'd1:    return word[1];
+            2'd2:    return word[2];
+            default: return word[0];
+        endcase
+    endfunction
+
     function automatic logic [15:0] magnitude(input logic signed [15:0] value);
         return value[15] ? 16'(-value) : 16'(value);
     endfunction
@@ -280,11 +296,12 @@ module finger #(
     end
 
     // tap bank, one gated word per tap holding {a1.Q, a1.I, a0.Q, a0.I}
-    logic [23:0][63:0] taps;
+    logic [2:0][7:0][63:0] taps;
     logic        tap_port_write;
     logic        update_write;
     logic [4:0]  tap_logical;
-    logic [4:0]  tap_read_word;
+    logic [2:0]  tap_read_position;
+    logic [63:0] tap_selected;
     logic [4:0]  tap_write_word;
     logic [63:0] tap_write_data;
     logic [63:0] new_tap;
@@ -303,7 +320,15 @@ module finger #(
             tap_logical = slot_index;
     end
 
-    assign tap_read_word    = {tap_logical[4:3], tap_logical[2:0] + rotation};
+    assign tap_read_position = tap_logical[2:0] + rotation;
+
+    always_comb begin
+        case (tap_logical[4:3])
+            2'd1:    tap_selected = taps[1][tap_read_position];
+            2'd2:    tap_selected = taps[2][tap_read_position];
+            default: tap_selected = taps[0][tap_read_position];
+        endcase
+    end
     assign tap_write_word   = tap_en ? {tap_index[4:3], tap_index[2:0] + rotation}
                                      : {update_index[4][4:3], update_index[4][2:0] + rotation};
     assign tap_write_data   = shift_down || shift_up ? 64'd0 : tap_en ? tap_wdata : new_tap;
@@ -326,7 +351,7 @@ module finger #(
         always_ff @(posedge tap_clk)
             word <= tap_write_data;
 
-        assign taps[n] = word;
+        assign taps[n / 8][n % 8] = word;
     end
 
     // sample and tap selection
@@ -340,11 +365,23 @@ module finger #(
             tap       <= '0;
         end else begin
             if (filter_issue || update_issue) begin
-                sample[0] <= window[3'(slot_index[4:3])][slot_index[2:0]];
-                sample[1] <= window[3'(slot_index[4:3]) + 3'd3][slot_index[2:0]];
+                case (slot_index[4:3])
+                    2'd1: begin
+                        sample[0] <= window[1][slot_index[2:0]];
+                        sample[1] <= window[4][slot_index[2:0]];
+                    end
+                    2'd2: begin
+                        sample[0] <= window[2][slot_index[2:0]];
+                        sample[1] <= window[5][slot_index[2:0]];
+                    end
+                    default: begin
+                        sample[0] <= window[0][slot_index[2:0]];
+                        sample[1] <= window[3][slot_index[2:0]];
+                    end
+                endcase
             end
             if (tap_en || filter_issue || update_valid[2] || metric_issue)
-                tap <= taps[tap_read_word];
+                tap <= tap_selected;
         end
     end
 
@@ -465,10 +502,10 @@ module finger #(
 
     assign update_carrier = slot_index[4:3];
     assign pilot_amp      = 9'(cfg_pilot_amp);
-    assign ref_i          = pn_i[update_carrier] ? -pilot_amp : pilot_amp;
-    assign ref_q          = pn_q[update_carrier] ? -pilot_amp : pilot_amp;
-    assign y_i            = est_i[12*update_carrier +: 12];
-    assign y_q            = est_q[12*update_carrier +: 12];
+    assign ref_i          = carrier_bit(pn_i, update_carrier) ? -pilot_amp : pilot_amp;
+    assign ref_q          = carrier_bit(pn_q, update_carrier) ? -pilot_amp : pilot_amp;
+    assign y_i            = carrier_field(est_i, update_carrier);
+    assign y_q            = carrier_field(est_q, update_carrier);
 
     always_ff @(posedge finger_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -487,7 +524,13 @@ module finger #(
     logic signed [21:0] shifted_q [2];
     logic        [4:0]  update_step;
 
-    assign update_step = step[update_index[2][4:3]];
+    always_comb begin
+        case (update_index[2][4:3])
+            2'd1:    update_step = step[1];
+            2'd2:    update_step = step[2];
+            default: update_step = step[0];
+        endcase
+    end
 
     always_ff @(posedge finger_clk or negedge rst_n) begin
         if (!rst_n) begin
