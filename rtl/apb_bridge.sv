@@ -55,7 +55,7 @@ module apb_bridge (
     logic [31:0] held_rdata;
     logic        held_err;
 
-    // crossing clears, two edges behind each side's own reset
+    // each side's own reset, seen again two edges later
     sync_cell u_sync_apb_clear (
         .clk   (pclk),
         .rst_n (1'b1),
@@ -134,8 +134,9 @@ module apb_bridge (
         end
     end
 
-    // The request toggle is cleared only two edges after this side's reset,
-    // so that the core has stopped taking requests before it moves.
+    // The request toggle holds for the first two edges of this side's reset
+    // and is cleared from the third, by which time the core has stopped
+    // taking requests.
     always_ff @(posedge pclk) begin
         if (!apb_clear_n || !core_run_apb)
             req_toggle <= 1'b0;
@@ -182,8 +183,9 @@ module apb_bridge (
         end
     end
 
-    // The acknowledge toggle is cleared only two edges after the core reset,
-    // once the pclk side has stopped waiting for it.
+    // The acknowledge toggle holds for the first two edges of the core reset.
+    // pclk then sees the reset no later than the cleared toggle, and the
+    // refusal wins over the acknowledge.
     always_ff @(posedge clk_core) begin
         if (!core_open)
             ack_toggle <= 1'b0;

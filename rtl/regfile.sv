@@ -157,7 +157,7 @@ module regfile #(
     assign error = !mapped || (req_write && !(writable && value_ok));
     assign write = req_valid && req_write && !error;
 
-    // status
+    // finger status
     logic [7:0]  active_mask;
     logic [7:0]  included_mask;
     logic [31:0] finger_status;
@@ -225,7 +225,7 @@ module regfile #(
         end
     end
 
-    // written copies
+    // register writes
     logic write_ctrl;
     logic write_w0;
     logic write_slew;
@@ -348,7 +348,7 @@ module regfile #(
         end
     end
 
-    // counters
+    // event counters
     function automatic logic [15:0] count_step(input logic [15:0] count, input logic clear, input logic event_pulse);
         if (clear)
             return {15'd0, event_pulse};
