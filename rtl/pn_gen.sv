@@ -54,13 +54,14 @@ module pn_gen (
             bit_count <= 4'd14;
             busy      <= 1'b1;
         end else if (busy) begin
-            if (target[bit_count]) begin
+            if (target[14]) begin
                 state_i <= times_x(square(state_i, POLY_I), POLY_I);
                 state_q <= times_x(square(state_q, POLY_Q), POLY_Q);
             end else begin
                 state_i <= square(state_i, POLY_I);
                 state_q <= square(state_q, POLY_Q);
             end
+            target <= {target[13:0], 1'b0};
             if (bit_count == 4'd0)
                 busy <= 1'b0;
             else
