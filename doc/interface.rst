@@ -106,8 +106,9 @@ APB
 ~~~
 
 APB3 with wait states. The first access phase of a transfer is held with
-``pready`` low until the request has crossed into ``clk_core`` and back, about two
-``clk_core`` and three ``pclk`` cycles. ``pslverr`` and ``prdata`` are valid with
+``pready`` low until the request has crossed into ``clk_core`` and back, about
+seven ``pclk`` cycles from the setup phase. For about five ``pclk`` cycles after
+``presetn`` is released an access waits rather than being refused. ``pslverr`` and ``prdata`` are valid with
 ``pready``. Addresses are byte addresses of 32-bit registers, ``paddr[1:0]``
 ignored.
 

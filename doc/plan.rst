@@ -539,9 +539,12 @@ cleared. Held address, data and response registers of a crossing have no reset.
      - the APB bridge restarts; the register file keeps its contents
      - 4 ``pclk`` cycles (80 ns)
 
-A sending half clears its crossing state only after three cycles of its own clock
-in reset, which is longer than the two cycles of the receiving clock that the
-block takes, for every pair of clocks above.
+A sending half clears its crossing state only from the third edge of its own
+clock in reset. For the sample FIFO and the APB request this is later than the
+receiving side blocks (at most three receiving cycles). For the APB acknowledge,
+cleared 19 to 29 ns after ``rst_core_n`` falls, ``pclk`` sees the reset through a
+synchronizer no later than the cleared toggle, and the refusal of the access takes
+priority over an acknowledge in the same cycle.
 
 Crossings:
 
@@ -560,9 +563,9 @@ Crossings:
 
 Every crossing path is bounded at 9.688 ns.
 
-Clock gates sit on each finger (the finger's enable), each finger's tap bank
-(pilot update cycles and every cycle that loads, shifts or initializes taps),
-the searcher and the Walsh accumulators. ``test_mode`` opens every clock gate
+Clock gates sit on each finger's sample window, on each tap word of a finger
+(pilot update cycles and every cycle that loads, shifts or clears it), on the
+searcher, and on the combiner's Walsh accumulator pairs and staging beats. ``test_mode`` opens every clock gate
 and bypasses the reset synchronizers.
 
 Floorplan
