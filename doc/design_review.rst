@@ -138,7 +138,7 @@ Second review
        crossing before the sending half clears it, three of its own cycles later.
        Held address, data and response have no reset. Minimum reset lengths
        include this time.
-     - ``resets`` (each reset in each cycle of a transfer)
+     - ``crossing`` (each reset in each cycle of a transfer)
    * - S3
      - A dwell restarted by a ``W0`` write kept the energies of the abandoned
        half-slots, and the manager placed a finger where there was no path.

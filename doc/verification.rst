@@ -85,3 +85,105 @@ Model cases
        the middle of a chip, and the counters read back
    * - ``short``
      - a short acquisition, used by the back-pressure, reset and random-start runs
+
+Testbench
+---------
+
+The testbench instantiates the block as ``dut`` with its default parameters and
+drives it only at its ports. ``+test=NAME`` selects the run. ``clk_core`` takes
+its period from ``+period_ns`` (9.688 ns by default). ``clk_fe`` runs at 84/32 of
+that period, so both clocks keep the chip rate, and ``pclk`` runs at 20 ns. The
+clocks start at unrelated phases, and their edges are placed at absolute times,
+so ``clk_fe`` never drifts against ``clk_core``. Inputs are driven at the falling
+edge of their clock and outputs are sampled at the rising edge. The resets fall
+before the first clock edge and are released together after 200 ns.
+
+Every beat taken is compared with the next line of ``expected.txt``, and the run
+stops at the first difference with both beats decoded. One APB master serves the
+case and the bench's own accesses; case writes must give ``pslverr`` exactly when
+the rules of ``interface.rst`` refuse them. ``sym_ready`` is held high or toggled
+by a pseudo-random generator that is the same in every simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port check
+     - rule
+   * - beat hold
+     - ``sym_valid`` stays high with unchanged ``sym_data`` until a cycle with
+       ``sym_ready``
+   * - beat order
+     - carrier 0 ``k = 0`` to carrier 2 ``k = 7`` within a period; the first
+       period after a core reset is tagged first of a half-slot; at most 96
+       periods pass between first tags, because a slew of -512 chips adds 32
+   * - symbol timing
+     - ``sym_valid`` and ``sym_data`` change only at a rising ``clk_core`` edge or
+       when ``rst_core_n`` falls
+   * - APB timing
+     - ``pready`` and ``pslverr`` change only at a rising ``pclk`` edge, at a
+       change of the master's signals, or when ``presetn`` falls; an access has at
+       most 64 wait states
+   * - unknown values
+     - ``sym_valid``, and ``pready``, ``pslverr`` and read ``prdata`` in the access
+       phase, are never unknown after reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+     - review findings
+   * - ``workload``
+     - case ``workload`` with ``sym_ready`` high; prints ``FIGURE symbol_cycles``,
+       the ``clk_core`` cycles between the first and last period starts divided by
+       16 per period
+     - R3
+   * - ``offsets``, ``reassign``, ``config``, ``tagerr``
+     - the cases of those names, every beat and every ``read`` line checked;
+       ``reassign`` and ``tagerr`` toggle ``sym_ready``
+     - R4, S1; R2; R3, S1, S3; R1, R7
+   * - ``backpressure``
+     - case ``short`` with ``sym_ready`` high half the time; then ``sym_ready``
+       stays low for 1,600 cycles after six beats of a period, which then
+       completes; output resumes with the next period tagged first, and
+       ``OVERFLOW_COUNT`` reads 2 and clears
+     - S5
+   * - ``apb``
+     - reset values, unmapped addresses, three patterns per field with every
+       register compared after each write, refused writes, counters counted and
+       cleared
+     -
+   * - ``resets``
+     - ``presetn`` in traffic, ``rst_core_n`` in the first dwell followed by the
+       whole case again, ``rst_fe_n`` in mid-chip, and all resets together, each
+       at its minimum length and followed by an access in the first ``pclk``
+       cycle; first-beat latency stays within one ``clk_core`` period
+     - R6, R7
+   * - ``crossing``
+     - an access during a core reset, and each reset, alone and together, in
+       every ``pclk`` and ``clk_core`` cycle of a write and of a read; a write
+       lands whole or not at all and in no other register
+     - S2
+   * - ``phase``
+     - 84 core resets, each with the stream one ``clk_core`` period later; after
+       21 chips ``CHIP_COUNT`` reads 19 with no missed chip, slip or bad tag; a bad
+       tag and a ``clk_fe`` reset in mid-chip each cost one chip
+     - R1
+   * - ``random_start``
+     - case ``short`` from a random start state
+     - R6
+
+Not covered at the ports: counter saturation at 65,535 (too long to reach), a
+counter clear in the same cycle as a counted event, an APB write aimed at the
+apply frame's edge, and the exclusion of a finger until its window is full (R2),
+which is an assertion inside the finger. R5 is an assertion in the searcher.
+``test_mode`` and the scan inputs are held at 0.
+
+Run time
+~~~~~~~~
+
+The eleven runs take about 111 s together in the compiled simulator on this
+machine and about 19 s in the four-state simulator, against an aim of 40 s. The
+RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every model
+case needs at least 1,535 frames before its first finger assignment, so the model
+cases cannot be shortened much.
