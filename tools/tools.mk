@@ -1,0 +1,26 @@
+# the team's tools: synthesis, place and route, equivalence
+# the rest of the build names them only through these variables
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+PLACE_AND_ROUTE = laypnr -exit
+EQUIVALENCE = eqcheck
+
+# synthesis reads its settings from the environment
+export SYNTH_THREADS = $(THREADS)
+export SYNTH_TOP = $(TOP)
+export SYNTH_RTL = $(RTL)
+export SYNTH_PARAMETERS = NUM_FINGERS $(NUM_FINGERS)
+export SYNTH_LIBS = $(SLOW_LIBS)
+export SYNTH_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+export SYNTH_DONT_USE = $(DONT_USE)
+export SYNTH_SDC = $(SDC_FUNC)
+export SYNTH_DRIVER_CELL = $(DRIVER_CELL)
+export SYNTH_TYPICAL_ONLY_MACROS = $(TYPICAL_ONLY_MACROS)
+export SYNTH_CLOCK_GATE_CELL = $(CLOCK_GATE_CELL)
+export SYNTH_OUT = $(RESULTS)/synth
+
+TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl
+
+# equivalence of the last netlist against the RTL, scan held off
+EQUIVALENCE_DIR = $(RESULTS)/equivalence
+EQUIVALENCE_JOB = tools/equivalence.yaml
