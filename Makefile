@@ -1,0 +1,148 @@
+include flow/flow.mk
+include tools/tools.mk
+
+SHELL := /bin/bash
+LOGS := $(RESULTS)/logs
+NETLIST := $(RESULTS)/1_synth.v
+export NETLIST
+
+.PHONY: all synth floorplan scan place stitch detail picture timing flow counts views \
+    check ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
+    trial-f3 ihp clean-flow FORCE
+
+all: flow
+
+# A stage runs again when the content of its inputs changes, not their dates: each stage's
+# .inputs file holds their checksums and is rewritten only when one of them differs.
+define inputs
+$(RESULTS)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(RESULTS) $(LOGS)
+	@{ sha256sum $(2); echo 'VARIANT=$(VARIANT) NUM_FINGERS=$(NUM_FINGERS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# runs a stage script and keeps its log and run time
+define run
+	@echo "$(1): $(RESULTS)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then tail -20 $(LOGS)/$(1).log; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time
+endef
+
+FLOW_COMMON := flow/flow.mk flow/load.tcl flow/timing.tcl $(SDC_FILES)
+
+# run-time copies of the SRAM views
+ifeq ($(KIT),sky130)
+VIEW_FILES := $(MACRO_LEFS) $(MACRO_LIBS)
+$(VIEW_FILES) &: flow/macro_views.py
+	$(PYTHON) flow/macro_views.py $(VIEWS)
+endif
+views: $(VIEW_FILES)
+
+# synthesis
+$(eval $(call inputs,1_synth,$(RTL) $(SDC_FILES) $(TOOL_SCRIPTS) flow/flow.mk $(VIEW_FILES)))
+$(NETLIST): $(RESULTS)/1_synth.inputs
+	$(call run,1_synth,$(SYNTHESIZE))
+	cp $(SYNTH_OUT)/netlist.v $@
+synth: $(NETLIST)
+
+counts: $(NETLIST)
+	$(PYTHON) scripts/cell_counts.py $(NETLIST) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    --title "($(VARIANT), NUM_FINGERS = $(NUM_FINGERS))" | tee $(RESULTS)/cell_counts.txt
+
+# floorplan: outline, macros, pins, taps and power grid
+$(eval $(call inputs,2_floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl))
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.inputs
+	$(call run,2_floorplan,$(PLACE_AND_ROUTE) flow/floorplan.tcl)
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# every flip-flop a scan flip-flop
+$(eval $(call inputs,3_scan,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_insert.tcl))
+$(RESULTS)/3_scan.odb: $(RESULTS)/3_scan.inputs
+	$(call run,3_scan,$(PLACE_AND_ROUTE) flow/scan_insert.tcl)
+scan: $(RESULTS)/3_scan.odb
+
+# global placement
+$(eval $(call inputs,4_global_place,$(RESULTS)/3_scan.odb $(FLOW_COMMON) flow/global_place.tcl flow/read_registers.tcl))
+$(RESULTS)/4_global_place.odb: $(RESULTS)/4_global_place.inputs
+	$(call run,4_global_place,$(PLACE_AND_ROUTE) flow/global_place.tcl)
+place: $(RESULTS)/4_global_place.odb
+
+# scan chains stitched by location
+$(eval $(call inputs,5_scan_stitch,$(RESULTS)/4_global_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl))
+$(RESULTS)/5_scan_stitch.odb: $(RESULTS)/5_scan_stitch.inputs
+	$(call run,5_scan_stitch,$(PLACE_AND_ROUTE) flow/scan_stitch.tcl)
+stitch: $(RESULTS)/5_scan_stitch.odb
+
+# repair and detailed placement
+$(eval $(call inputs,6_detail_place,$(RESULTS)/5_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl flow/read_registers.tcl))
+$(RESULTS)/6_detail_place.odb: $(RESULTS)/6_detail_place.inputs
+	$(call run,6_detail_place,$(PLACE_AND_ROUTE) flow/detail_place.tcl)
+$(RESULTS)/6_detail_place.def $(RESULTS)/6_detail_place.v: $(RESULTS)/6_detail_place.odb
+detail: $(RESULTS)/6_detail_place.odb
+
+# picture of the placed layout
+$(RESULTS)/placed.png: $(RESULTS)/6_detail_place.def flow/picture.tcl
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit flow/picture.tcl)
+picture: $(RESULTS)/placed.png
+
+# placed timing at each corner
+$(RESULTS)/timing_%.txt: $(RESULTS)/6_detail_place.odb flow/report_timing.tcl $(FLOW_COMMON)
+	$(call run,timing_$*,env CORNER=$* $(PLACE_AND_ROUTE) flow/report_timing.tcl)
+timing: $(RESULTS)/timing_slow.txt $(RESULTS)/timing_fast.txt
+	@cat $^
+
+flow: detail picture timing
+	@cat $(LOGS)/*.time
+
+# the placed layout held to the floorplan and scan targets
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --plan $(RESULTS)/floorplan_plan.json \
+    --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+    --chains '$(SCAN_CHAINS)' --top-layer $(MAX_ROUTING_LAYER)
+check-floorplan: $(RESULTS)/6_detail_place.def
+	$(FLOORPLAN_CHECK) $<
+
+# the check must refuse a layout whose energy RAM sits in the tap RAM's channel
+FLOORPLAN_FAULT := tests/cases/floorplan_fault
+check-floorplan-fault: $(VIEW_FILES)
+	@mkdir -p $(RESULTS)
+	@if $(subst --plan $(RESULTS)/floorplan_plan.json,--plan $(FLOORPLAN_FAULT)/plan.json,$(FLOORPLAN_CHECK)) \
+	    $(FLOORPLAN_FAULT)/energy_ram_in_tap_channel.def > $(RESULTS)/floorplan_fault.txt; then \
+	    echo "check-floorplan-fault: the check passed a bad layout"; exit 1; fi
+	@grep "^FAIL macros:.*the tap channel between" $(RESULTS)/floorplan_fault.txt > /dev/null || \
+	    { cat $(RESULTS)/floorplan_fault.txt; echo "check-floorplan-fault: the fault was not named"; exit 1; }
+	@echo "check-floorplan-fault: the energy RAM in the tap channel is caught"
+
+# sign-off of constraints and taps on the placed layout
+SIGNOFF_CONFIG := signoff/$(if $(filter rake_rx_ihp,$(VARIANT)),rake_rx_ihp,rake_rx).toml
+early: $(RESULTS)/6_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early-$(VARIANT)
+
+# the IHP reference: synthesis and its constraints
+early-ihp:
+	$(MAKE) VARIANT=rake_rx_ihp synth
+	signoff run signoff/rake_rx_ihp.toml --early build/flow-rake_rx_ihp/1_synth.v --out build/signoff-early-rake_rx_ihp
+ihp: early-ihp
+
+# the floorplan at the smallest finger count
+trial-f3:
+	$(MAKE) VARIANT=rake_rx-f3 detail counts timing check-floorplan
+
+# what CI runs at every landing
+check: ci-bench counts flow check-floorplan check-floorplan-fault early early-ihp trial-f3 equivalence
+
+ci-bench:
+	signoff run signoff/rake_rx.toml --only lock,design,bench --out build/signoff-ci
+
+# the whole sign-off, outside CI; the IHP reference is a netlist and is judged as one
+signoff: flow
+	signoff run signoff/rake_rx.toml --out build/signoff-rake_rx
+	$(MAKE) VARIANT=rake_rx_ihp synth
+	signoff run signoff/rake_rx_ihp.toml --only lock,design,size --out build/signoff-rake_rx_ihp
+
+include tools/equivalence.mk
+
+clean-flow:
+	rm -rf $(RESULTS)
+
+FORCE:

@@ -1,0 +1,90 @@
+# VARIANT picks the build: rake_rx (sky130, NUM_FINGERS 6), rake_rx-f3 (sky130, 3 fingers) or rake_rx_ihp
+
+VARIANT ?= rake_rx
+TOP := rake_rx
+THREADS := 8
+PYTHON ?= python3
+
+ifeq ($(VARIANT),rake_rx_ihp)
+KIT := ihp
+NUM_FINGERS := 6
+else ifeq ($(VARIANT),rake_rx-f3)
+KIT := sky130
+NUM_FINGERS := 3
+else
+KIT := sky130
+NUM_FINGERS := 6
+endif
+
+RESULTS := build/flow-$(VARIANT)
+VIEWS := build/flow-views
+FLOW_DIR := flow
+
+# sources
+RTL := $(filter-out rtl/sky130/% rtl/ihp/%,$(wildcard rtl/*.sv)) $(wildcard rtl/$(KIT)/*.sv)
+SDC_FUNC := constraints/rake_rx_func.sdc
+SDC_SHIFT := constraints/rake_rx_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/rake_rx_common.sdc
+
+# kit
+ifeq ($(KIT),sky130)
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS := $(foreach m,$(MACROS),$(VIEWS)/$(m).lef)
+MACRO_LIBS := $(foreach m,$(MACROS),$(VIEWS)/$(m)_TT_1p8V_25C.lib)
+SLOW_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBS)
+FAST_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_LIBS)
+TYPICAL_ONLY_MACROS := $(MACROS)
+DRIVER_CELL := sky130_fd_sc_hd__buf_4
+CLOCK_GATE_CELL := sky130_fd_sc_hd__*lclkp*
+DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+SET_RC := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+TRACKS_TCL := $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+SITE := unithd
+else
+CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(CELLS)/lef/sg13g2_tech.lef
+SC_LEF := $(CELLS)/lef/sg13g2_stdcell.lef
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach m,$(MACROS),$(SRAMS)/lef/$(m).lef)
+SLOW_LIBS := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MACROS),$(SRAMS)/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(MACROS),$(SRAMS)/lib/$(m)_fast_1p32V_m55C.lib)
+TYPICAL_ONLY_MACROS :=
+DRIVER_CELL := sg13g2_buf_4
+CLOCK_GATE_CELL := sg13g2_*lgcp*
+DONT_USE := sg13g2_sdf* sg13g2_IOPad*
+endif
+
+# floorplan
+CORE_UTILIZATION := 0.56
+FLOORPLAN_SETTINGS := {"utilization": $(CORE_UTILIZATION), "aspect_ratio": 1.4, "core_margin": 10.0, \
+    "macro_edge": 20.0, "macro_spacing": 60.0, "apb_gap": 120.0, "clock_corner": 120.0, \
+    "tap_channel": 120.0, "symbol_channel_min": 120.0, "snap_allowance": 1.0}
+IO_LAYER_HORIZONTAL := met3
+IO_LAYER_VERTICAL := met2
+TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE := 14
+TIE_CELL := sky130_fd_sc_hd__conb_1
+MIN_ROW_SITES := 30
+MIN_ROUTING_LAYER := met1
+MIN_CLOCK_ROUTING_LAYER := met3
+MAX_ROUTING_LAYER := met4
+
+# scan
+SCAN_CHAINS := clk_core 14 clk_fe 1 pclk 1
+SCAN_PORT_ORDER := clk_core clk_fe pclk
+
+# placement
+PLACE_DENSITY := 0.62
+PLACE_SEED := 1
+READ_REGISTER_OFFSET := 6
+
+
+export TOP THREADS PYTHON RESULTS FLOW_DIR NUM_FINGERS SDC_FUNC SDC_SHIFT TECH_LEF SC_LEF MACRO_LEFS \
+    SLOW_LIBS FAST_LIBS TYPICAL_ONLY_MACROS DRIVER_CELL CLOCK_GATE_CELL SET_RC TRACKS_TCL SITE \
+    FLOORPLAN_SETTINGS IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL TAP_CELL TAP_DISTANCE TIE_CELL MIN_ROW_SITES \
+    MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_PORT_ORDER PLACE_DENSITY PLACE_SEED READ_REGISTER_OFFSET
