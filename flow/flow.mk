@@ -1,4 +1,4 @@
-# VARIANT picks the build: rake_rx (sky130, NUM_FINGERS 6), rake_rx-f3 (sky130, 3 fingers) or rake_rx_ihp
+# VARIANT picks the build: rake_rx (sky130, NUM_FINGERS 4), rake_rx-f3 (sky130, 3 fingers) or rake_rx_ihp
 
 VARIANT ?= rake_rx
 TOP := rake_rx
@@ -7,13 +7,13 @@ PYTHON ?= python3
 
 ifeq ($(VARIANT),rake_rx_ihp)
 KIT := ihp
-NUM_FINGERS := 6
+NUM_FINGERS := 4
 else ifeq ($(VARIANT),rake_rx-f3)
 KIT := sky130
 NUM_FINGERS := 3
 else
 KIT := sky130
-NUM_FINGERS := 6
+NUM_FINGERS := 4
 endif
 
 RESULTS := build/flow-$(VARIANT)

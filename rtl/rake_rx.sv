@@ -1,5 +1,5 @@
 module rake_rx #(
-    parameter int NUM_FINGERS = 6
+    parameter int NUM_FINGERS = 4
 ) (
     // core clock and reset
     input  logic        clk_core,
