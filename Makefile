@@ -6,7 +6,7 @@ LOGS := $(RESULTS)/logs
 NETLIST := $(RESULTS)/1_synth.v
 export NETLIST
 
-.PHONY: all synth floorplan scan place stitch detail picture timing flow counts views \
+.PHONY: cases model-check all synth floorplan scan place stitch detail picture timing flow counts views \
     check ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
     trial-f3 ihp clean-flow FORCE
 
@@ -129,10 +129,17 @@ trial-f3:
 	$(MAKE) VARIANT=rake_rx-f3 detail counts timing check-floorplan
 
 # what CI runs at every landing
-check: ci-bench counts flow check-floorplan check-floorplan-fault early early-ihp trial-f3 equivalence
+check: model-check ci-bench counts flow check-floorplan check-floorplan-fault early early-ihp trial-f3 equivalence
 
 ci-bench:
-	signoff run signoff/rake_rx.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/rake_rx.toml --only lock,design,bench,coverage --out build/signoff-ci
+
+# reference model and cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-check:
+	$(PYTHON) model/check_model.py
 
 # the whole sign-off, outside CI; the IHP reference is a netlist and is judged as one
 signoff: flow
