@@ -182,8 +182,9 @@ which is an assertion inside the finger. R5 is an assertion in the searcher.
 Run time
 ~~~~~~~~
 
-The eleven runs take about 111 s together in the compiled simulator on this
-machine and about 19 s in the four-state simulator, against an aim of 40 s. The
+The eleven runs took 93 s together in the sign-off's bench check at four fingers
+(commit ``7988926``) and about 19 s in the four-state simulator, against an aim
+of 40 s. The
 RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every model
 case needs at least 1,535 frames before its first finger assignment, so the model
 cases cannot be shortened much.
