@@ -18,6 +18,13 @@ module reset_sync (
         end
     end
 
-    assign rst_n_out = test_mode ? rst_n_in : held_n;
+    // a kit mux keeps the test bypass apart from other logic, so that holding
+    // test_mode low cuts the raw reset off at this cell
+    sg13g2_mux2_1 u_bypass (
+        .A0 (held_n),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
