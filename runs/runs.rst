@@ -52,3 +52,14 @@ placement. Overflow and DRC counts need routing and are not measured yet.
      - 55.9%
      - 3,034 x 2,176
      - ``002-sizing.rst``
+   * - reset-bypass
+     - ae03a62
+     - 4
+     - detailed placement
+     - 89,701 (before the bypass cells)
+     - +0.289
+     - 0
+     - +0.120
+     - 55.9%
+     - 3,034 x 2,176
+     - ``003-reset-bypass.rst``

@@ -20,14 +20,15 @@ on the east edge, logic in the central band.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.29 ns uncertainty | slack >= 0 | +0.410 ns placed, no clock tree | sized-f4 |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.113 ns placed | sized-f4 |
+| clk_core setup at ss_100C_1v60, 5% OCV, 0.29 ns uncertainty | slack >= 0 | +0.289 ns placed, no clock tree | reset-bypass |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.120 ns placed | reset-bypass |
 | cells | about 90,000 | 89,701 at 4 fingers | sized-f4 |
 | symbol rate | <= 84 clk_core cycles per symbol and carrier | 84 (`FIGURE symbol_cycles`) | sign-off bench at four fingers, commit 7988926 |
 | outline | 1.4:1 | 3,034 x 2,176 um (1.394:1) | sized-f4 |
 | starting utilization | 56% | 55.9% | sized-f4 |
 | RTL coverage | 90% lines and branches | 98.2% lines, 97.4% branches | sign-off coverage at four fingers, commit 7988926 |
 | equivalence, placed netlist to RTL | proved | equivalent (six fingers) | trial-f6 |
+| clock-domain crossings | every crossing listed and structured | 9 of 9 entries on the placed layout | reset-bypass |
 | insertion delay, skew | <= 4.5 ns, <= 0.7 ns | not measured, no clock tree yet | |
 | IR drop | <= 3% per rail | not measured | |
 | DRC, LVS | clean | not run, no GDS yet | |
@@ -51,6 +52,10 @@ Open, each listed in `signoff/pending`:
   against an aim of 40 s (`doc/verification.rst`, Run time);
 - mutants: the sign-off's run of the bench on the RTL as its synthesis front end
   reads it fails at the first finger assignment, so no mutant is drawn yet.
+- CI takes about 46 minutes (one `make check`, of which equivalence is about
+  30), against an aim of 30 minutes;
+- the units are not fenced into the bands that the plan gives them, and the
+  IHP endpoint and cycle comparisons are not written yet.
 
 The design is not signed off.
 
