@@ -63,3 +63,14 @@ placement. Overflow and DRC counts need routing and are not measured yet.
      - 55.9%
      - 3,034 x 2,176
      - ``003-reset-bypass.rst``
+   * - ci-1
+     - bb4a8d3
+     - 4 (and 3)
+     - detailed placement, equivalence
+     - 89,701 (3 fingers: 74,479)
+     - see reset-bypass (3 fingers: +0.076)
+     - 0
+     - see reset-bypass (3 fingers: +0.109)
+     - 55.9%
+     - 3,034 x 2,176
+     - ``004-ci.rst``

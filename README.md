@@ -27,7 +27,7 @@ on the east edge, logic in the central band.
 | outline | 1.4:1 | 3,034 x 2,176 um (1.394:1) | sized-f4 |
 | starting utilization | 56% | 55.9% | sized-f4 |
 | RTL coverage | 90% lines and branches | 98.2% lines, 97.4% branches | sign-off coverage at four fingers, commit 7988926 |
-| equivalence, placed netlist to RTL | proved | equivalent (six fingers) | trial-f6 |
+| equivalence, placed netlist to RTL | proved | equivalent, four fingers | CI run ci-1 |
 | clock-domain crossings | every crossing listed and structured | 9 of 9 entries on the placed layout | reset-bypass |
 | insertion delay, skew | <= 4.5 ns, <= 0.7 ns | not measured, no clock tree yet | |
 | IR drop | <= 3% per rail | not measured | |
@@ -52,8 +52,6 @@ Open, each listed in `signoff/pending`:
   against an aim of 40 s (`doc/verification.rst`, Run time);
 - mutants: the sign-off's run of the bench on the RTL as its synthesis front end
   reads it fails at the first finger assignment, so no mutant is drawn yet.
-- CI takes about 46 minutes (one `make check`, of which equivalence is about
-  30), against an aim of 30 minutes;
 - the units are not fenced into the bands that the plan gives them, and the
   IHP endpoint and cycle comparisons are not written yet.
 
@@ -68,7 +66,8 @@ The design is not signed off.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make signoff` | the whole sign-off (outside CI) |
 
-`bash .ci/run` installs what CI needs and runs `make check`.
+`bash .ci/run` installs what CI needs and runs `make check`; from a clean
+checkout it took 923 s (run ci-1 in `runs/runs.rst`).
 
 Needed on the machine: the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in
