@@ -50,8 +50,13 @@ Open, each listed in `signoff/pending`:
 - clock trees, routing, GDS and every sign-off check that needs them;
 - the testbench runs take about 93 s together in the sign-off's simulator,
   against an aim of 40 s (`doc/verification.rst`, Run time);
-- mutants: the sign-off's run of the bench on the RTL as its synthesis front end
-  reads it fails at the first finger assignment, so no mutant is drawn yet.
+- mutants (a fault of the sign-off command): its mutant flow rewrites two
+  variable part-select stores of the RTL as selects at a negative offset, which
+  its simulator evaluates wrongly, so the run with no mutant fails at the first
+  finger assignment and no mutant is drawn. The same rewritten Verilog passes
+  every run in the four-state simulator, and the RTL as written passes in both;
+  that stands in until the command is mended. The design is not changed to
+  avoid the construct.
 - the units are not fenced into the bands that the plan gives them, and the
   IHP endpoint and cycle comparisons are not written yet.
 
