@@ -8,7 +8,7 @@ $(RESULTS)/equivalence/in/reference.v: $(RTL) tools/equivalence.mk
 	gatesyn ref --top $(TOP) -G NUM_FINGERS=$(NUM_FINGERS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL)
 
-$(RESULTS)/equivalence/in/netlist.v: $(RESULTS)/6_detail_place.v scripts/remove_port.py
+$(RESULTS)/equivalence/in/netlist.v: $(RESULTS)/9_detail_route.v scripts/remove_port.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/remove_port.py scan_out $< $@
 

@@ -19,8 +19,16 @@ export SYNTH_TYPICAL_ONLY_MACROS = $(TYPICAL_ONLY_MACROS)
 export SYNTH_CLOCK_GATE_CELL = $(CLOCK_GATE_CELL)
 export SYNTH_OUT = $(RESULTS)/synth
 
-TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_SETTINGS = $(SYNTHESIZE) $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE) $(SYNTH_DRIVER_CELL) $(SYNTH_CLOCK_GATE_CELL)
 
 # equivalence of the last netlist against the RTL, scan held off
 EQUIVALENCE_DIR = $(RESULTS)/equivalence
 EQUIVALENCE_JOB = tools/equivalence.yaml
+
+# the router's own options and steps that the layout stages call
+export CLOCK_TREE_OPTIONS = -max_skew 0.5
+export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+
+# the simulator for the netlist checks; the scripts fill in {top} and {sources}
+NETLIST_SIMULATE = poppy sim -nospecify --threads 4 --top {top} -f {sources}
