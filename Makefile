@@ -6,18 +6,18 @@ LOGS := $(RESULTS)/logs
 NETLIST := $(RESULTS)/1_synth.v
 export NETLIST
 
-.PHONY: cases model-check all synth floorplan scan place stitch detail picture timing flow counts views \
+.PHONY: cases model-check all synth floorplan scan place stitch detail picture timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault \
     check ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
     trial-f3 ihp clean-flow FORCE
 
 all: flow
 
 # A stage runs again when the content of its inputs changes, not their dates: each stage's
-# .inputs file holds their checksums and is rewritten only when one of them differs.
+# .inputs file holds their checksums, and the tool settings that it reads, and is rewritten only when one of them differs.
 define inputs
 $(RESULTS)/$(1).inputs: $(2) FORCE
 	@mkdir -p $(RESULTS) $(LOGS)
-	@{ sha256sum $(2); echo 'VARIANT=$(VARIANT) NUM_FINGERS=$(NUM_FINGERS)'; } > $$@.new
+	@{ sha256sum $(2); echo 'VARIANT=$(VARIANT) NUM_FINGERS=$(NUM_FINGERS) $(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -40,7 +40,7 @@ endif
 views: $(VIEW_FILES)
 
 # synthesis
-$(eval $(call inputs,1_synth,$(RTL) $(SDC_FILES) $(TOOL_SCRIPTS) flow/flow.mk $(VIEW_FILES)))
+$(eval $(call inputs,1_synth,$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) flow/flow.mk $(VIEW_FILES),$(SYNTH_SETTINGS)))
 $(NETLIST): $(RESULTS)/1_synth.inputs
 	$(call run,1_synth,$(SYNTHESIZE))
 	cp $(SYNTH_OUT)/netlist.v $@
@@ -80,6 +80,106 @@ $(RESULTS)/6_detail_place.odb: $(RESULTS)/6_detail_place.inputs
 	$(call run,6_detail_place,$(PLACE_AND_ROUTE) flow/detail_place.tcl)
 $(RESULTS)/6_detail_place.def $(RESULTS)/6_detail_place.v: $(RESULTS)/6_detail_place.odb
 detail: $(RESULTS)/6_detail_place.odb
+
+# clock trees, and timing repaired on them
+$(eval $(call inputs,7_clock_tree,$(RESULTS)/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl,$(CLOCK_TREE_OPTIONS)))
+$(RESULTS)/7_clock_tree.odb: $(RESULTS)/7_clock_tree.inputs
+	$(call run,7_clock_tree,$(PLACE_AND_ROUTE) flow/clock_tree.tcl)
+cts: $(RESULTS)/7_clock_tree.odb
+
+# global routing, repair and antenna diodes
+$(eval $(call inputs,8_global_route,$(RESULTS)/7_clock_tree.odb $(FLOW_COMMON) flow/global_route.tcl))
+$(RESULTS)/8_global_route.odb: $(RESULTS)/8_global_route.inputs
+	$(call run,8_global_route,$(PLACE_AND_ROUTE) flow/global_route.tcl)
+global-route: $(RESULTS)/8_global_route.odb
+
+# detailed routing and repair on extracted wires
+$(eval $(call inputs,9_detail_route,$(RESULTS)/8_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl $(ROUTED_REPAIR_TCL)))
+$(RESULTS)/9_detail_route.odb: $(RESULTS)/9_detail_route.inputs
+	$(call run,9_detail_route,$(PLACE_AND_ROUTE) flow/detail_route.tcl)
+$(RESULTS)/9_detail_route.v $(RESULTS)/route_drc.rpt $(RESULTS)/route_timing.txt: $(RESULTS)/9_detail_route.odb
+route: $(RESULTS)/9_detail_route.odb
+
+# router DRC markers and negative slack pass only where signoff/pending lists them
+check-route: $(RESULTS)/9_detail_route.odb
+	$(PYTHON) scripts/check_route.py --drc $(RESULTS)/route_drc.rpt --timing $(RESULTS)/route_timing.txt \
+	    --pending signoff/pending
+
+# the route check must refuse a marker and a setup miss that no pending row lists
+ROUTE_FAULT := tests/cases/route_fault
+check-route-fault:
+	@mkdir -p $(RESULTS)
+	@if $(PYTHON) scripts/check_route.py --drc $(ROUTE_FAULT)/route_drc.rpt --timing $(ROUTE_FAULT)/route_timing.txt \
+	    --pending $(ROUTE_FAULT)/pending > $(RESULTS)/route_fault.txt; then \
+	    echo "check-route-fault: the check passed a marker and a setup miss"; exit 1; fi
+	@grep -q "FAIL 1 router DRC markers" $(RESULTS)/route_fault.txt && grep -q "FAIL setup at slow" $(RESULTS)/route_fault.txt || \
+	    { cat $(RESULTS)/route_fault.txt; echo "check-route-fault: the faults were not named"; exit 1; }
+	@echo "check-route-fault: the marker and the setup miss are caught"
+
+# netlist checks in the simulator: scan shift through every chain, and unknown outputs after each reset
+CHECK_NETLIST ?= $(RESULTS)/final.v
+NETCHECK := build/netcheck
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --chains $(RESULTS)/scan_chains.txt \
+    --simulator '$(NETLIST_SIMULATE)'
+RESET_UNKNOWNS = $(PYTHON) scripts/reset_unknowns.py $(CHECK_NETLIST) --simulator '$(NETLIST_SIMULATE)'
+
+scan-shift: $(CHECK_NETLIST)
+	@mkdir -p $(NETCHECK)
+	set -o pipefail; $(SCAN_SHIFT) --out $(NETCHECK)/scan_shift | tee $(NETCHECK)/scan_shift.txt
+
+# the shift check must refuse a chain cut short and a record with two flip-flops exchanged
+scan-shift-fault: $(CHECK_NETLIST)
+	@mkdir -p $(NETCHECK)
+	@if $(SCAN_SHIFT) --out $(NETCHECK)/scan_shift_cut --fault cut > $(NETCHECK)/scan_shift_cut.txt; then \
+	    echo "scan-shift-fault: the check passed a cut chain"; exit 1; fi
+	@grep "^FAIL chain  5 .* shift wrong" $(NETCHECK)/scan_shift_cut.txt > /dev/null || \
+	    { cat $(NETCHECK)/scan_shift_cut.txt; echo "scan-shift-fault: the cut was not named"; exit 1; }
+	@if $(SCAN_SHIFT) --out $(NETCHECK)/scan_shift_swap --fault swap > $(NETCHECK)/scan_shift_swap.txt; then \
+	    echo "scan-shift-fault: the check passed a swapped record"; exit 1; fi
+	@grep "^FAIL chain  5 .* shift ok  load wrong" $(NETCHECK)/scan_shift_swap.txt > /dev/null || \
+	    { cat $(NETCHECK)/scan_shift_swap.txt; echo "scan-shift-fault: the swap was not named"; exit 1; }
+	@echo "scan-shift-fault: the cut chain and the swapped record are caught"
+
+reset-unknowns: $(CHECK_NETLIST)
+	@mkdir -p $(NETCHECK)
+	set -o pipefail; $(RESET_UNKNOWNS) --out $(NETCHECK)/reset_unknowns | tee $(NETCHECK)/reset_unknowns.txt
+
+# the reset check must refuse a netlist whose pready register has no reset
+reset-unknowns-fault: $(CHECK_NETLIST)
+	@mkdir -p $(NETCHECK)
+	@if $(RESET_UNKNOWNS) --out $(NETCHECK)/reset_unknowns_fault --fault unreset > $(NETCHECK)/reset_unknowns_fault.txt; then \
+	    echo "reset-unknowns-fault: the check passed an unreset pready"; exit 1; fi
+	@grep "^unknown: pready = .*phase 0 (all, from power-up)" $(NETCHECK)/reset_unknowns_fault.txt > /dev/null || \
+	    { cat $(NETCHECK)/reset_unknowns_fault.txt; echo "reset-unknowns-fault: the unknown pready was not named"; exit 1; }
+	@echo "reset-unknowns-fault: the unreset pready is caught"
+
+# fill, the final database and netlist, constraints and parasitics
+$(eval $(call inputs,10_finish,$(RESULTS)/9_detail_route.odb $(FLOW_COMMON) flow/finish.tcl))
+$(RESULTS)/final.odb: $(RESULTS)/10_finish.inputs
+	$(call run,10_finish,$(PLACE_AND_ROUTE) flow/finish.tcl)
+$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.sdc $(RESULTS)/final.spef: $(RESULTS)/final.odb
+finish: $(RESULTS)/final.odb
+
+# the layout with the cells' and macros' drawn views
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py
+	$(call run,gds,$(PYTHON_EXE) flow/gds_merge.py $< $@ --top $(TOP) --tech $(KLAYOUT_TECH) \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(abspath $(lef))) \
+	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)))
+gds: $(RESULTS)/final.gds
+
+# hand-off views: constraints by mode, a timing model for each corner, each in a session of its own, and the abstract
+$(RESULTS)/$(TOP)_func.sdc: $(RESULTS)/final.odb flow/write_sdc.tcl $(FLOW_COMMON)
+	$(call run,sdc_func,env MODE=func MODE_SDC=$(SDC_FUNC) $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
+$(RESULTS)/$(TOP)_shift.sdc: $(RESULTS)/final.odb flow/write_sdc.tcl $(FLOW_COMMON)
+	$(call run,sdc_shift,env MODE=shift MODE_SDC=$(SDC_SHIFT) $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
+$(RESULTS)/$(TOP)_%.lib: $(RESULTS)/final.odb $(RESULTS)/$(TOP)_func.sdc flow/timing_model.tcl
+	$(call run,timing_model_$*,env CORNER=$* $(PLACE_AND_ROUTE) flow/timing_model.tcl)
+$(RESULTS)/$(TOP).lef: $(RESULTS)/final.odb flow/abstract.tcl
+	$(call run,abstract,$(PLACE_AND_ROUTE) flow/abstract.tcl)
+HANDOFF := $(RESULTS)/final.gds $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib \
+    $(RESULTS)/final.v $(RESULTS)/final.spef $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/$(TOP)_shift.sdc
+handoff: $(HANDOFF)
+	@ls -l $(HANDOFF)
 
 # picture of the placed layout
 $(RESULTS)/placed.png: $(RESULTS)/6_detail_place.def flow/picture.tcl
@@ -129,7 +229,8 @@ trial-f3:
 	$(MAKE) VARIANT=rake_rx-f3 detail counts timing check-floorplan
 
 # what CI runs at every landing
-check: model-check ci-bench counts flow check-floorplan check-floorplan-fault early early-ihp trial-f3 equivalence
+check: model-check ci-bench counts flow check-floorplan check-floorplan-fault early early-ihp route check-route \
+    check-route-fault equivalence
 
 ci-bench:
 	signoff run signoff/rake_rx.toml --only lock,design,bench,coverage --out build/signoff-ci

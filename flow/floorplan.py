@@ -149,6 +149,10 @@ def plan(inventory, settings):
     for place in (upper, lower):
         blockages.append([place["x"] + place["width"], place["y"], x1, place["y"] + place["height"]])
 
+    # the energy rams' pins and the symbol ports share the channel between them, so global placement keeps
+    # logic out of it, and only the registers moved to the ram pins are legalized there
+    channel = [min(upper["x"], lower["x"]), lower["y"] + lower["height"], x1, upper["y"]]
+
     return {
         "die": [0.0, 0.0, round(x1 + x0, 3), round(y1 + y0, 3)],
         "core": [x0, y0, x1, y1],
@@ -157,6 +161,7 @@ def plan(inventory, settings):
         "macros": places,
         "regions": regions,
         "blockages": [[round(v, 3) for v in box] for box in blockages],
+        "soft_blockages": [[round(v, 3) for v in channel]],
         "symbol_channel": round(symbol_channel, 3),
         "site": inventory["site"],
     }
@@ -176,6 +181,8 @@ def placement_tcl(layout):
     lines.append("")
     for box in layout["blockages"]:
         lines.append(f"create_blockage -region {{{' '.join(str(v) for v in box)}}}")
+    for box in layout["soft_blockages"]:
+        lines.append(f"create_blockage -region {{{' '.join(str(v) for v in box)}}} -soft")
     lines.append("")
     for region in layout["regions"]:
         pins = " ".join(region["pins"])

@@ -50,6 +50,7 @@ place_pins -hor_layers $::env(IO_LAYER_HORIZONTAL) -ver_layers $::env(IO_LAYER_V
 # rows stop at the blockages, so that the strips and gaps hold neither cells nor taps
 set blocked {}
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

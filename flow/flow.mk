@@ -4,6 +4,7 @@ VARIANT ?= rake_rx
 TOP := rake_rx
 THREADS := 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 ifeq ($(VARIANT),rake_rx_ihp)
 KIT := ihp
@@ -83,8 +84,34 @@ PLACE_DENSITY := 0.62
 PLACE_SEED := 1
 READ_REGISTER_OFFSET := 6
 
+# clock tree: root and tree cells, the slew aim at the sinks (ns), sinks per leaf, and the clk_core levels
+# from the port that take the trunk rule
+CLOCK_ROOT_CELL := sky130_fd_sc_hd__clkbuf_16
+CLOCK_BUFFER_CELLS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CLOCK_BUFFER_PATTERN := sky130_fd_sc_hd__clkbuf_*
+CLOCK_MAX_SLEW := 0.4
+CLOCK_CLUSTER_SIZE := 40
+CLOCK_TRUNK_LEVELS := 3
+
+# hold margin of every repair from the clock tree on (ns)
+HOLD_MARGIN := 0.1
+
+# routing: capacity kept back on each layer for vias and pin access, antenna diode, fill
+ROUTING_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.15 met4 0.10
+DIODE_CELL := sky130_fd_sc_hd__diode_2
+FILL_CELLS := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+# GDS merge
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(foreach m,$(MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+
 
 export TOP THREADS PYTHON RESULTS FLOW_DIR NUM_FINGERS SDC_FUNC SDC_SHIFT TECH_LEF SC_LEF MACRO_LEFS \
     SLOW_LIBS FAST_LIBS TYPICAL_ONLY_MACROS DRIVER_CELL CLOCK_GATE_CELL SET_RC TRACKS_TCL SITE \
     FLOORPLAN_SETTINGS IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL TAP_CELL TAP_DISTANCE TIE_CELL MIN_ROW_SITES \
-    MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_PORT_ORDER PLACE_DENSITY PLACE_SEED READ_REGISTER_OFFSET
+    MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_PORT_ORDER PLACE_DENSITY PLACE_SEED READ_REGISTER_OFFSET \
+    CLOCK_ROOT_CELL CLOCK_BUFFER_CELLS CLOCK_BUFFER_PATTERN CLOCK_MAX_SLEW CLOCK_CLUSTER_SIZE CLOCK_TRUNK_LEVELS \
+    HOLD_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES

@@ -59,6 +59,9 @@ foreach {port insts} $domains {
     }
 }
 
+# the chains in shift order, a flip-flop a line, for the shift simulation
+set record [open $::env(RESULTS)/scan_chains.txt w]
+
 # chains by location: each domain is cut into strips of equal length from west to east, and each strip
 # is walked south to north and back
 set chain 0
@@ -97,6 +100,7 @@ foreach port $::env(SCAN_PORT_ORDER) {
         set length 0
         foreach group $order {
             foreach inst [lindex $group 2] {
+                puts $record "$chain $port [$inst getName]"
                 [$inst findITerm SCD] connect $source
                 set output [$inst findITerm Q]
                 set source [$output getNet]
@@ -128,4 +132,5 @@ foreach port $::env(SCAN_PORT_ORDER) {
     }
 }
 
+close $record
 write_db $::env(RESULTS)/5_scan_stitch.odb

@@ -1,0 +1,69 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(RESULTS)/6_detail_place.odb
+source $::env(FLOW_DIR)/timing.tcl
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+# the nets that a clock port reaches through this many levels of buffers
+proc trunk_nets {port levels} {
+    set nets [list [$port getNet]]
+    set level $nets
+    for {set i 1} {$i < $levels} {incr i} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match $::env(CLOCK_BUFFER_PATTERN) [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        lappend nets {*}$next
+        set level $next
+    }
+    return $nets
+}
+
+# one balanced tree for each clock, through the clock gates; sharper edges than the data nets get keep the
+# tree's cells from spreading their delay with load
+set_max_transition $::env(CLOCK_MAX_SLEW) -clock_path [all_clocks]
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
+    -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -balance_levels -apply_ndr none \
+    {*}$::env(CLOCK_TREE_OPTIONS)
+
+# the clk_core trunk from the southwest port to the first branches, on double width and spacing
+create_ndr -name CLOCK_TRUNK -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+set trunk [trunk_nets [$block findBTerm clk_core] $::env(CLOCK_TRUNK_LEVELS)]
+foreach net $trunk { assign_ndr -ndr CLOCK_TRUNK -net [$net getName] }
+puts "clock tree: [llength $trunk] clk_core trunk nets on the trunk rule"
+detailed_placement
+
+# the tree is built: ports now take the mean clock arrival, and timing is repaired against it
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $::env(RESULTS)/clock_latency_cts.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+write_db $::env(RESULTS)/7_clock_tree.odb
+write_def $::env(RESULTS)/7_clock_tree.def
+write_verilog $::env(RESULTS)/7_clock_tree.v
