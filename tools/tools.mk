@@ -32,3 +32,8 @@ export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
 
 # the simulator for the netlist checks; the scripts fill in {top} and {sources}
 NETLIST_SIMULATE = poppy sim -nospecify --threads 4 --top {top} -f {sources}
+
+# gate-level testbench runs with the kit models, from an unknown state
+GATE_SIM = poppy sim --top tb_rake_rx --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 --cache build/ihpcheck/cache
+GATE_SIM_RANDOM_START = -initreg random:11
+export GATE_SIM GATE_SIM_RANDOM_START
