@@ -6,7 +6,8 @@ LOGS := $(RESULTS)/logs
 NETLIST := $(RESULTS)/1_synth.v
 export NETLIST
 
-.PHONY: cases model-check all synth floorplan scan place stitch detail picture timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault \
+.PHONY: cases model-check all synth floorplan scan place stitch detail picture timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-netlist ihp-bench ihp-beats \
+    ihp-beats-fault ihp-endpoints ihp-endpoints-fault clock-report clock-report-placed clock-report-fault \
     check ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
     trial-f3 ihp clean-flow FORCE
 
@@ -169,9 +170,9 @@ gds: $(RESULTS)/final.gds
 
 # hand-off views: constraints by mode, a timing model for each corner, each in a session of its own, and the abstract
 $(RESULTS)/$(TOP)_func.sdc: $(RESULTS)/final.odb flow/write_sdc.tcl $(FLOW_COMMON)
-	$(call run,sdc_func,env MODE=func MODE_SDC=$(SDC_FUNC) $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
+	$(call run,sdc_func,env CORNER=slow MODE=func MODE_SDC=$(SDC_FUNC) $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
 $(RESULTS)/$(TOP)_shift.sdc: $(RESULTS)/final.odb flow/write_sdc.tcl $(FLOW_COMMON)
-	$(call run,sdc_shift,env MODE=shift MODE_SDC=$(SDC_SHIFT) $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
+	$(call run,sdc_shift,env CORNER=slow MODE=shift MODE_SDC=$(SDC_SHIFT) $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
 $(RESULTS)/$(TOP)_%.lib: $(RESULTS)/final.odb $(RESULTS)/$(TOP)_func.sdc flow/timing_model.tcl
 	$(call run,timing_model_$*,env CORNER=$* $(PLACE_AND_ROUTE) flow/timing_model.tcl)
 $(RESULTS)/$(TOP).lef: $(RESULTS)/final.odb flow/abstract.tcl
@@ -218,6 +219,76 @@ SIGNOFF_CONFIG := signoff/$(if $(filter rake_rx_ihp,$(VARIANT)),rake_rx_ihp,rake
 early: $(RESULTS)/6_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early-$(VARIANT)
 
+# clock insertion delay, skew and port registers at each corner, on the routed netlist with the sign-off run's
+# extracted parasitics
+CLOCK_REPORT_DIR := build/clockcheck
+CLOCK_REPORT_NETLIST ?= $(RESULTS)/final.v
+SIGNOFF_OUT ?= build/signoff-rake_rx
+CLOCK_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+CLOCK_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --top $(TOP) --sdc $(SDC_FUNC) --driver-cell $(DRIVER_CELL) \
+    --typical-only-macros '$(TYPICAL_ONLY_MACROS)' --liberty slow '$(SLOW_LIBS)' --liberty fast '$(FAST_LIBS)'
+CLOCK_ROUTED = --netlist $(CLOCK_REPORT_NETLIST) --spef slow $(CLOCK_SPEF_SLOW) --spef fast $(CLOCK_SPEF_FAST)
+
+clock-report: $(VIEW_FILES)
+	$(CLOCK_REPORT) $(CLOCK_ROUTED) --out $(CLOCK_REPORT_DIR)
+
+# the tree before routing, with parasitics estimated from placement
+CLOCK_PLACED_DEF ?= $(RESULTS)/7_clock_tree.def
+clock-report-placed: $(CLOCK_PLACED_DEF) $(VIEW_FILES)
+	$(CLOCK_REPORT) --estimate --def $(CLOCK_PLACED_DEF) --lef $(TECH_LEF) --lef $(SC_LEF) \
+	    $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --set-rc $(SET_RC) --out $(CLOCK_REPORT_DIR)/placed
+
+# the check must refuse a pclk leaf loaded with 2 pF, which moves its port registers off the mean
+CLOCK_FAULT_PIN := u_apb_bridge.pslverr*/CLK
+clock-report-fault: $(VIEW_FILES)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@$(CLOCK_REPORT) $(CLOCK_ROUTED) --fault '$(CLOCK_FAULT_PIN)=2.0' --out $(CLOCK_REPORT_DIR)/fault \
+	    > $(CLOCK_REPORT_DIR)/fault.txt; status=$$?; if [ $$status -ne 1 ]; then tail -5 $(CLOCK_REPORT_DIR)/fault.txt; \
+	    echo "clock-report-fault: exit $$status where a failed check was due"; exit 1; fi
+	@test $$(grep -cE "^(slow|fast) +pclk .* outside +u_apb_bridge\.pslverr" $(CLOCK_REPORT_DIR)/fault/port_registers.txt) -eq 2 || \
+	    { cat $(CLOCK_REPORT_DIR)/fault.txt; echo "clock-report-fault: the loaded pclk leaf was not named at both corners"; exit 1; }
+	@echo "clock-report-fault: the loaded pclk leaf is caught"
+
+# the IHP reference against the sky130 netlist: testbench, beats cycle for cycle, timed endpoints
+IHP_NETLIST := build/flow-rake_rx_ihp/1_synth.v
+SKY130_NETLIST := $(RESULTS)/final.v
+IHP_CHECK := build/ihpcheck
+
+ihp-netlist:
+	$(MAKE) VARIANT=rake_rx_ihp synth
+
+ihp-bench: ihp-netlist
+	$(PYTHON) scripts/compare_beats.py --ihp $(IHP_NETLIST) --test all --out $(IHP_CHECK)/bench
+
+ihp-beats: ihp-netlist $(SKY130_NETLIST)
+	$(PYTHON) scripts/compare_beats.py --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST) \
+	    --test workload --test apb --out $(IHP_CHECK)/beats
+
+# the beat comparison must refuse an IHP netlist with one symbol bit inverted
+ihp-beats-fault: ihp-netlist $(SKY130_NETLIST)
+	@mkdir -p $(IHP_CHECK)
+	@if $(PYTHON) scripts/compare_beats.py --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST) --test workload \
+	    --fault 'sym_data[0]' --out $(IHP_CHECK)/beats_fault > $(IHP_CHECK)/beats_fault.txt; then \
+	    echo "ihp-beats-fault: the comparison passed a bad netlist"; exit 1; fi
+	@grep "^workload: first beat difference" $(IHP_CHECK)/beats_fault.txt > /dev/null || \
+	    { cat $(IHP_CHECK)/beats_fault.txt; echo "ihp-beats-fault: the difference was not named"; exit 1; }
+	@echo "ihp-beats-fault: the inverted sym_data[0] is caught"
+
+ihp-endpoints: ihp-netlist $(SKY130_NETLIST) $(VIEW_FILES)
+	$(PYTHON) scripts/compare_endpoints.py --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST) --set-aside-scan \
+	    --mode func --mode shift --out $(IHP_CHECK)/endpoints
+
+# the endpoint comparison must refuse IHP constraints without the first set_max_delay
+ihp-endpoints-fault: ihp-netlist $(SKY130_NETLIST) $(VIEW_FILES)
+	@mkdir -p $(IHP_CHECK)
+	@if $(PYTHON) scripts/compare_endpoints.py --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST) --set-aside-scan \
+	    --fault --out $(IHP_CHECK)/endpoints_fault > $(IHP_CHECK)/endpoints_fault.txt; then \
+	    echo "ihp-endpoints-fault: the comparison passed a bad SDC"; exit 1; fi
+	@grep "endpoints constrained differently" $(IHP_CHECK)/endpoints_fault.txt > /dev/null || \
+	    { cat $(IHP_CHECK)/endpoints_fault.txt; echo "ihp-endpoints-fault: the difference was not named"; exit 1; }
+	@echo "ihp-endpoints-fault: the missing set_max_delay is caught"
+
 # the IHP reference: synthesis and its constraints
 early-ihp:
 	$(MAKE) VARIANT=rake_rx_ihp synth
@@ -242,11 +313,17 @@ cases:
 model-check:
 	$(PYTHON) model/check_model.py
 
-# the whole sign-off, outside CI; the IHP reference is a netlist and is judged as one
-signoff: flow
-	signoff run signoff/rake_rx.toml --out build/signoff-rake_rx
-	$(MAKE) VARIANT=rake_rx_ihp synth
-	signoff run signoff/rake_rx_ihp.toml --only lock,design,size --out build/signoff-rake_rx_ihp
+# the whole sign-off, outside CI, then the project's own checks; the IHP reference is a netlist and is judged
+# as one. Every part runs, and the target fails if any part failed.
+PROJECT_CHECKS := check-floorplan scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault clock-report \
+    clock-report-fault ihp-bench ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault
+signoff: gds handoff
+	status=0; \
+	signoff run signoff/rake_rx.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) VARIANT=rake_rx_ihp synth || status=1; \
+	signoff run signoff/rake_rx_ihp.toml --only lock,design,size --out build/signoff-rake_rx_ihp || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	exit $$status
 
 include tools/equivalence.mk
 

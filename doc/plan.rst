@@ -568,6 +568,29 @@ Clock gates sit on each finger's sample window, on each tap word of a finger
 searcher, and on the combiner's Walsh accumulator pairs and staging beats. ``test_mode`` opens every clock gate
 and bypasses the reset synchronizers.
 
+Clock trees
+-----------
+
+``clk_core`` enters at the southwest corner and drives one tree over the die,
+built after detailed placement and balanced through the clock gates, so that
+the registers behind a gate arrive with the ungated ones. The tree branches
+from the port by location in levels of ``clkbuf_16`` buffers, with leaf
+clusters of at most 40 sinks within 30 um and a slew aim of 0.4 ns at the slow
+corner, sharper than the data nets' 1.0 ns so that each stage keeps its delay.
+The short leaf wires hold the clock pins' slew at the typical corner to the
+sign-off's 150 ps. The nets of the first
+three levels from the port form the trunk to the centre of the die. They are
+routed on met3 and met4 under a rule of double width and double spacing. SRAM
+clock pins are sinks of the same tree as the registers that capture their read
+data. The tree's own skew is bounded at 0.5 ns, and the timing repair that
+follows takes the port budgets at the built tree's mean arrival. ``clk_fe`` and
+``pclk`` have small trees of their own beside their pins.
+
+Insertion delay and skew are measured by the project's clock script at both
+corners on the routed layout with extracted parasitics, without derates. The
+limits are 4.5 ns and 0.7 ns for ``clk_core``, with port registers within
+0.3 ns of the mean arrival.
+
 Floorplan
 ---------
 

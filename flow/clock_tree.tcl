@@ -27,12 +27,13 @@ proc trunk_nets {port levels} {
 }
 
 # one balanced tree for each clock, through the clock gates; sharper edges than the data nets get keep the
-# tree's cells from spreading their delay with load
+# tree's cells from spreading their delay with load, and small leaf clusters keep the leaf wires short
 set_max_transition $::env(CLOCK_MAX_SLEW) -clock_path [all_clocks]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
-    -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -balance_levels -apply_ndr none \
+    -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -apply_ndr none \
     {*}$::env(CLOCK_TREE_OPTIONS)
 
 # the clk_core trunk from the southwest port to the first branches, on double width and spacing

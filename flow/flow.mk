@@ -84,17 +84,21 @@ PLACE_DENSITY := 0.62
 PLACE_SEED := 1
 READ_REGISTER_OFFSET := 6
 
-# clock tree: root and tree cells, the slew aim at the sinks (ns), sinks per leaf, and the clk_core levels
-# from the port that take the trunk rule
+# clock tree: root and tree cells, the slew aim at the sinks (ns), sinks per leaf and the leaf's span (um),
+# and the clk_core levels from the port that take the trunk rule
 CLOCK_ROOT_CELL := sky130_fd_sc_hd__clkbuf_16
 CLOCK_BUFFER_CELLS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_BUFFER_PATTERN := sky130_fd_sc_hd__clkbuf_*
 CLOCK_MAX_SLEW := 0.4
 CLOCK_CLUSTER_SIZE := 40
+CLOCK_CLUSTER_DIAMETER := 30
 CLOCK_TRUNK_LEVELS := 3
 
-# hold margin of every repair from the clock tree on (ns)
+# hold margin of every repair from the clock tree on (ns), and the slew and capacitance margins of the repair
+# after routing (percent of the limits)
 HOLD_MARGIN := 0.1
+SLEW_MARGIN := 25
+CAP_MARGIN := 10
 
 # routing: capacity kept back on each layer for vias and pin access, antenna diode, fill
 ROUTING_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.15 met4 0.10
@@ -113,5 +117,5 @@ export TOP THREADS PYTHON RESULTS FLOW_DIR NUM_FINGERS SDC_FUNC SDC_SHIFT TECH_L
     SLOW_LIBS FAST_LIBS TYPICAL_ONLY_MACROS DRIVER_CELL CLOCK_GATE_CELL SET_RC TRACKS_TCL SITE \
     FLOORPLAN_SETTINGS IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL TAP_CELL TAP_DISTANCE TIE_CELL MIN_ROW_SITES \
     MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_PORT_ORDER PLACE_DENSITY PLACE_SEED READ_REGISTER_OFFSET \
-    CLOCK_ROOT_CELL CLOCK_BUFFER_CELLS CLOCK_BUFFER_PATTERN CLOCK_MAX_SLEW CLOCK_CLUSTER_SIZE CLOCK_TRUNK_LEVELS \
-    HOLD_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES
+    CLOCK_ROOT_CELL CLOCK_BUFFER_CELLS CLOCK_BUFFER_PATTERN CLOCK_MAX_SLEW CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_TRUNK_LEVELS \
+    HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES

@@ -1,8 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS)/final.odb
 set corner $::env(CORNER)
-define_corners $corner
-foreach lib $::env([string toupper $corner]_LIBS) { read_liberty -corner $corner $lib }
 
 # a driving cell would be counted into every arc of the model, so the top's own drivers are left to it
 set constraints [open $::env(RESULTS)/$::env(TOP)_func.sdc]

@@ -1,7 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS)/final.odb
-define_corners slow
-foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 
 # the mode's constraints with the port budgets taken at the built tree's mean arrival
 set ::clock_tree_built 1

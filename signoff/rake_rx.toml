@@ -345,3 +345,14 @@ reason = "test_mode bypasses the reset synchronizers in shift, so each reset inp
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "penable"]
 reason = "registers are 32-bit words at byte addresses, so paddr[1:0] are ignored, and a transfer starts at its setup phase and ends with pready, so penable is not read (doc/interface.rst, APB)"
+
+# the mutant flow rewrites the variable part-select stores of these two units as selects at a negative
+# offset, which its simulator evaluates wrongly, so that every run fails with no mutant on; they are
+# simulated as written and carry no mutant
+[[mutants.keep]]
+module = "finger"
+reason = "its variable part-select stores of est_i and est_q are rewritten by the mutant flow into selects that its simulator evaluates wrongly"
+
+[[mutants.keep]]
+module = "sample_frontend"
+reason = "its variable part-select store of assembly_next is rewritten by the mutant flow into a select that its simulator evaluates wrongly"
