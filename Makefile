@@ -6,13 +6,14 @@ LOGS := $(RESULTS)/logs
 NETLIST := $(RESULTS)/1_synth.v
 export NETLIST
 
-.PHONY: cases model-check all synth floorplan scan place stitch detail picture timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-netlist ihp-bench ihp-beats \
+.PHONY: cases model-check all synth floorplan scan place stitch detail picture picture-routed timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-netlist ihp-bench ihp-beats \
     ihp-beats-fault ihp-endpoints ihp-endpoints-fault clock-report clock-report-placed clock-report-fault \
     check ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
     trial-f3 ihp clean-flow FORCE
 
 all: flow
 
+# Files that a stage writes beside its database have an empty recipe, so that make reads their new dates.
 # A stage runs again when the content of its inputs changes, not their dates: each stage's
 # .inputs file holds their checksums, and the tool settings that it reads, and is rewritten only when one of them differs.
 define inputs
@@ -80,6 +81,7 @@ $(eval $(call inputs,6_detail_place,$(RESULTS)/5_scan_stitch.odb $(FLOW_COMMON) 
 $(RESULTS)/6_detail_place.odb: $(RESULTS)/6_detail_place.inputs
 	$(call run,6_detail_place,$(PLACE_AND_ROUTE) flow/detail_place.tcl)
 $(RESULTS)/6_detail_place.def $(RESULTS)/6_detail_place.v: $(RESULTS)/6_detail_place.odb
+	@:
 detail: $(RESULTS)/6_detail_place.odb
 
 # clock trees, and timing repaired on them
@@ -99,6 +101,7 @@ $(eval $(call inputs,9_detail_route,$(RESULTS)/8_global_route.odb $(FLOW_COMMON)
 $(RESULTS)/9_detail_route.odb: $(RESULTS)/9_detail_route.inputs
 	$(call run,9_detail_route,$(PLACE_AND_ROUTE) flow/detail_route.tcl)
 $(RESULTS)/9_detail_route.v $(RESULTS)/route_drc.rpt $(RESULTS)/route_timing.txt: $(RESULTS)/9_detail_route.odb
+	@:
 route: $(RESULTS)/9_detail_route.odb
 
 # router DRC markers and negative slack pass only where signoff/pending lists them
@@ -159,6 +162,7 @@ $(eval $(call inputs,10_finish,$(RESULTS)/9_detail_route.odb $(FLOW_COMMON) flow
 $(RESULTS)/final.odb: $(RESULTS)/10_finish.inputs
 	$(call run,10_finish,$(PLACE_AND_ROUTE) flow/finish.tcl)
 $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.sdc $(RESULTS)/final.spef: $(RESULTS)/final.odb
+	@:
 finish: $(RESULTS)/final.odb
 
 # the layout with the cells' and macros' drawn views
@@ -186,6 +190,11 @@ handoff: $(HANDOFF)
 $(RESULTS)/placed.png: $(RESULTS)/6_detail_place.def flow/picture.tcl
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit flow/picture.tcl)
 picture: $(RESULTS)/placed.png
+
+# picture of the routed layout
+$(RESULTS)/routed.png: $(RESULTS)/final.def flow/picture.tcl
+	$(call run,picture_routed,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit flow/picture.tcl)
+picture-routed: $(RESULTS)/routed.png
 
 # placed timing at each corner
 $(RESULTS)/timing_%.txt: $(RESULTS)/6_detail_place.odb flow/report_timing.tcl $(FLOW_COMMON)
@@ -317,7 +326,7 @@ model-check:
 # as one. Every part runs, and the target fails if any part failed.
 PROJECT_CHECKS := check-floorplan scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault clock-report \
     clock-report-fault ihp-bench ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault
-signoff: gds handoff
+signoff: gds handoff picture-routed
 	status=0; \
 	signoff run signoff/rake_rx.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) VARIANT=rake_rx_ihp synth || status=1; \
