@@ -19,6 +19,10 @@ options = technology.load_layout_options
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = args.lef
 
+# placement blockages and regions have no layer in the kit's map, and would land on a numbered one
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.cell(args.top)
