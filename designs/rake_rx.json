@@ -13,10 +13,10 @@
     {"port": "presetn", "active": "low", "sync": false}
   ],
   "bench": {"top": "tb_rake_rx", "files": ["tb/tb_apb_monitor.sv", "tb/tb_symbol_monitor.sv", "tb/tb_rake_rx.sv"], "inc": [], "data": ["tests/cases"],
-            "timescale": "1ns/1ps", "seconds": 112,
+            "timescale": "1ns/1ps", "seconds": 150,
             "plusargs": ["+test=workload", "+test=offsets", "+test=reassign", "+test=config", "+test=tagerr", "+test=backpressure",
                          "+test=apb", "+test=resets", "+test=crossing", "+test=phase",
-                         "+test=random_start +verilator+rand+reset+2 +verilator+seed+11"]},
+                         "+test=random_start +verilator+rand+reset+2 +verilator+seed+11", "+test=manager"]},
   "spec": "doc/plan.rst",
   "model": "model/rake_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],

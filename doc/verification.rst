@@ -136,7 +136,9 @@ by a pseudo-random generator that is the same in every simulator.
    * - ``workload``
      - case ``workload`` with ``sym_ready`` high; prints ``FIGURE symbol_cycles``,
        the ``clk_core`` cycles between the first and last period starts divided by
-       16 per period
+       16 per period; after the case, a slew applied at frame 3583 takes finger 0
+       to a delay of 2 or 3, which drops it, and moves fingers 1 and 2 by twice
+       the slew
      - R3
    * - ``offsets``, ``reassign``, ``config``, ``tagerr``
      - the cases of those names, every beat and every ``read`` line checked;
@@ -150,8 +152,8 @@ by a pseudo-random generator that is the same in every simulator.
      - S5
    * - ``apb``
      - reset values, unmapped addresses, three patterns per field with every
-       register compared after each write, refused writes, counters counted and
-       cleared
+       register compared after each write, refused writes, counters counted,
+       read twice to show that a read does not clear them, and cleared
      -
    * - ``resets``
      - ``presetn`` in traffic, ``rst_core_n`` in the first dwell followed by the
@@ -162,7 +164,9 @@ by a pseudo-random generator that is the same in every simulator.
    * - ``crossing``
      - an access during a core reset, and each reset, alone and together, in
        every ``pclk`` and ``clk_core`` cycle of a write and of a read; a write
-       lands whole or not at all and in no other register
+       lands whole or not at all and in no other register; last, an access
+       right after a ``presetn`` release ends exactly two ``pclk`` cycles sooner
+       with ``test_mode`` high, because the two-stage synchronizer is bypassed
      - S2
    * - ``phase``
      - 84 core resets, each with the stream one ``clk_core`` period later; after
@@ -172,19 +176,144 @@ by a pseudo-random generator that is the same in every simulator.
    * - ``random_start``
      - case ``short`` from a random start state
      - R6
+   * - ``manager``
+     - the finger manager at its registers, on a stream that the testbench
+       builds (below); the ``FINGER`` and ``SAVED_VALID`` reads of the table
+       below
+     -
+
+The ``manager`` run needs no model case. Its stream, built by the testbench,
+holds up to three paths without noise. A path sends only its PN chips times its
+amplitude, at PN offset 0 and alike on both antennas and all carriers, so that
+chip ``T`` of a path at delay ``d`` half-chips is sample ``2T + d`` and the
+samples of the other parity get nothing from it. The testbench computes the
+energy of every hypothesis of the first dwell with the specification's formula
+and writes the weakest path's energy into both thresholds, so that this path is
+found only when its energy comes out exact. Before the stream, ``DWELL`` is set
+to 1, ``DROP_COUNT`` to 1, ``TRACK_THRESH`` to 0x1000 and ``MU_SHIFT`` to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream periods
+     - path 0
+     - path 1
+     - path 2
+   * - amplitude
+     - 36
+     - 26
+     - 16
+   * - 0 to 1,099
+     - 100
+     - 140
+     - 180
+   * - 1,100 to 2,299
+     - absent
+     - 141
+     - absent
+   * - 2,300 to 3,299
+     - absent
+     - absent
+     - absent
+   * - 3,300 on
+     - absent
+     - absent
+     - 180
+
+Stream period ``k`` is taken by frame ``k``. The accesses in traffic are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - access and expected value
+   * - 1,600
+     - fingers 0 to 2 active and included at 100, 140 and 180 with no miss, the
+       other ``FINGER`` registers 0, ``SAVED_VALID`` 0, then ``DROP_COUNT``
+       written to 2 for the decisions from frame 3583 on
+   * - 2,200
+     - finger 1 at 141, moved later by its early-late metric at ``c = 1624``,
+       then ``CTRL`` written to 0x3 (tracking off from frame 2559)
+   * - 2,620
+     - fingers 0 and 2 dropped, finger 1 active with no miss, ``SAVED_VALID``
+       0x3 (the two saves take sets 0 and 1)
+   * - 2,700
+     - ``PN_OFFSET1`` written to 1 and both thresholds to 0x20000, because
+       carrier 1 then shows path 2 at 128 half-chips less with a third of its
+       energy
+   * - 3,640
+     - the offset change dropped every finger and discarded the decision in
+       which finger 1 missed, so fingers 0 to 2 are inactive with no miss and
+       ``SAVED_VALID`` is 0
+   * - 4,625
+     - finger 0 active at 180, finger 1 inactive at 141, both with no miss,
+       ``SAVED_VALID`` 0
 
 Not covered at the ports: counter saturation at 65,535 (too long to reach), a
 counter clear in the same cycle as a counted event, an APB write aimed at the
 apply frame's edge, and the exclusion of a finger until its window is full (R2),
 which is an assertion inside the finger. R5 is an assertion in the searcher.
-``test_mode`` and the scan inputs are held at 0.
+The scan inputs are held at 0, and ``test_mode`` is raised only in the last
+check of the ``crossing`` run. Tap contents are seen only through the symbols of
+the model cases, in which one finger at a time saves or loads a set, so an
+assignment with two saves, a save and a load, or two loads is checked at the
+registers only. No model case has a fourth finger, and no dwell longer than one
+half-slot reaches an assignment (the one in ``config`` is discarded by the slew).
 
 Run time
 ~~~~~~~~
 
-The eleven runs took 93 s together in the sign-off's bench check at four fingers
-(commit ``7988926``) and about 19 s in the four-state simulator, against an aim
-of 40 s. The
-RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every model
-case needs at least 1,535 frames before its first finger assignment, so the model
-cases cannot be shortened much.
+The twelve runs took 108 s together in the sign-off's bench check at four
+fingers, against an aim of 40 s, and the ``manager`` run took 18 s of that. The
+eleven runs before it took 93 s (commit ``7988926``) and about 19 s in the
+four-state simulator. The times move by about 10% with the load of the machine.
+The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+model case needs at least 1,535 frames before its first finger assignment, so
+the model cases cannot be shortened much. The ``manager`` run needs 4,640
+frames, because each of its four decisions comes one half-slot after the last.
+
+Netlist checks
+--------------
+
+The sign-off runs the testbench on the synthesized and the routed netlist. The
+project's own checks cover what it does not, each with a make target and a
+fault target that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlist
+     - check
+     - fault that it must catch
+   * - ``scan-shift``
+     - routed
+     - a distinct sequence through all 16 chains with ``scan_en`` and
+       ``test_mode`` high and the resets released; every ``scan_out`` follows
+       its ``scan_in`` after exactly the chain length that the stitch stage
+       recorded, and every recorded flip-flop holds the bit that its position
+       predicts
+     - a chain cut short, two flip-flops exchanged in the record
+   * - ``reset-unknowns``
+     - routed, four states from an unknown start
+     - each reset alone and all together, each held for its minimum length;
+       from that length plus three cycles of the slowest clock that the reset
+       reaches, ``sym_valid``, ``pready`` and ``pslverr`` are known in every
+       cycle, and ``sym_data`` and ``prdata`` while they are qualified
+     - ``pready``'s register without its reset
+   * - ``ihp-bench``
+     - IHP, synthesized
+     - all twelve runs of the testbench with the IHP kit's models
+     -
+   * - ``ihp-beats``
+     - IHP and sky130 routed
+     - every beat and APB response of the ``workload`` and ``apb`` runs in the
+       same ``clk_core`` cycle on both netlists
+     - an IHP netlist with ``sym_data[0]`` inverted
+   * - ``ihp-endpoints``
+     - IHP and sky130 routed
+     - the same timed endpoints with the same checks and exceptions under both
+       kits' constraints, in both modes, scan pins aside
+     - IHP constraints without the first ``set_max_delay``
+
+The netlist simulations have no cell delays, so they say nothing of timing.
