@@ -8,7 +8,7 @@ export NETLIST
 
 .PHONY: cases model-check all synth floorplan scan place stitch detail picture picture-routed timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-netlist ihp-bench ihp-beats \
     ihp-beats-fault ihp-endpoints ihp-endpoints-fault clock-report clock-report-placed clock-report-fault \
-    check ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
+    check ci-function ci-flow ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
     trial-f3 ihp clean-flow FORCE
 
 all: flow
@@ -308,12 +308,22 @@ ihp: early-ihp
 trial-f3:
 	$(MAKE) VARIANT=rake_rx-f3 detail counts timing check-floorplan
 
-# what CI runs at every landing
-check: model-check ci-bench counts flow check-floorplan check-floorplan-fault early early-ihp route check-route \
-    check-route-fault equivalence
+# what CI runs at every landing: the sign-off of the RTL and bench beside the flow at full size through
+# detailed routing, each a serial chain of its own
+CI_FUNCTION := model-check ci-bench
+CI_FLOW := counts flow check-floorplan check-floorplan-fault early early-ihp route check-route check-route-fault \
+    equivalence
+check:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) -j1 $(CI_FUNCTION)
+
+ci-flow:
+	$(MAKE) -j1 $(CI_FLOW)
 
 ci-bench:
-	signoff run signoff/rake_rx.toml --only lock,design,bench,coverage --out build/signoff-ci
+	signoff run signoff/rake_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # reference model and cases
 cases:
