@@ -82,7 +82,8 @@ First review
      - serious
      - Every port-1 input is tied; macros stay 20 um inside the core and 60 um
        apart.
-     - floorplan check; routed layout with no unconnected macro pin
+     - floorplan check; sign-off macros check on the routed layout, 11 of 11
+       (run full-2)
    * - R9
      - Rows of four 512-word macros needed a core over 3,000 um wide, reached
        only above about 0.97 mm2 of cells.
@@ -94,19 +95,22 @@ First review
        reached.
      - serious
      - Macros are never rotated.
-     - floorplan check (orientations), sign-off grid and macros checks
+     - floorplan check (orientations), sign-off grid and macros checks, both
+       passing on the routed layout (run full-2)
    * - R11
      - A flat 90,000-cell flow was expected to need hours to route, against a
        30-minute CI aim.
      - serious, not accepted
-     - No change; the run time is measured and recorded in ``runs/``.
-     - CI log of the full-size flow
+     - No change; the run time is measured and recorded in ``runs/``. The flow
+       routes the full design in about ten minutes.
+     - CI log of the full-size flow (``runs/004-ci.rst``, ``runs/007-ci-routed.rst``)
    * - R12
      - Sign-off holds port registers within 0.5 ns of the mean clock arrival,
        tighter than the 0.7 ns skew budget.
      - minor
      - The tree places port registers within 0.3 ns of the mean.
-     - sign-off clocks check, skew script
+     - sign-off clocks check and ``make clock-report``: port registers within
+       0.191 ns of the mean at ss_100C_1v60 (run full-2)
 
 Second review
 -------------

@@ -75,6 +75,30 @@ a transition limit on every net, and sign-off lists the pins under
 Hand-off views
 --------------
 
-The netlist and constraints of both builds come from ``make flow`` and
-``make VARIANT=rake_rx_ihp synth``. The sky130 GDS, LEF, Liberty and SPEF need the
-clock tree and routing stages, which the flow does not have yet.
+``make handoff`` builds the sky130 views in ``build/flow-rake_rx/``. Each timing
+model is written in a session that loads its corner alone, so that the fast
+model carries no slow delays, and without the port driving cells, which the top
+supplies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``final.gds``, with the cells' and SRAMs' drawn layouts
+   * - abstract
+     - ``rake_rx.lef``
+   * - timing models
+     - ``rake_rx_slow.lib`` (ss_100C_1v60), ``rake_rx_fast.lib`` (ff_n40C_1v95)
+   * - netlist
+     - ``final.v``, and ``final_power.v`` with supply connections
+   * - parasitics
+     - ``final.spef``, from the flow's extraction rules
+   * - constraints
+     - ``rake_rx_func.sdc``, ``rake_rx_shift.sdc``, with the port budgets taken at
+       the built tree's mean arrival
+
+The supplies are ``VPWR`` and ``VGND``, with pins on the met5 straps, which run
+east and west at a 40.8-um pitch. The top feeds them at both ends of each strap.
+The IHP reference is a netlist only (``make VARIANT=rake_rx_ihp synth``).

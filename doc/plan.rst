@@ -618,7 +618,9 @@ must run north and south under the met5 straps).
        RAM's pin face and the energy RAM next to it
      - pin faces towards each other
 
-The logic fills the central band. The sample front end and the searcher sit at
+The channel between the energy RAMs carries their pins' wires and those of the
+symbol ports, so global placement keeps logic out of it, and only the RAMs'
+read registers are placed there. The logic fills the central band. The sample front end and the searcher sit at
 the west end beside the sample pins, the fingers in two rows in the middle, and
 the finger manager and combiner at the east end beside the energy and tap RAMs
 and the symbol pins. The APB bridge and register file sit under the north

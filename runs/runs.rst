@@ -1,9 +1,14 @@
 Runs
 ====
 
+The RTL is frozen at commit ``ae03a62``, its last change. A later change to
+``rtl/`` names the report, review finding or failing test that calls for it, and
+CI runs the coverage check from the freeze on.
+
 One line a run that decided something. Slacks are at ss_100C_1v60 (setup) and
-ff_n40C_1v95 (hold) in the functional mode, with parasitics estimated from
-placement. Overflow and DRC counts need routing and are not measured yet.
+ff_n40C_1v95 (hold) in the functional mode. Up to ci-1 the parasitics are
+estimated from placement; from routed-1 on they are extracted, by the flow's
+rules for routed-1 and by the sign-off for full-1 and full-2.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +79,58 @@ placement. Overflow and DRC counts need routing and are not measured yet.
      - 55.9%
      - 3,034 x 2,176
      - ``004-ci.rst``
+   * - routed-1
+     - 402b750
+     - 4
+     - detailed routing, GDS
+     - 89,701
+     - +0.118
+     - 0
+     - +0.148
+     - 56.0% at the floorplan
+     - 3,030 x 2,173
+     - ``005-routed.rst``
+   * - full-1
+     - 402b750
+     - 4
+     - whole sign-off, stopped in DRC
+     - 89,701
+     - see routed-1
+     - 0
+     - see routed-1
+     - 56.0% at the floorplan
+     - 3,030 x 2,173
+     - ``005-routed.rst``
+   * - full-2
+     - 4ae6de0
+     - 4
+     - whole sign-off, both modes, every corner
+     - 89,701
+     - +0.117
+     - 0
+     - +0.116
+     - 56.0% at the floorplan
+     - 3,030 x 2,173
+     - ``005-routed.rst``, ``signoff.csv``
+   * - mut-2
+     - ec496d2
+     - 4
+     - mutant check on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``006-mutants.rst``
+   * - ci-3
+     - 6375acd
+     - 4
+     - CI: function checks and flow through detailed routing, 1,103 s
+     - 89,701
+     - +0.101 (flow's extraction)
+     - 0
+     - +0.130 (flow's extraction)
+     - 56.0% at the floorplan
+     - 3,030 x 2,173
+     - ``007-ci-routed.rst``

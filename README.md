@@ -10,81 +10,103 @@ macros hold the chip history, the search energies and the saved taps. The block
 is built on sky130 (sky130_fd_sc_hd) and the same RTL builds the IHP SG13G2
 reference netlist.
 
-![placed layout at four fingers](doc/img/placed.png)
+![routed layout at four fingers](doc/img/routed.png)
 
-The picture is the placed design of run sized-f4 (`make picture`, scaled down):
-chip buffers in the north and south rows, tap RAMs at their east ends, energy RAMs
-on the east edge, logic in the central band.
+The picture is the routed layout of run full-2 (`make picture-routed`, scaled
+down): chip buffers in the north and south rows, tap RAMs at their east ends,
+energy RAMs on the east edge, logic in the central band, and the symbol channel
+between the energy RAMs kept free of logic.
 
 ## Targets and results
 
+Figures of run full-2 (commit 4ae6de0) unless the run column says otherwise.
+Timing is the sign-off's, on its own extraction, with 5% OCV and the
+specification's clock uncertainty.
+
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.29 ns uncertainty | slack >= 0 | +0.289 ns placed, no clock tree | reset-bypass |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.120 ns placed | reset-bypass |
-| cells | about 90,000 | 89,701 at 4 fingers | sized-f4 |
-| symbol rate | <= 84 clk_core cycles per symbol and carrier | 84 (`FIGURE symbol_cycles`) | sign-off bench at four fingers, commit 7988926 |
-| outline | 1.4:1 | 3,034 x 2,176 um (1.394:1) | sized-f4 |
-| starting utilization | 56% | 55.9% | sized-f4 |
-| RTL coverage | 90% lines and branches | 98.2% lines, 97.4% branches | sign-off coverage at four fingers, commit 7988926 |
-| equivalence, placed netlist to RTL | proved | equivalent, four fingers | CI run ci-1 |
-| clock-domain crossings | every crossing listed and structured | 9 of 9 entries on the placed layout | reset-bypass |
-| insertion delay, skew | <= 4.5 ns, <= 0.7 ns | not measured, no clock tree yet | |
-| IR drop | <= 3% per rail | not measured | |
-| DRC, LVS | clean | not run, no GDS yet | |
+| setup, ss_100C_1v60, both modes | slack >= 0 | +0.117 ns func, +1.679 ns shift | full-2 |
+| hold, ff_n40C_1v95, both modes | slack >= 0 | +0.116 ns in both modes (+0.518 ns at ss) | full-2 |
+| cells | about 90,000 | 89,701 synthesized at 4 fingers | sized-f4 |
+| symbol rate | <= 84 clk_core cycles per symbol and carrier | 84 (`FIGURE symbol_cycles`) | ci-3 |
+| clk_core insertion delay | <= 4.5 ns at every corner | 4.877 ns at ss_100C_1v60 (a miss), 1.766 ns at ff_n40C_1v95 | full-2, `make clock-report` |
+| clk_core skew | <= 0.7 ns | 0.519 ns at ss_100C_1v60, 0.178 ns at ff_n40C_1v95 | full-2, `make clock-report` |
+| port registers | within 0.3 ns of the mean arrival | within 0.191 ns | full-2, `make clock-report` |
+| outline | 1.4:1 | 3,030 x 2,173 um (1.394:1) | full-2 |
+| utilization | 56% at the floorplan | 56.0% at the floorplan, 62% after the repairs of global routing | full-2 |
+| IR drop | <= 3% per rail | 0.30% on VPWR, 0.29% on VGND | full-2 |
+| routing | no overflow, no marker | no overflow, 0 markers | full-2 |
+| DRC, LVS | clean | LVS clean; DRC not finished when this was written | full-2 |
+| RTL coverage | 90% lines and branches | 98.6% lines, 97.9% branches | ci-3 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | ci-3 |
+| equivalence, routed netlist to RTL | proved | equivalent | full-2 (sign-off) and ci-3 |
+| scan chains | 16 chains shift end to end | 16 of 16 on the final netlist | `make scan-shift` |
+| control outputs after reset | never unknown | 5 of 5 resets pass on the final netlist | `make reset-unknowns` |
+| IHP reference | bench passes; same beats and endpoints | 11 of 11 runs; beats and endpoints equal | `make ihp-bench ihp-beats ihp-endpoints` |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each.
+Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each, and the
+sign-off's main figures in [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-Closed: the specification, the bit-exact model and its cases, the RTL of every
-unit at full size, the testbench (eleven runs, all passing on the RTL), the
-constraints of both modes, and the flow from synthesis through scan stitching and
-detailed placement, which meets timing at the slow corner. The placed layout
-passes the early sign-off (constraints, exceptions, taps) and the floorplan check.
-The IHP reference synthesizes with no unmapped cells and passes its early
-sign-off on the netlist.
-
-Open, each listed in `signoff/pending`:
-
-- clock trees, routing, GDS and every sign-off check that needs them;
-- the testbench runs take about 93 s together in the sign-off's simulator,
-  against an aim of 40 s (`doc/verification.rst`, Run time);
-- mutants (a fault of the sign-off command): its mutant flow rewrites two
-  variable part-select stores of the RTL as selects at a negative offset, which
-  its simulator evaluates wrongly, so the run with no mutant fails at the first
-  finger assignment and no mutant is drawn. The same rewritten Verilog passes
-  every run in the four-state simulator, and the RTL as written passes in both;
-  that stands in until the command is mended. The design is not changed to
-  avoid the construct.
-- the units are not fenced into the bands that the plan gives them, and the
-  IHP endpoint and cycle comparisons are not written yet.
-
 The design is not signed off.
+
+Closed: the specification, the bit-exact model and its cases, the RTL of every
+unit at full size (frozen at commit ae03a62), the testbench, the constraints of
+both modes, and the flow from synthesis to GDS and the hand-off views under
+make. The IHP reference synthesizes and passes the testbench, with the same
+beats and timed endpoints as the sky130 netlist.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- `clk_core` insertion delay: 4.877 ns at ss_100C_1v60 on the routed layout,
+  against 4.5 ns (`make clock-report`). Skew and port registers pass. The
+  deepest registers sit behind six levels of the tree, a clock gate and two
+  levels below it, and the tree delays the ungated registers to match. A
+  hand-placed trunk, the tree builder's slew, cluster and skew settings and a
+  wider trunk rule did not bring it under the limit (`runs/005-routed.rst`).
+- The testbench's twelve runs take about 108 s together in the sign-off's
+  simulator, against an aim of 40 s (`doc/verification.rst`, Run time).
+- Mutants: the bars are met (26 of 30, 15 of 20, run mut-2), but `finger` and
+  `sample_frontend` carry no mutant. The sign-off command's mutant flow rewrites
+  their variable part-select stores into selects that its own simulator
+  evaluates wrongly, a fault of the command; the design is not changed for it.
+  Nine survivors are listed in `runs/006-mutants.rst`.
+- The sign-off's register check reports the searcher's PN load strobes and
+  generators as different from the RTL. eqcheck proves the routed netlist equal
+  to the RTL and the netlist passes every bench run, so they are listed under
+  `[[retimed]]` and rest on random runs there.
+- Units are not fenced into the plan's bands, and the clock tree follows the
+  tree builder's branches rather than taps placed by hand at the centres of the
+  regions. The SRAMs have typical timing views only, so their paths are
+  estimates at the slow and fast corners.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make check` | what CI runs: sign-off of the bench, the flow to detailed placement at full size, the floorplan and scan check and its fault test, early sign-off of the placed layout and of the IHP netlist, the three-finger floorplan, equivalence of the netlist with the RTL |
-| `make flow` | synthesis to detailed placement and the picture, in `build/flow-rake_rx/` |
+| `make check` | what CI runs: the sign-off of the RTL and bench (lock, design, bench, coverage, mutants) beside the flow at full size through detailed routing, the floorplan and route checks with their fault tests, early sign-off of the placed layout and of the IHP netlist, equivalence of the routed netlist with the RTL |
+| `make gds handoff` | synthesis to GDS and the hand-off views, in `build/flow-rake_rx/` |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (clock report, scan shift, reset check, IHP comparisons, each with its fault test); outside CI |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make signoff` | the whole sign-off (outside CI) |
 
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
-checkout it took 923 s (run ci-1 in `runs/runs.rst`).
+checkout it took 1,103 s (run ci-3 in `runs/runs.rst`).
 
 Needed on the machine: the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, Python 3 with
-NumPy, and the sky130A and ihp-sg13g2 kits under `$PDK_ROOT`. `build/` may be a
-link to a larger disk.
+[tools/README.rst](tools/README.rst), OpenROAD and OpenSTA, KLayout's Python
+module, Yosys, Verilator, Python 3 with NumPy, and the sky130A and ihp-sg13g2
+kits under `$PDK_ROOT`. `build/` may be a link to a larger disk.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with frame, units, memories,
-  clocks, resets, floorplan and unit interfaces.
+  clocks, clock trees, resets, floorplan and unit interfaces.
 - [doc/interface.rst](doc/interface.rst): ports, registers and concurrent requests.
-- [doc/verification.rst](doc/verification.rst): model, case files and bench runs.
+- [doc/verification.rst](doc/verification.rst): model, case files, bench runs and
+  netlist checks.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what
   covers them.
+- [doc/integration.rst](doc/integration.rst): differences between the sky130 and
+  IHP builds, and the hand-off views.
