@@ -1,6 +1,9 @@
 include = "signoff/rake_rx.limits.toml"
 design = "designs/rake_rx.json"
 
+# the kit's DRC deck takes over 90 minutes on this 3 x 2.2 mm die, the time-out at the default patience
+patience = 8
+
 [vars]
 driver = "sky130_fd_sc_hd__buf_4"
 results = "build/flow-rake_rx"
