@@ -97,9 +97,12 @@ Second whole sign-off
 ---------------------
 
 Run ``full-2`` took the layout of commit ``4ae6de0`` (the fixes above) through
-the whole sign-off in both modes and at every corner. Every check that it ran
-to the end passed but mutants, whose figures are those of the testbench before
-the ``manager`` run. The project's clock report on the same layout, with the
+the whole sign-off in both modes and at every corner. Its verdict was SIGNOFF
+FAIL, on DRC alone: the kit's KLayout deck had not finished after the check's
+90-minute time-out, about two thirds through its rules. Every other check passed,
+LVS among them, except mutants, whose figures are those of the testbench before
+the ``manager`` run (it passes in ci-3). The check lines are in
+``full-2-signoff.txt``. The project's clock report on the same layout, with the
 run's extraction, measures:
 
 .. list-table::

@@ -36,7 +36,7 @@ specification's clock uncertainty.
 | utilization | 56% at the floorplan | 56.0% at the floorplan, 62% after the repairs of global routing | full-2 |
 | IR drop | <= 3% per rail | 0.30% on VPWR, 0.29% on VGND | full-2 |
 | routing | no overflow, no marker | no overflow, 0 markers | full-2 |
-| DRC, LVS | clean | LVS clean; DRC not finished when this was written | full-2 |
+| DRC, LVS | clean | LVS clean; DRC not finished within its 90-minute time-out | full-2 |
 | RTL coverage | 90% lines and branches | 98.6% lines, 97.9% branches | ci-3 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | ci-3 |
 | equivalence, routed netlist to RTL | proved | equivalent | full-2 (sign-off) and ci-3 |
@@ -44,8 +44,9 @@ specification's clock uncertainty.
 | control outputs after reset | never unknown | 5 of 5 resets pass on the final netlist | `make reset-unknowns` |
 | IHP reference | bench passes; same beats and endpoints | 11 of 11 runs; beats and endpoints equal | `make ihp-bench ihp-beats ihp-endpoints` |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each, and the
-sign-off's main figures in [runs/signoff.csv](runs/signoff.csv).
+Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each, the
+sign-off's main figures in [runs/signoff.csv](runs/signoff.csv) and the check
+lines of run full-2 in [runs/full-2-signoff.txt](runs/full-2-signoff.txt).
 
 ## Status
 
@@ -59,6 +60,11 @@ beats and timed endpoints as the sky130 netlist.
 
 Open, each listed in `signoff/pending` with its figure:
 
+- DRC: the kit's KLayout deck had not finished on the full GDS after the
+  sign-off's 90-minute time-out in run full-2, so the check failed without a
+  result. Every other check of that run passed but mutants, which passed in CI
+  once the testbench had its twelfth run. The time-out is now longer
+  (`patience = 8`), and DRC needs a completed run.
 - `clk_core` insertion delay: 4.877 ns at ss_100C_1v60 on the routed layout,
   against 4.5 ns (`make clock-report`). Skew and port registers pass. The
   deepest registers sit behind six levels of the tree, a clock gate and two
