@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Runs the testbench on the IHP and sky130 netlists and compares their output beats cycle for cycle."""
 import argparse
+import json
 import os
 import re
 import shlex
@@ -11,8 +12,10 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 
-TESTS = ["workload", "offsets", "reassign", "config", "tagerr", "backpressure", "apb", "resets",
-         "crossing", "phase", "random_start"]
+
+# the runs that the design's bench entry lists
+with open(os.path.join(ROOT, "designs", "rake_rx.json")) as design:
+    TESTS = [re.match(r"\+test=(\w+)", entry).group(1) for entry in json.load(design)["bench"]["plusargs"]]
 BENCH = ["tb/tb_apb_monitor.sv", "tb/tb_symbol_monitor.sv", "tb/tb_rake_rx.sv", "tb/tb_netlist_trace.sv"]
 
 

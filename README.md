@@ -42,7 +42,7 @@ specification's clock uncertainty.
 | equivalence, routed netlist to RTL | proved | equivalent | full-2 (sign-off) and ci-3 |
 | scan chains | 16 chains shift end to end | 16 of 16 on the final netlist | `make scan-shift` |
 | control outputs after reset | never unknown | 5 of 5 resets pass on the final netlist | `make reset-unknowns` |
-| IHP reference | bench passes; same beats and endpoints | 11 of 11 runs; beats and endpoints equal | `make ihp-bench ihp-beats ihp-endpoints` |
+| IHP reference | bench passes; same beats and endpoints | 12 of 12 runs; beats and endpoints equal | `make ihp-bench ihp-beats ihp-endpoints` |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each, the
 sign-off's main figures in [runs/signoff.csv](runs/signoff.csv) and the check
