@@ -37,3 +37,6 @@ NETLIST_SIMULATE = poppy sim -nospecify --threads 4 --top {top} -f {sources}
 GATE_SIM = poppy sim --top tb_rake_rx --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 --cache build/ihpcheck/cache
 GATE_SIM_RANDOM_START = -initreg random:11
 export GATE_SIM GATE_SIM_RANDOM_START
+
+# RTL testbench runs of the unit mutants, one thread each
+export RTL_SIM = poppy sim --top tb_rake_rx --timescale 1ns/1ps --threads 1 --build-threads 1
