@@ -9,7 +9,7 @@ export NETLIST
 .PHONY: cases model-check all synth floorplan scan place stitch detail picture picture-routed timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-netlist ihp-bench ihp-beats \
     ihp-beats-fault ihp-endpoints ihp-endpoints-fault clock-report clock-report-placed clock-report-fault \
     check ci-function ci-flow ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
-    trial-f3 ihp clean-flow FORCE
+    trial-f3 ihp clean-flow check-handoff check-handoff-fault check-handoff-ihp FORCE
 
 all: flow
 
@@ -172,19 +172,116 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py
 	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)))
 gds: $(RESULTS)/final.gds
 
-# hand-off views: constraints by mode, a timing model for each corner, each in a session of its own, and the abstract
-$(RESULTS)/$(TOP)_func.sdc: $(RESULTS)/final.odb flow/write_sdc.tcl $(FLOW_COMMON)
-	$(call run,sdc_func,env CORNER=slow MODE=func MODE_SDC=$(SDC_FUNC) $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
-$(RESULTS)/$(TOP)_shift.sdc: $(RESULTS)/final.odb flow/write_sdc.tcl $(FLOW_COMMON)
-	$(call run,sdc_shift,env CORNER=slow MODE=shift MODE_SDC=$(SDC_SHIFT) $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
-$(RESULTS)/$(TOP)_%.lib: $(RESULTS)/final.odb $(RESULTS)/$(TOP)_func.sdc flow/timing_model.tcl
-	$(call run,timing_model_$*,env CORNER=$* $(PLACE_AND_ROUTE) flow/timing_model.tcl)
+# hand-off views: constraints by mode, parasitics and a timing model for each corner, each in a session of its own,
+# and the abstract. The IHP reference hands off its synthesized netlist with its constraints.
+ifeq ($(KIT),sky130)
+SDC_DESIGN := $(RESULTS)/final.odb
+else
+SDC_DESIGN := $(NETLIST)
+endif
+$(RESULTS)/$(TOP)_func.sdc: $(SDC_DESIGN) flow/write_sdc.tcl $(FLOW_COMMON)
+	$(call run,sdc_func,env CORNER=slow MODE=func MODE_SDC=$(SDC_FUNC) SDC_DESIGN=$(SDC_DESIGN) \
+	    $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
+$(RESULTS)/$(TOP)_shift.sdc: $(SDC_DESIGN) flow/write_sdc.tcl $(FLOW_COMMON)
+	$(call run,sdc_shift,env CORNER=slow MODE=shift MODE_SDC=$(SDC_SHIFT) SDC_DESIGN=$(SDC_DESIGN) \
+	    $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
+
+# the kit's extraction rules of each parasitic corner, and the timing corner that reads it
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%.calibre
+TYPICAL_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_LIBS)
+export TYPICAL_LIBS
+MODEL_CORNERS := slow:max typical:nom fast:min
+
+$(RESULTS)/final_%.spef: $(RESULTS)/final.odb flow/extract.tcl
+	$(call run,extract_$*,env RC_CORNER=$* RC_RULES=$(subst %,$*,$(RC_RULES)) $(PLACE_AND_ROUTE) flow/extract.tcl)
+
+define timing_model
+$(RESULTS)/$(TOP)_$(1).lib: $(RESULTS)/final.odb $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/final_$(2).spef flow/timing_model.tcl
+	$$(call run,timing_model_$(1),env CORNER=$(1) MODEL_SPEF=$(RESULTS)/final_$(2).spef $$(PLACE_AND_ROUTE) flow/timing_model.tcl)
+endef
+$(foreach pair,$(MODEL_CORNERS),$(eval $(call timing_model,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
 $(RESULTS)/$(TOP).lef: $(RESULTS)/final.odb flow/abstract.tcl
 	$(call run,abstract,$(PLACE_AND_ROUTE) flow/abstract.tcl)
-HANDOFF := $(RESULTS)/final.gds $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib \
-    $(RESULTS)/final.v $(RESULTS)/final.spef $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/$(TOP)_shift.sdc
+$(RESULTS)/$(TOP).v: $(RESULTS)/final.odb flow/write_netlist.tcl
+	$(call run,netlist,env CORNER=slow $(PLACE_AND_ROUTE) flow/write_netlist.tcl)
+
+ifeq ($(KIT),sky130)
+HANDOFF := $(RESULTS)/final.gds $(RESULTS)/$(TOP).lef $(foreach pair,$(MODEL_CORNERS),\
+    $(RESULTS)/$(TOP)_$(word 1,$(subst :, ,$(pair))).lib $(RESULTS)/final_$(word 2,$(subst :, ,$(pair))).spef) \
+    $(RESULTS)/$(TOP).v $(RESULTS)/final_power.v $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/$(TOP)_shift.sdc
+else
+HANDOFF := $(NETLIST) $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/$(TOP)_shift.sdc
+endif
 handoff: $(HANDOFF)
 	@ls -l $(HANDOFF)
+
+# hand-off views checked: each timing model against the block at its corner, the abstract against the placed pins,
+# each SDC in a plain timing session with the netlist and the kit's Liberty alone
+HANDOFF_CHECK := $(RESULTS)/handoff_check
+ifeq ($(KIT),sky130)
+SDC_CHECK_LIBS := $(firstword $(SLOW_LIBS)) \
+    $(foreach m,$(MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
+SDC_CHECK_NETLIST := $(RESULTS)/$(TOP).v
+else
+SDC_CHECK_LIBS := $(SLOW_LIBS)
+SDC_CHECK_NETLIST := $(NETLIST)
+endif
+SDC_CHECK = $(PYTHON) scripts/check_sdc.py --netlist $(SDC_CHECK_NETLIST) --top $(TOP) \
+    $(foreach lib,$(SDC_CHECK_LIBS),--liberty $(lib))
+LIBERTY_CHECK = $(PYTHON) scripts/check_liberty.py --odb $(RESULTS)/final.odb --sdc $(RESULTS)/$(TOP)_func.sdc \
+    --design-session '$(PLACE_AND_ROUTE)' --top $(TOP)
+LEF_CHECK = $(PYTHON) scripts/check_lef.py --lef $(RESULTS)/$(TOP).lef --def $(RESULTS)/final.def --macro $(TOP)
+
+# every part runs, and the target fails if any part failed
+ifeq ($(KIT),sky130)
+check-handoff: $(HANDOFF)
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	for pair in $(MODEL_CORNERS); do corner=$${pair%:*}; \
+	    $(LIBERTY_CHECK) --corner $$corner --model $(RESULTS)/$(TOP)_$$corner.lib --spef $(RESULTS)/final_$${pair#*:}.spef \
+	        --out $(HANDOFF_CHECK)/liberty_$$corner > $(HANDOFF_CHECK)/liberty_$$corner.txt || status=1; \
+	    grep -E "^(pass|FAIL|note)" $(HANDOFF_CHECK)/liberty_$$corner.txt | sed "s/^/liberty $$corner: /"; \
+	done; \
+	$(LEF_CHECK) | sed "s/^/lef: /"; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(SDC_CHECK) --sdc $(RESULTS)/$(TOP)_func.sdc --sdc $(RESULTS)/$(TOP)_shift.sdc --out $(HANDOFF_CHECK)/sdc \
+	    | sed "s/^/sdc: /"; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	echo "netlist against the RTL: proved by make equivalence, not run here"; \
+	exit $$status
+else
+check-handoff: $(HANDOFF)
+	@mkdir -p $(HANDOFF_CHECK)
+	set -o pipefail; $(SDC_CHECK) --sdc $(RESULTS)/$(TOP)_func.sdc --sdc $(RESULTS)/$(TOP)_shift.sdc \
+	    --out $(HANDOFF_CHECK)/sdc | sed "s/^/sdc: /"
+endif
+
+# the IHP reference's constraints in their own session
+IHP_RESULTS ?= build/flow-rake_rx_ihp
+check-handoff-ihp:
+	$(MAKE) VARIANT=rake_rx_ihp RESULTS=$(IHP_RESULTS) check-handoff
+
+# each check must refuse its bad input: a model with one setup arc 0.5 ns longer, an abstract with one pin on
+# another side and one on another layer, an SDC naming a port that the block does not have
+check-handoff-fault: $(HANDOFF)
+	@mkdir -p $(HANDOFF_CHECK)/fault
+	@if $(LIBERTY_CHECK) --corner slow --model $(RESULTS)/$(TOP)_slow.lib --spef $(RESULTS)/final_max.spef \
+	    --fault 'pwdata[7]:setup_rising:0.5' --out $(HANDOFF_CHECK)/fault/liberty > $(HANDOFF_CHECK)/fault/liberty.txt; then \
+	    echo "check-handoff-fault: the Liberty check passed a changed arc"; exit 1; fi
+	@grep -q "^FAIL pwdata\[7\] setup: block" $(HANDOFF_CHECK)/fault/liberty.txt || \
+	    { tail -5 $(HANDOFF_CHECK)/fault/liberty.txt; echo "check-handoff-fault: the changed arc was not named"; exit 1; }
+	@if $(LEF_CHECK) --fault 'side:sym_valid' --fault 'layer:paddr[3]:met3' \
+	    --fault-lef $(HANDOFF_CHECK)/fault/$(TOP).lef > $(HANDOFF_CHECK)/fault/lef.txt; then \
+	    echo "check-handoff-fault: the LEF check passed a moved pin"; exit 1; fi
+	@grep -q "^FAIL pin sym_valid: LEF met3 west; DEF met3 east" $(HANDOFF_CHECK)/fault/lef.txt && \
+	    grep -q "^FAIL pin paddr\[3\]: LEF met3 north; DEF met2 north" $(HANDOFF_CHECK)/fault/lef.txt || \
+	    { cat $(HANDOFF_CHECK)/fault/lef.txt; echo "check-handoff-fault: the moved pins were not named"; exit 1; }
+	@{ cat $(RESULTS)/$(TOP)_func.sdc; echo 'set_input_delay 1.0 -clock [get_clocks clk_fe] [get_ports {samp_strobe}]'; } \
+	    > $(HANDOFF_CHECK)/fault/$(TOP)_func.sdc
+	@if $(SDC_CHECK) --sdc $(HANDOFF_CHECK)/fault/$(TOP)_func.sdc --out $(HANDOFF_CHECK)/fault/sdc \
+	    > $(HANDOFF_CHECK)/fault/sdc.txt; then echo "check-handoff-fault: the SDC check passed an unknown port"; exit 1; fi
+	@grep -q "^FAIL .*port 'samp_strobe' not found" $(HANDOFF_CHECK)/fault/sdc.txt || \
+	    { cat $(HANDOFF_CHECK)/fault/sdc.txt; echo "check-handoff-fault: the unknown port was not named"; exit 1; }
+	@echo "check-handoff-fault: the changed arc, the moved pins and the unknown port are caught"
 
 # picture of the placed layout
 $(RESULTS)/placed.png: $(RESULTS)/6_detail_place.def flow/picture.tcl
@@ -335,7 +432,8 @@ model-check:
 # the whole sign-off, outside CI, then the project's own checks; the IHP reference is a netlist and is judged
 # as one. Every part runs, and the target fails if any part failed.
 PROJECT_CHECKS := check-floorplan scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault clock-report \
-    clock-report-fault ihp-bench ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault
+    clock-report-fault ihp-bench ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault \
+    check-handoff check-handoff-fault check-handoff-ihp
 signoff: gds handoff picture-routed
 	status=0; \
 	signoff run signoff/rake_rx.toml --out $(SIGNOFF_OUT) || status=1; \

@@ -1,104 +1,339 @@
 rake_rx integration notes
 =========================
 
-The sky130 block keeps the ports, clocks, budgets and latency of the IHP SG13G2
-design, so it drops into the same place in the modem. This page lists what
-differs between the two builds of the same RTL.
+The sky130 block keeps the ports, clocks, port budgets and latency of the IHP
+SG13G2 design, so it drops into the same place in the modem. It is one hard
+block with ten SRAM macros, delivered as the views listed at the end of this
+page. Figures below come from the routed layout of run ``full-2`` (commit
+``4ae6de0``) unless a table says otherwise.
 
-Wrappers
---------
+Port from IHP SG13G2
+--------------------
 
-Every kit cell of the design sits behind one of six wrappers, with a sky130 set
-in ``rtl/sky130/`` and an IHP set in ``rtl/ihp/`` of identical ports.
+Both builds synthesize the same RTL. Every kit cell sits behind one of six
+wrappers with identical ports, a sky130 set in ``rtl/sky130/`` and an IHP set in
+``rtl/ihp/``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 25 25 36
 
    * - wrapper
      - sky130
      - IHP SG13G2
-     - what changed
+     - what changed and why
    * - ``chipbuf_ram``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``, port 0 only, port 1 tied off
+       (``csb1`` high, ``clk1`` and ``addr1`` low)
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, port A only, port B idle
-     - the sky130 macro gives read data after the falling edge; the wrapper
-       registers ``dout0`` at the next rising edge, so both builds return data in
-       the second cycle after the address
+     - The IHP macro reads in a full cycle. The sky130 macro drives ``dout0``
+       after the falling edge, so a read has half a period. The wrapper
+       registers ``dout0`` at the next rising edge, in flops placed within
+       100 um of the pins with no buffer on ``dout0``. The IHP wrapper has the
+       same register, so both return data in cycle t + 2.
    * - ``energy_ram``
-     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, as above
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - as above
+     - as for ``chipbuf_ram``
    * - ``tap_ram``
-     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, as above
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - as above
+     - as for ``chipbuf_ram``
    * - ``clock_gate``
      - ``sky130_fd_sc_hd__sdlclkp_4``
      - ``sg13g2_slgcp_1``
-     - cell only
+     - Cell only. Both are latch-based gates whose test enable is driven by
+       ``test_mode``, which opens every gate in shift.
+   * - ``reset_sync``
+     - two flops and a ``sky130_fd_sc_hd__mux2_1`` test bypass
+     - two flops and a ``sg13g2_mux2_1`` test bypass
+     - Cell only. The bypass is a kit mux, so that with ``test_mode`` low the
+       raw reset is cut off at that one cell.
    * - ``sync_cell``
      - two flops
      - two flops
      - none
-   * - ``reset_sync``
-     - two flops and a test bypass
-     - two flops and a test bypass
-     - none
 
-On IHP the BIST pins are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1 and
-the bit masks to all ones.
-
-Constraints
------------
+On IHP the BIST pins are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, the
+bit masks to all ones and the read enable to the inverted write enable.
 
 Both builds read ``constraints/rake_rx_func.sdc`` and
-``constraints/rake_rx_shift.sdc``. Two variables differ:
+``constraints/rake_rx_shift.sdc``. Clocks, uncertainty, 5% OCV, crossing bounds
+and port budgets are the same. These items differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - item
+     - sky130
+     - IHP SG13G2
+     - reason
+   * - ``driver_cell``
+     - ``sky130_fd_sc_hd__buf_4``
+     - ``sg13g2_buf_4``
+     - the kit's buffer that stands for the top's driver
+   * - ``typical_only_macros``
+     - both sky130 SRAMs, their cell delays derated by 10% in place of 5%
+     - none
+     - the sky130 SRAMs have a typical view only
+   * - SRAM pin slew limit
+     - 0.04 ns on address and mask pins, removed in run-time copies of the views;
+       ``set_max_transition 1.0`` holds every net
+     - not present
+     - no cell meets it
+   * - clocks in the hand-off SDC
+     - propagated, port budgets from the built tree's mean arrival
+       (``-reference_pin`` on the register nearest it)
+     - ideal, port budgets from the clock port
+     - the IHP reference is a synthesized netlist
+   * - timing corners
+     - ss_100C_1v60 setup, ff_n40C_1v95 hold
+     - slow_1p08V_125C, fast_1p32V_m40C
+     - the kits' own corners
+
+Placing the block
+-----------------
+
+The outline is a rectangle of 3,029.56 by 2,173.28 um with its origin at the
+southwest corner. Signals use met1 to met4, and the abstract blocks those
+layers over the whole outline. met5 carries only the VPWR and VGND straps,
+which the chip's straps overlap, so it is left free in the abstract.
 
 .. list-table::
    :header-rows: 1
 
-   * - variable
-     - sky130
-     - IHP SG13G2
-   * - ``driver_cell``
-     - ``sky130_fd_sc_hd__buf_4``
-     - ``sg13g2_buf_4``
-   * - ``typical_only_macros``
-     - the two sky130 SRAMs, derated by 10% because they have a typical view only
-     - none
+   * - interface
+     - ports
+     - edge
+     - layer
+     - position along the edge (um)
+   * - core clock and reset
+     - ``clk_core``, ``rst_core_n``
+     - south, at the southwest corner
+     - met2
+     - x = 119.4 and 120.3
+   * - samples
+     - ``clk_fe``, ``rst_fe_n``, ``samp_valid``, ``samp_data[19:0]``
+     - west
+     - met3
+     - y = 1,481 to 1,596
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west, south of the samples
+     - met3
+     - y = 470 to 1,067
+   * - soft symbols
+     - ``sym_valid``, ``sym_ready``, ``sym_data[39:0]``
+     - east
+     - met3
+     - y = 1,131 to 1,187
+   * - APB
+     - ``pclk``, ``presetn`` and the APB3 signals
+     - north
+     - met2
+     - x = 1,469 to 1,570
 
-The sky130 SRAM views set a 0.04 ns slew limit on address and mask pins that no
-cell meets. The flow reads run-time copies of the views without it, the SDC sets
-a transition limit on every net, and sign-off lists the pins under
-``[[timing.macro_pin]]``.
+The exact pin shapes are in ``rake_rx.lef``. The met5 straps run east and west
+from x = 10.12 to 3,019.44 um, 3.2 um wide, at a pitch of 40.8 um for each net.
+VGND centres lie at y = 31.28 + 40.8 k um (k = 0 to 52) and VPWR centres at
+y = 51.68 + 40.8 k um (k = 0 to 51). The chip's met5 straps of the same nets must
+lie on these lines, which fixes the block's y position on the chip's strap grid.
+The block's static IR drop was measured by the sign-off of run ``full-2`` with
+the supply fed at both ends of each met5 strap and each SRAM taken at 5 mW. It
+was 0.30% on VPWR and 0.29% on VGND, a tenth of the 3% limit per rail. Drops add,
+so the chip's grid may lose at most 2.7% per rail up to the strap ends.
+
+Resets are asserted asynchronously and released through synchronizers inside
+the block, so the top may release them at any time. Each must be held low for
+its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domains
+     - effect
+     - minimum length
+   * - ``rst_core_n``
+     - ``clk_core``, ``pclk``
+     - the whole core restarts, and APB accesses end with ``pslverr``
+     - 4 ``pclk`` cycles (80 ns)
+   * - ``rst_fe_n``
+     - ``clk_fe``, ``clk_core``
+     - the sample FIFO's write side and the chip assembler restart
+     - 4 ``clk_fe`` cycles (102 ns)
+   * - ``presetn``
+     - ``pclk``, ``clk_core``
+     - the APB bridge restarts, and the registers keep their contents
+     - 4 ``pclk`` cycles (80 ns)
+
+Every flop is on one of 16 scan chains, and no chain crosses a clock domain.
+Shift runs at 25 MHz on every clock with ``scan_en`` and ``test_mode`` at 1.
+``test_mode`` opens the clock gates and bypasses the reset synchronizers. In
+functional mode both are held at 0. Scan ports have 40% of the shift period
+(16 ns) for input and output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ports
+     - flops per chain
+   * - 0 to 13
+     - ``clk_core``
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - 1,606 or 1,607 (22,494 in all)
+   * - 14
+     - ``clk_fe``
+     - ``scan_in[14]``, ``scan_out[14]``
+     - 344
+   * - 15
+     - ``pclk``
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 89
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Clock figures are from the project's clock report (``make clock-report``) on
+the sign-off extraction of run ``full-2``, without derates. The setup and hold
+slacks are the sign-off's of the same run. The SRAMs have
+typical timing views only, so figures at ss and ff that include their paths are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ss_100C_1v60
+     - ff_n40C_1v95
+     - run
+   * - ``clk_core`` insertion delay
+     - 4.5 ns
+     - 4.877 ns (a miss)
+     - 1.766 ns
+     - ``full-2``
+   * - ``clk_core`` skew
+     - 0.7 ns
+     - 0.519 ns
+     - 0.178 ns
+     - ``full-2``
+   * - ``clk_core`` port registers, worst offset from the mean arrival
+     - 0.3 ns
+     - 0.191 ns
+     - 0.048 ns
+     - ``full-2``
+   * - ``clk_fe`` and ``pclk`` insertion delay
+     -
+     - 1.241 ns and 1.143 ns
+     - 0.461 ns and 0.430 ns
+     - ``full-2``
+   * - worst setup slack, functional and shift mode
+     - 0
+     - +0.117 ns and +1.679 ns
+     -
+     - ``full-2``
+   * - worst hold slack, both modes
+     - 0
+     - +0.518 ns
+     - +0.116 ns
+     - ``full-2``
 
 Hand-off views
 --------------
 
-``make handoff`` builds the sky130 views in ``build/flow-rake_rx/``. Each timing
-model is written in a session that loads its corner alone, so that the fast
-model carries no slow delays, and without the port driving cells, which the top
-supplies.
+``make handoff`` writes the sky130 views from the routed database, each timing
+corner and parasitic corner in a session of its own. ``make check-handoff``
+checks them, and ``make check-handoff-fault`` shows that each check refuses a
+bad input (a model with one setup arc 0.5 ns longer, an abstract with a pin on
+another side and one on another layer, an SDC that names a port the block does
+not have). The views below were written from the database of run ``full-2``
+(commit ``4ae6de0``), and the figures of their checks come from
+``make check-handoff`` on them.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 30 14 40
 
    * - view
      - file
+     - make target
+     - check
    * - layout
      - ``final.gds``, with the cells' and SRAMs' drawn layouts
+     - ``gds``
+     - The sign-off of run ``full-2`` found LVS clean, and DRC did not finish
+       within its time-out.
    * - abstract
      - ``rake_rx.lef``
+     - ``handoff``
+     - ``scripts/check_lef.py`` finds the 184 signal pins equal to the placed
+       pins of ``final.def`` in name, layer, side and shape, the supplies on
+       met5, and blockages on met1 to met4 but not on met5.
    * - timing models
-     - ``rake_rx_slow.lib`` (ss_100C_1v60), ``rake_rx_fast.lib`` (ff_n40C_1v95)
+     - ``rake_rx_slow.lib`` (ss_100C_1v60, max RC),
+       ``rake_rx_typical.lib`` (tt_025C_1v80, nominal RC),
+       ``rake_rx_fast.lib`` (ff_n40C_1v95, min RC)
+     - ``handoff``
+     - ``scripts/check_liberty.py`` times each APB, sample and symbol port at
+       zero delay from its clock, in the model and in the routed database at
+       the same corner. The worst setup and hold slacks agree within 0.007,
+       0.004 and 0.003 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
+       reach no register.
    * - netlist
-     - ``final.v``, and ``final_power.v`` with supply connections
+     - ``rake_rx.v`` without fill, decap and tap cells, ``final_power.v`` with
+       them and with supply connections
+     - ``handoff``
+     - ``make equivalence`` proves the routed netlist (``9_detail_route.v``)
+       equal to the RTL (sign-off of run ``full-2``, CI run ``ci-3``). The
+       hand-off files are written from the same database after fill and are
+       not run through the equivalence checker themselves.
    * - parasitics
-     - ``final.spef``, from the flow's extraction rules
+     - ``final_max.spef``, ``final_nom.spef``, ``final_min.spef``, from the
+       kit's extraction rules of each RC corner
+     - ``handoff``
+     - They are read by the timing sessions of the model check and have no
+       check of their own.
    * - constraints
-     - ``rake_rx_func.sdc``, ``rake_rx_shift.sdc``, with the port budgets taken at
-       the built tree's mean arrival
+     - ``rake_rx_func.sdc``, ``rake_rx_shift.sdc``
+     - ``handoff``
+     - ``scripts/check_sdc.py`` reads each into a timing session of its own
+       with ``rake_rx.v`` and the kit's Liberty alone, with no warning, and
+       finds plain SDC commands only.
+   * - IHP netlist
+     - ``build/flow-rake_rx_ihp/1_synth.v``, from the RTL frozen at commit
+       ``ae03a62``
+     - ``VARIANT=rake_rx_ihp synth``
+     - The testbench, the beats and the endpoints are compared with the
+       sky130 netlist (``make ihp-bench ihp-beats ihp-endpoints``).
+   * - IHP constraints
+     - ``rake_rx_func.sdc``, ``rake_rx_shift.sdc`` beside the IHP netlist
+     - ``VARIANT=rake_rx_ihp handoff``
+     - ``make check-handoff-ihp`` reads them as the sky130 SDC, with the IHP
+       netlist and slow Liberty.
 
-The supplies are ``VPWR`` and ``VGND``, with pins on the met5 straps, which run
-east and west at a 40.8-um pitch. The top feeds them at both ends of each strap.
-The IHP reference is a netlist only (``make VARIANT=rake_rx_ihp synth``).
+The sky130 files are in ``build/flow-rake_rx/``. The flow's own extraction,
+``final.spef``, uses the platform's single set of rules and serves the flow's
+timing repair, not the hand-off.
+
+The hand-off parasitics are extracted by the router with the kit's rules, and
+the sign-off extracts with its own tool from the same rules. They do not agree
+on the worst path. With ``final_max.spef`` and the hand-off constraints, a timing
+session on the routed database of run ``full-2`` gives a worst ``clk_core`` setup
+slack of -0.08 ns at ss_100C_1v60 (the finger's metric registers), where the
+sign-off of the same run measured +0.117 ns. The slow model follows the hand-off
+parasitics, so it gives ``clk_core`` a minimum period of 9.767 ns, above the
+9.688-ns period. Until this is resolved, setup inside the block at ss rests on
+the sign-off's figure.
+
+The timing models are written without the port driving cells, which the top
+supplies. Their setup and hold arcs include the block's 5% OCV derates, while
+their delay arcs are written without them, so that the top's own derates apply
+to the model as to any cell. Exceptions written with ``-to`` (the crossing
+bounds between clocks and their hold waivers) are left out of the models, which
+can make an arc between a port and another clock's registers tighter than in the
+block's own timing. The SDC files name register clock pins of ``rake_rx.v`` as
+reference pins, so they are read with that netlist.

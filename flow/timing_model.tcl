@@ -13,6 +13,6 @@ close $constraints
 close $out
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $::env(RESULTS)/final.spef
+read_spef -corner $corner $::env(MODEL_SPEF)
 
 write_timing_model -corner $corner -library_name $::env(TOP)_$corner $::env(RESULTS)/$::env(TOP)_$corner.lib

@@ -1,8 +1,18 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(RESULTS)/final.odb
+set design $::env(SDC_DESIGN)
 
-# the mode's constraints with the port budgets taken at the built tree's mean arrival
-set ::clock_tree_built 1
+# port budgets from the built tree's mean arrival on the routed database, from ideal clocks on a synthesized netlist
+if {[file extension $design] eq ".odb"} {
+    read_db $design
+    set ::clock_tree_built 1
+} else {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+    read_verilog $design
+    link_design $::env(TOP)
+}
+
 set driver_cell $::env(DRIVER_CELL)
 set typical_only_macros $::env(TYPICAL_ONLY_MACROS)
 read_sdc $::env(MODE_SDC)

@@ -1,0 +1,5 @@
+read_db $::env(RESULTS)/final.odb
+
+# one parasitic corner a session, from the kit's rules of that corner
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $::env(RESULTS)/final_$::env(RC_CORNER).spef
