@@ -395,6 +395,24 @@ ihp-endpoints-fault: ihp-netlist $(SKY130_NETLIST) $(VIEW_FILES)
 	    { cat $(IHP_CHECK)/endpoints_fault.txt; echo "ihp-endpoints-fault: the difference was not named"; exit 1; }
 	@echo "ihp-endpoints-fault: the missing set_max_delay is caught"
 
+# mutants of the finger and the sample front end, which the sign-off's mutant check leaves out
+UNIT_MUTANTS := build/unit-mutants
+UNIT_MUTANT_THREADS := 4
+.PHONY: unit-mutants unit-mutants-fault
+
+unit-mutants:
+	$(PYTHON) scripts/unit_mutants.py --threads $(UNIT_MUTANT_THREADS) --out $(UNIT_MUTANTS)
+
+# with every bench run forced to pass, every mutant must be reported as survived
+unit-mutants-fault:
+	@mkdir -p $(UNIT_MUTANTS)
+	@if $(PYTHON) scripts/unit_mutants.py --threads $(UNIT_MUTANT_THREADS) --bench-command 'echo BENCH PASS' \
+	    --out $(UNIT_MUTANTS)/fault > $(UNIT_MUTANTS)/fault.txt; then \
+	    echo "unit-mutants-fault: the run passed with a bench that checks nothing"; exit 1; fi
+	@grep -qE "^result: 0 caught, ([0-9]+) survived, 0 not run, of \1 mutants$$" $(UNIT_MUTANTS)/fault.txt || \
+	    { cat $(UNIT_MUTANTS)/fault.txt; echo "unit-mutants-fault: not every mutant was reported as survived"; exit 1; }
+	@echo "unit-mutants-fault: every mutant survives a bench that always passes, and the run fails"
+
 # the IHP reference: synthesis and its constraints
 early-ihp:
 	$(MAKE) VARIANT=rake_rx_ihp synth
@@ -432,8 +450,8 @@ model-check:
 # the whole sign-off, outside CI, then the project's own checks; the IHP reference is a netlist and is judged
 # as one. Every part runs, and the target fails if any part failed.
 PROJECT_CHECKS := check-floorplan scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault clock-report \
-    clock-report-fault ihp-bench ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault \
-    check-handoff check-handoff-fault check-handoff-ihp
+    clock-report-fault ihp-bench ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault unit-mutants \
+    unit-mutants-fault check-handoff check-handoff-fault check-handoff-ihp
 signoff: gds handoff picture-routed
 	status=0; \
 	signoff run signoff/rake_rx.toml --out $(SIGNOFF_OUT) || status=1; \

@@ -137,8 +137,8 @@ by a pseudo-random generator that is the same in every simulator.
      - case ``workload`` with ``sym_ready`` high; prints ``FIGURE symbol_cycles``,
        the ``clk_core`` cycles between the first and last period starts divided by
        16 per period; after the case, a slew applied at frame 3583 takes finger 0
-       to a delay of 2 or 3, which drops it, and moves fingers 1 and 2 by twice
-       the slew
+       to a delay of 2 or 3, which drops it, moves fingers 1 and 2 by twice
+       the slew, and moves ``CHIP_COUNT`` by the slew
      - R3
    * - ``offsets``, ``reassign``, ``config``, ``tagerr``
      - the cases of those names, every beat and every ``read`` line checked;
@@ -171,7 +171,9 @@ by a pseudo-random generator that is the same in every simulator.
    * - ``phase``
      - 84 core resets, each with the stream one ``clk_core`` period later; after
        21 chips ``CHIP_COUNT`` reads 19 with no missed chip, slip or bad tag; a bad
-       tag and a ``clk_fe`` reset in mid-chip each cost one chip
+       tag and a ``clk_fe`` reset in mid-chip each cost one chip; a core reset in
+       traffic leaves at most one bad tag after the flush; a queued chip and five
+       samples of the next start no frame, and a sixth sample starts them
      - R1
    * - ``random_start``
      - case ``short`` from a random start state
@@ -215,10 +217,14 @@ to 1, ``DROP_COUNT`` to 1, ``TRACK_THRESH`` to 0x1000 and ``MU_SHIFT`` to 3.
      - absent
      - absent
      - absent
-   * - 3,300 on
+   * - 3,300 to 4,619
      - absent
      - absent
      - 180
+   * - 4,620 on
+     - absent
+     - absent
+     - 181
 
 Stream period ``k`` is taken by frame ``k``. The accesses in traffic are:
 
@@ -244,10 +250,14 @@ Stream period ``k`` is taken by frame ``k``. The accesses in traffic are:
    * - 3,640
      - the offset change dropped every finger and discarded the decision in
        which finger 1 missed, so fingers 0 to 2 are inactive with no miss and
-       ``SAVED_VALID`` is 0
+       ``SAVED_VALID`` is 0, then ``CTRL`` written to 0x5 (tracking on and NLMS
+       off from frame 4607)
    * - 4,625
      - finger 0 active at 180, finger 1 inactive at 141, both with no miss,
        ``SAVED_VALID`` 0
+   * - 5,230
+     - finger 0 still at 180 after the metric at ``c = 4696``, because without
+       NLMS its taps keep their defaults, whose early and late metrics are 0
 
 Not covered at the ports: counter saturation at 65,535 (too long to reach), a
 counter clear in the same cycle as a counted event, an APB write aimed at the
@@ -266,11 +276,14 @@ Run time
 The twelve runs took 108 s together in the sign-off's bench check at four
 fingers, against an aim of 40 s, and the ``manager`` run took 18 s of that. The
 eleven runs before it took 93 s (commit ``7988926``) and about 19 s in the
-four-state simulator. The times move by about 10% with the load of the machine.
-The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+four-state simulator. With the checks added for the unit mutants they took
+134 s in the sign-off's bench check of ``runs/008-unit-mutants.rst``, on a
+loaded machine, and the ``manager`` run took 21 s of that. The times move by
+about 10% with the load of the machine. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
 model case needs at least 1,535 frames before its first finger assignment, so
-the model cases cannot be shortened much. The ``manager`` run needs 4,640
-frames, because each of its four decisions comes one half-slot after the last.
+the model cases cannot be shortened much. The ``manager`` run needs 5,240
+frames, because each of its four decisions comes one half-slot after the last
+and its NLMS check waits for the metric frame after that.
 
 Netlist checks
 --------------
@@ -317,3 +330,115 @@ fault target that must fail.
      - IHP constraints without the first ``set_max_delay``
 
 The netlist simulations have no cell delays, so they say nothing of timing.
+
+Unit mutants
+------------
+
+The sign-off's mutant check leaves out ``finger`` and ``sample_frontend``
+(``[[mutants.keep]]`` in ``signoff/rake_rx.toml``). Its mutant flow rewrites
+their variable part-select stores (``est_i`` and ``est_q`` of the finger,
+``assembly_next`` of the front end) into selects that its own simulator evaluates
+wrongly, so that every run fails with no mutant on. This is a fault of the
+command, and the design is not changed for it. ``make unit-mutants`` stands in
+for the check on these two units, with mutants written by hand in operators,
+constants and conditions of both the datapath and the control logic.
+
+``scripts/unit_mutants.toml`` gives each mutant as a line pattern, an original
+text, its replacement, its kind and the change it makes. ``scripts/unit_mutants.py``
+plants each mutant in its own copy of ``rtl/`` under ``build/unit-mutants/work/``,
+and fails before any run if a pattern is not on exactly one line of its file or
+the original text is not exactly once on that line. It runs every bench run of
+``designs/rake_rx.json`` in the simulator (``RTL_SIM`` in ``tools/tools.mk``),
+four at a time, first with no mutant, where every run must pass, and then for
+each mutant in the listed order up to the first run that fails. The
+``random_start`` run takes the random start option of the netlist runs
+(``GATE_SIM_RANDOM_START``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - rule
+   * - caught
+     - a run prints ``BENCH FAIL``, or ends with exit 1 after the testbench
+       printed its first line
+   * - survived
+     - every run ends with exit 0 and ``BENCH PASS``
+   * - not run
+     - a time-out (five times the run's time with no mutant, at least 120 s), a
+       crash, a build error or a run with no verdict
+
+The table goes to ``build/unit-mutants/report.txt``, and the target fails unless
+every mutant is caught. ``make unit-mutants-fault`` replaces every bench run by a
+command that prints ``BENCH PASS``, and passes only if every mutant is reported
+as survived and the script fails. Both are project checks of ``make signoff``,
+and ``make unit-mutants`` runs in CI after the sign-off's bench check.
+
+Run um-2 (commit ``6172750`` with the testbench of ``runs/008-unit-mutants.rst``)
+took 274 s with four runs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - kind
+     - mutants
+     - caught
+   * - ``finger``
+     - datapath
+     - 9
+     - 8
+   * - ``finger``
+     - control
+     - 9
+     - 8
+   * - ``sample_frontend``
+     - datapath
+     - 6
+     - 5
+   * - ``sample_frontend``
+     - control
+     - 10
+     - 7
+
+Six mutants survive, so the target fails. None of them was answered by a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test catches it
+   * - F03
+     - the 12-bit saturation gives 2046 at the positive end
+     - the chip estimate and the pilot error reach 2047 only with taps far larger
+       than the path needs; NLMS holds every estimate of the cases near
+       ``PILOT_AMP`` (at most 255), and a case that trains a finger on a weak
+       path and then raises its amplitude would need a new model case
+   * - F18
+     - the late metric leaves out carrier 2
+     - every case and the ``manager`` stream give a path one delay on all three
+       carriers, so carrier 2 changes the size of the late sum but no move; a
+       test needs a path that differs on carrier 2 alone, with tap values that
+       only the model gives
+   * - S06
+     - the queue's tail index is not wrapped at 3
+     - it changes which entry a chip is written to only when a chip completes
+       while another is queued, which the fixed chip rate of the cases never
+       gives; the ``apb`` run's chips at twice the rate reach it, but carry random
+       samples with no finger assigned, so no output shows which chip was taken
+   * - S11
+     - a slip at the take moves the head by one entry instead of two
+     - as S06: the counts stay right, and only the content of the taken chip
+       differs
+   * - S15
+     - the RAM clear stops after 256 words
+     - no output can show it: every chip buffer word is written before it is
+       read, the first accumulation of a dwell writes its energies, and a tap
+       set is loaded only once a save has set its valid bit
+   * - S16
+     - reads go on for one cycle instead of two after a ``clk_fe`` reset
+     - in this simulation without delays the last sample before the reset
+       reaches ``clk_core`` within the first cycle; a ``clk_fe`` reset just after
+       sample 11, tried at all 84 ``clk_core`` phases of the ``phase`` run, lost
+       no chip with or without the mutant

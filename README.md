@@ -77,11 +77,16 @@ Open, each listed in `signoff/pending` with its figure:
   `sample_frontend` carry no mutant. The sign-off command's mutant flow rewrites
   their variable part-select stores into selects that its own simulator
   evaluates wrongly, a fault of the command; the design is not changed for it.
-  Nine survivors are listed in `runs/006-mutants.rst`.
+  Nine survivors are listed in `runs/006-mutants.rst`. The project's own
+  `make unit-mutants` stands in for the check on these two units and caught 28
+  of 34 hand-written mutants in run um-2; its six survivors and their reasons are
+  in `doc/verification.rst` (Unit mutants).
 - The sign-off's register check reports the searcher's PN load strobes and
-  generators as different from the RTL. eqcheck proves the routed netlist equal
-  to the RTL and the netlist passes every bench run, so they are listed under
-  `[[retimed]]` and rest on random runs there.
+  generators as different from the RTL. The check reads the RTL's unpacked
+  `pn_load[2]` with its elements in reverse order, so it pairs each strobe with
+  the other one by name, and the strobes differ only long after reset. They are
+  listed under `[[retimed]]` with a 'tool:' reason, and the synthesized
+  registers' next-state logic matches the RTL element by element.
 - Units are not fenced into the plan's bands, and the clock tree follows the
   tree builder's branches rather than taps placed by hand at the centres of the
   regions. The SRAMs have typical timing views only, so their paths are
