@@ -35,7 +35,7 @@ is listed below.
    * - rtl
      - 126 registers of ``u_searcher.pn_load`` and both PN generators reported
        as different from the RTL
-     - listed under ``[[retimed]]``. eqcheck proves the routed netlist equal to
+     - listed under ``[[retimed]]``. The equivalence checker proves the routed netlist equal to
        the RTL with these registers, and the netlist passes every bench run.
 
 The layout had no LVS result, because the GDS carried the placement blockages

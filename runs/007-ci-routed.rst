@@ -5,7 +5,7 @@ CI through detailed routing
 ``make check`` now runs two serial chains side by side: the function checks
 (model self-check, and the sign-off's lock, design, bench, coverage and mutant
 checks) and the flow at full size through detailed routing, with the route
-check, early sign-off of the placed layout and the IHP netlist, and eqcheck of
+check, early sign-off of the placed layout and the IHP netlist, and the equivalence checker on
 the routed netlist.
 
 .. list-table::
@@ -44,7 +44,7 @@ Results of ci-3:
        extraction
    * - early sign-off, placed layout and IHP netlist
      - SIGNOFF PARTIAL with every judged item passing
-   * - eqcheck, routed netlist against the RTL
+   * - equivalence checker, routed netlist against the RTL
      - EQUIVALENT, with ``scan_en`` held at 0
 
 The lock check had nothing to compare in the clone, which has no lock folder

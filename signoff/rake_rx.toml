@@ -22,9 +22,8 @@ name = "shift"
 sdc = ["constraints/rake_rx_shift.sdc"]
 
 # the grid is fed at both ends of each met5 strap; the points are written by scripts/power_sources.py
-# from the floorplan DEF, and every SRAM is taken at 5 mW, the tap RAMs too
+# from the floorplan DEF
 [power]
-macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 sources.VPWR = [
     ["met5", 10.12, 2132.48],
     ["met5", 3019.44, 2132.48],
@@ -360,9 +359,11 @@ reason = "its variable part-select stores of est_i and est_q are rewritten by th
 module = "sample_frontend"
 reason = "its variable part-select store of assembly_next is rewritten by the mutant flow into a select that its simulator evaluates wrongly"
 
-# the register check pairs the searcher's PN load strobes and both PN generators with the RTL and finds their
-# next states different; eqcheck proves the routed netlist equal to the RTL with them, and the netlist passes
-# every bench run, so they are left to the random runs
+# The register check reads the RTL's unpacked pn_load[2] with element 0 in bit 1, so by name it pairs each PN
+# load strobe with the other one, and each PN generator with the other's strobe. The two strobes differ only at
+# a batch's last read, long after reset, so the check's search never corrects the pairing. Synthesis keeps all
+# 195 PN registers under their own names and polarity, and their next-state cones match the RTL element by
+# element.
 [[retimed]]
 registers = ["u_searcher.pn_load*", "u_searcher.g_pn*"]
-reason = "eqcheck proves them equal to the RTL, and the bench passes on the netlist, where the register pairing reports a difference"
+reason = "tool: the check flattens the RTL's unpacked pn_load[2] with element 0 in bit 1, so it pairs the netlist's pn_load[0] with the RTL's element 1 and the reverse, and each PN generator then sees the other's load strobe; the strobes are equal in every state that its search reaches from reset"
