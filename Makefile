@@ -9,7 +9,7 @@ export NETLIST
 .PHONY: cases model-check all synth floorplan scan place stitch detail picture picture-routed timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-netlist ihp-bench ihp-beats \
     ihp-beats-fault ihp-endpoints ihp-endpoints-fault clock-report clock-report-placed clock-report-fault \
     check ci-function ci-flow ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
-    trial-f3 ihp clean-flow check-handoff check-handoff-fault check-handoff-ihp FORCE
+    trial-f3 ihp clean-flow worst-paths check-handoff check-handoff-fault check-handoff-ihp FORCE
 
 all: flow
 
@@ -355,6 +355,20 @@ clock-report-fault: $(VIEW_FILES)
 	@test $$(grep -cE "^(slow|fast) +pclk .* outside +u_apb_bridge\.pslverr" $(CLOCK_REPORT_DIR)/fault/port_registers.txt) -eq 2 || \
 	    { cat $(CLOCK_REPORT_DIR)/fault.txt; echo "clock-report-fault: the loaded pclk leaf was not named at both corners"; exit 1; }
 	@echo "clock-report-fault: the loaded pclk leaf is caught"
+
+# the worst setup paths at the slow corner and the worst hold paths at the fast one, functional mode, with the
+# sign-off run's parasitics
+PATHS_DIR := build/worst-paths
+PATHS_SESSION = env TOP=$(TOP) DRIVER_CELL=$(DRIVER_CELL) TYPICAL_ONLY_MACROS='$(TYPICAL_ONLY_MACROS)' \
+    PATHS_NETLIST=$(CLOCK_REPORT_NETLIST) PATHS_SDC=$(SDC_FUNC) PATHS_COUNT=5 PATHS_CHECK=$(1) PATHS_LIBS='$(2)' \
+    PATHS_SPEF=$(3) sta -no_init -exit scripts/worst_paths.tcl
+worst-paths: $(VIEW_FILES)
+	@mkdir -p $(PATHS_DIR)
+	$(call PATHS_SESSION,max,$(SLOW_LIBS),$(CLOCK_SPEF_SLOW)) > $(PATHS_DIR)/setup_slow.txt
+	$(call PATHS_SESSION,min,$(FAST_LIBS),$(CLOCK_SPEF_FAST)) > $(PATHS_DIR)/hold_fast.txt
+	@test $$(grep -c "^Startpoint:" $(PATHS_DIR)/setup_slow.txt) -ge 6 && \
+	    test $$(grep -c "^Startpoint:" $(PATHS_DIR)/hold_fast.txt) -ge 6 || \
+	    { echo "worst-paths: fewer than five paths and the SRAM arc reported"; exit 1; }
 
 # the IHP reference against the sky130 netlist: testbench, beats cycle for cycle, timed endpoints
 IHP_NETLIST := build/flow-rake_rx_ihp/1_synth.v

@@ -122,7 +122,7 @@ def measure(corner, settings, out):
 
 def read_data(path):
     found = {"sinks": {}, "unclocked": [], "ports": {}, "limits": [], "skews": {}, "tree": None, "unannotated": [],
-             "complete": False}
+             "branches": {}, "complete": False}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         kind = fields[0]
@@ -140,6 +140,9 @@ def read_data(path):
             found["skews"][clock] = (abs(float(skew)), launch, capture)
         elif kind == "tree":
             found["tree"] = (int(fields[1]), fields[2])
+        elif kind == "branch":
+            clock, level, cell, pin, arrival = fields[1:6]
+            found["branches"].setdefault(clock, []).append((int(level), cell, pin, arrival))
         elif kind == "unannotated":
             found["unannotated"].append(fields[1])
         elif kind == "end":
@@ -279,6 +282,7 @@ def main():
 
     rows = []
     port_lines = []
+    branch_lines = []
     header = [f"clock insertion delay and skew of {args.top}, functional constraints", ""]
     if args.estimate:
         header.append(f"layout {args.def_file}, parasitics estimated from placement (not a sign-off figure)")
@@ -315,6 +319,18 @@ def main():
                 verdict.error(f"{corner}: {len(found['unannotated'])} of {found['tree'][0]} clock nets have no "
                               f"parasitics in the SPEF: {shown}")
             rows += summarize(corner, found, verdict, port_lines)
+            for clock, stages in found["branches"].items():
+                branch_lines.append(f"{corner} {clock}: latest sink's branch, port first")
+                branch_lines.append("  level  arrival  stage    cell                          pin")
+                previous = 0.0
+                for level, cell, pin, arrival in sorted(stages, reverse=True):
+                    if arrival == "-":
+                        verdict.error(f"{corner}: no arrival at {pin} on the latest {clock} branch")
+                        continue
+                    value = float(arrival)
+                    branch_lines.append(f"  {level:5d}  {value:7.3f}  {value - previous:+6.3f}   {cell:28s}  {pin}")
+                    previous = value
+                branch_lines.append("")
 
     notes = [
         "",
@@ -327,7 +343,7 @@ def main():
         "the clock inverted.",
         "",
     ]
-    report = header + notes + (table(rows) + [""] if rows else []) + verdict.lines
+    report = header + notes + (table(rows) + [""] if rows else []) + branch_lines + verdict.lines
     if verdict.errors:
         report.append("CLOCK REPORT ERROR")
     else:

@@ -47,6 +47,7 @@ foreach cell [get_cells -hierarchical -filter "is_memory == 1"] {
 }
 
 set sink_of {}
+set latest {}
 dict for {name pin} $candidates {
     set cell [get_cells -of_objects $pin]
     if {[drives_clock $cell]} continue
@@ -67,9 +68,44 @@ dict for {name pin} $candidates {
         } else {
             error "no arrival of $clock_name at $name:\n$text"
         }
-        puts $out "sink\t$clock_name\t$kind\t[expr {max($early, $late)}]\t$sense\t$name"
+        set arrival [expr {max($early, $late)}]
+        puts $out "sink\t$clock_name\t$kind\t$arrival\t$sense\t$name"
+        if {![dict exists $latest $clock_name] || $arrival > [lindex [dict get $latest $clock_name] 0]} {
+            dict set latest $clock_name [list $arrival $pin]
+        }
     }
     dict set sink_of [get_full_name $cell] $pin
+}
+
+# the latest sink's branch, stage by stage from the sink up to the port
+proc late_arrival {pin clock_name} {
+    sta::with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set head [string map {( \\( ) \\) ^ \\^} "($clock_name ^)"]
+    if {[regexp "$head r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return [expr {max($early, $late)}] }
+    if {[regexp "$head r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return [expr {max($early, $late)}] }
+    return -
+}
+
+dict for {clock_name entry} $latest {
+    set pin [lindex $entry 1]
+    set level 0
+    puts $out "branch\t$clock_name\t$level\tsink\t[get_full_name $pin]\t[lindex $entry 0]"
+    while {$level < 64} {
+        incr level
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            puts $out "branch\t$clock_name\t$level\tport\t[get_full_name [get_ports -of_objects $net]]\t0"
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        puts $out "branch\t$clock_name\t$level\t[get_property $cell ref_name]\t[get_full_name $driver]\t[late_arrival $driver $clock_name]"
+        set pin {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[llength [get_property $input clocks]]} { set pin $input; break }
+        }
+        if {$pin eq {}} break
+    }
 }
 
 # Port registers capture from an input port or launch to an output port on a path timed against their clock.
