@@ -84,12 +84,8 @@ $(RESULTS)/6_detail_place.def $(RESULTS)/6_detail_place.v: $(RESULTS)/6_detail_p
 	@:
 detail: $(RESULTS)/6_detail_place.odb
 
-# clock gates and buffers at the leaves, then the trees above them, and timing repaired on them
-$(eval $(call inputs,7_clock_leaves,$(RESULTS)/6_detail_place.odb $(FLOW_COMMON) flow/clock_leaves.tcl))
-$(RESULTS)/7_clock_leaves.odb: $(RESULTS)/7_clock_leaves.inputs
-	$(call run,7_clock_leaves,$(PLACE_AND_ROUTE) flow/clock_leaves.tcl)
-
-$(eval $(call inputs,7_clock_tree,$(RESULTS)/7_clock_leaves.odb $(FLOW_COMMON) flow/clock_tree.tcl,$(CLOCK_TREE_OPTIONS)))
+# clock trees, and timing repaired on them
+$(eval $(call inputs,7_clock_tree,$(RESULTS)/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl,$(CLOCK_TREE_OPTIONS)))
 $(RESULTS)/7_clock_tree.odb: $(RESULTS)/7_clock_tree.inputs
 	$(call run,7_clock_tree,$(PLACE_AND_ROUTE) flow/clock_tree.tcl)
 cts: $(RESULTS)/7_clock_tree.odb

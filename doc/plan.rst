@@ -571,71 +571,59 @@ and bypasses the reset synchronizers.
 Clock trees
 -----------
 
-Every register is driven by a leaf cell near it. A register behind a clock
-gate is driven by a copy of its gate, and an ungated register by a leaf buffer
-(``clkbuf_8``). After detailed placement each clock gate is copied once for
-every cluster of its registers, at most 16 registers whose pins and estimated
-wire load a gate with 38 fF (a leaf buffer with 60 fF), which keeps the clock
-pins within 150 ps of slew at the typical corner. Each copy is placed at the
-centre of its cluster.
-The copies are ``sdlclkp_4``, the strongest gate that the wrapper's cell
-family offers, and share the enable and ``test_mode`` of their original. Each
-SRAM clock pin has a leaf buffer of its own. Gated and ungated registers are
-thus the same number of stages from the port, and the gate stands where an
-ungated branch has its leaf buffer.
-
-Above the leaves the tree builder makes one balanced tree from each clock port,
-through ``clkbuf_16``, ``clkbuf_8`` and ``clkbuf_4`` buffers, with clusters of
-at most 40 leaves within 200 um and a slew aim of 0.25 ns at the slow corner.
-The leaves' own nets are kept as built. The nets of the first three levels from
-the ``clk_core`` port form the trunk towards the centre of the die and are
-routed on met3 and met4 under a rule of double width and double spacing. The
-tree's own skew is bounded at 0.5 ns, and the timing repair that follows takes
-the port budgets at the built tree's mean arrival. Clock gates are kept at
-their size during repair.
+``clk_core`` enters at the southwest corner and drives one tree over the die,
+built after detailed placement and balanced through the clock gates, so that
+the registers behind a gate arrive with the ungated ones. The tree branches
+from the port by location in levels of ``clkbuf_16`` buffers, with leaf
+clusters of at most 40 sinks within 30 um and a slew aim of 0.4 ns at the slow
+corner, sharper than the data nets' 1.0 ns so that each stage keeps its delay.
+The short leaf wires hold the clock pins' slew at the typical corner to the
+sign-off's 150 ps. The nets of the first
+three levels from the port form the trunk to the centre of the die. They are
+routed on met3 and met4 under a rule of double width and double spacing. SRAM
+clock pins are sinks of the same tree as the registers that capture their read
+data. The tree's own skew is bounded at 0.5 ns, and the timing repair that
+follows takes the port budgets at the built tree's mean arrival. ``clk_fe`` and
+``pclk`` have small trees of their own beside their pins.
 
 Insertion delay and skew are measured by the project's clock script at both
 corners on the routed layout with extracted parasitics, without derates. The
 limits are 4.5 ns and 0.7 ns for ``clk_core``, with port registers within
-0.3 ns of the mean arrival and clock pins within 150 ps of slew at the typical
-corner.
+0.3 ns of the mean arrival.
 
-The budget of ``clk_core`` at the slow corner keeps 0.2 ns of the 4.5 ns for
-routing. About 3,800 leaves in clusters of 40 need about 100 clusters, so the
-tree is a root buffer, seven levels of branches and a cluster buffer. The
-stage delays below are those of the Liberty at 0.25 ns input slew with the
-loads that each stage drives.
+At the slow corner a ``clkbuf_16`` stage costs 0.26 ns with no load and about
+0.45 ns with the 0.1 to 0.2 pF that a branch of this die drives at a 0.25 to
+0.4 ns slew, and a clock gate with its registers about 0.4 ns. The latest
+``clk_core`` register is about 4.3 mm from the port, and the tree reaches it
+in ten stages. The table
+gives the latest branch of the routed layout (run full-2) at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - cells
-     - load each
      - delay at ss (ns)
-   * - trunk, port to the third level
-     - 3 x ``clkbuf_16``
-     - 1 mm of double-width met3 and met4, about 0.2 pF
-     - 1.35
-   * - branches, levels 4 to 8
-     - 5 x ``clkbuf_16`` or ``clkbuf_8``
-     - two branches, 0.05 to 0.15 pF
-     - 1.80
-   * - cluster buffer
-     - ``clkbuf_16``
-     - 40 leaves within 200 um, about 0.2 pF
-     - 0.50
-   * - leaf gate or leaf buffer
-     - ``sdlclkp_4`` or ``clkbuf_8``
-     - at most 16 registers, 0.04 pF
-     - 0.45
+   * - trunk and branches to the leaf clusters
+     - 5 x ``clkbuf_16``
+     - 2.69
+   * - leaf buffer ahead of the gate
+     - ``clkbuf_8``
+     - 0.39
+   * - tap word gate
+     - ``sdlclkp_2``
+     - 0.38
+   * - tree under the gate
+     - ``clkbuf_16``, 2 x ``clkbuf_4``
+     - 1.42
    * - total
      -
-     -
-     - 4.10
+     - 4.88
 
-The routed result is compared with this budget stage by stage in the run
-record of the leaf gates.
+Gates copied to leaf clusters of their registers, with the tree built above
+the leaves, were tried and measured no earlier once the clock pins kept their
+150 ps of slew at the typical corner, because about 3,800 leaves need as many
+levels above them as the gates and their trees did (``runs/009-clock-leaves.rst``).
 
 Floorplan
 ---------

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(RESULTS)/7_clock_leaves.odb
+read_db $::env(RESULTS)/6_detail_place.odb
 source $::env(FLOW_DIR)/timing.tcl
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
@@ -26,14 +26,13 @@ proc trunk_nets {port levels} {
     return $nets
 }
 
-# One balanced tree from each clock port to its leaf gates and leaf buffers, whose nets stay as they are.
-# Sharper edges than the data nets get keep the tree's cells from spreading their delay with load.
+# one balanced tree for each clock, through the clock gates; sharper edges than the data nets get keep the
+# tree's cells from spreading their delay with load, and small leaf clusters keep the leaf wires short
 set_max_transition $::env(CLOCK_MAX_SLEW) -clock_path [all_clocks]
-set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_LEAF_GATE)"]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $::env(CLOCK_PORTS) -buf_list $::env(CLOCK_BUFFER_CELLS) \
-    -root_buf $::env(CLOCK_ROOT_CELL) -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
+    -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -apply_ndr none \
     {*}$::env(CLOCK_TREE_OPTIONS)
 

@@ -84,26 +84,14 @@ PLACE_DENSITY := 0.62
 PLACE_SEED := 1
 READ_REGISTER_OFFSET := 6
 
-# clock leaves: the gate and buffer cells that drive the registers, the registers a leaf takes at most and
-# their span (um, half perimeter), the load that each leaf cell may drive (fF, pins and wire) for 150 ps of
-# slew at the typical corner, and the wire capacitance that the estimate takes (fF/um)
-CLOCK_PORTS := clk_core clk_fe pclk
-CLOCK_LEAF_GATE := sky130_fd_sc_hd__sdlclkp_4
-CLOCK_LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_8
-CLOCK_LEAF_SINKS := 16
-CLOCK_LEAF_SPAN := 1000
-CLOCK_LEAF_GATE_LOAD := 38
-CLOCK_LEAF_BUFFER_LOAD := 60
-CLOCK_LEAF_WIRE_CAP := 0.2
-
-# clock tree above the leaves: root and tree cells, the slew aim (ns), leaves per cluster and the cluster's
-# span (um), and the clk_core levels from the port that take the trunk rule
+# clock tree: root and tree cells, the slew aim at the sinks (ns), sinks per leaf and the leaf's span (um),
+# and the clk_core levels from the port that take the trunk rule
 CLOCK_ROOT_CELL := sky130_fd_sc_hd__clkbuf_16
 CLOCK_BUFFER_CELLS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_BUFFER_PATTERN := sky130_fd_sc_hd__clkbuf_*
-CLOCK_MAX_SLEW := 0.25
+CLOCK_MAX_SLEW := 0.4
 CLOCK_CLUSTER_SIZE := 40
-CLOCK_CLUSTER_DIAMETER := 200
+CLOCK_CLUSTER_DIAMETER := 30
 CLOCK_TRUNK_LEVELS := 3
 
 # hold margin of every repair from the clock tree on (ns), and the slew and capacitance margins of the repair
@@ -129,7 +117,5 @@ export TOP THREADS PYTHON RESULTS FLOW_DIR NUM_FINGERS SDC_FUNC SDC_SHIFT TECH_L
     SLOW_LIBS FAST_LIBS TYPICAL_ONLY_MACROS DRIVER_CELL CLOCK_GATE_CELL SET_RC TRACKS_TCL SITE \
     FLOORPLAN_SETTINGS IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL TAP_CELL TAP_DISTANCE TIE_CELL MIN_ROW_SITES \
     MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_PORT_ORDER PLACE_DENSITY PLACE_SEED READ_REGISTER_OFFSET \
-    CLOCK_PORTS CLOCK_LEAF_GATE CLOCK_LEAF_BUFFER CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_LEAF_GATE_LOAD CLOCK_LEAF_BUFFER_LOAD \
-    CLOCK_LEAF_WIRE_CAP \
     CLOCK_ROOT_CELL CLOCK_BUFFER_CELLS CLOCK_BUFFER_PATTERN CLOCK_MAX_SLEW CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_TRUNK_LEVELS \
     HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES
