@@ -163,3 +163,66 @@ Second review
      - The new period is discarded whole and counted, and output resumes only
        with the next period tagged first of a half-slot.
      - ``backpressure``
+
+Clock plan review
+-----------------
+
+The change to gates copied to leaf clusters, with the tree builder above the
+leaves, was reviewed in the same way before it was routed, on its database at
+the clock tree stage (run A of ``runs/009-clock-leaves.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A copy of a finger gate drove 12 reset flip-flops (2.44 fF a clock pin)
+       over a 91 um half perimeter, about 50 fF, and its clock pins reached
+       0.17 ns of slew at the typical corner against 150 ps. Twelve registers
+       within 80 um does not bound the load.
+     - serious
+     - Leaves held to an estimated load (38 fF a gate, 60 fF a buffer) in
+       place of a span. The routed run A failed the sign-off's clock check on
+       276 pins, as found.
+     - runs A (routed, sign-off clock check) and K to N
+   * - C2
+     - The latest register is 4.25 mm from the port, but the branch to a
+       searcher leaf 1.87 mm away runs 3.7 mm through the centre of the die.
+       Levels 5 to 10 cost 2.38 ns for 1.07 mm. The tree shape cannot reach
+       4.3 ns, and the leaves do not change the number of levels.
+     - serious
+     - None kept: the attempt was taken out, and the miss stays listed with
+       the old tree's 4.877 ns. A tree from the port with taps of measured
+       load is the next attempt.
+     - ``runs/009-clock-leaves.rst``, ``signoff/pending``
+   * - C3
+     - 3,660 of 4,814 gate copies drove one to three registers (tap word
+       gates 2.4 on average), since a gate's registers are spread over
+       230 x 310 um. Each copy's clock pin (4.3 fF) loads the tree more than
+       the register it serves.
+     - medium
+     - Leaves sized by load (3,297 gates); the attempt was taken out.
+     - runs K to N
+   * - C4
+     - Each copy's latch is clocked every cycle, about 13 mW more at the
+       typical corner for 4,661 copies, which the enables do not gate.
+     - minor
+     - Taken out with the attempt.
+     - none
+   * - C5
+     - The setup slack quoted for the attempt did not match the stage log
+       (+0.142 ns there).
+     - minor
+     - Figures in ``runs/009-clock-leaves.rst`` are taken from the reports.
+     - none
+
+Checked without a fault: the gates' enable timing (worst +0.891 ns at ss
+through five enable buffers), hold at ff in both modes (+0.100 ns at the
+repair margin), gated against ungated skew (0.403 ns at ss, 0.178 ns at ff),
+port registers (within 0.179 ns), SRAM clock pins (0.092 ns apart), and the
+test enable of every copy traced to ``test_mode``.

@@ -134,3 +134,36 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 56.0% at the floorplan
      - 3,030 x 2,173
      - ``007-ci-routed.rst``
+   * - leaves-A
+     - 7a69976 (12 registers within 80 um, tree 24 within 100 um)
+     - 4
+     - detailed routing, sign-off's parasitics, slack, electrical and clock checks
+     - 89,701
+     - +0.123
+     - 0
+     - +0.132
+     - 63% after global routing
+     - 3,030 x 2,173
+     - ``009-clock-leaves.rst``
+   * - leaves-M
+     - 7a69976
+     - 4
+     - clock tree, placement parasitics
+     - 89,701
+     - 
+     - 
+     - 
+     - 
+     - 3,030 x 2,173
+     - ``009-clock-leaves.rst``
+   * - um-2
+     - 95ec750
+     - 4
+     - own mutant run on finger and sample_frontend, 28 of 34 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``008-unit-mutants.rst``
