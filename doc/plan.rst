@@ -654,11 +654,48 @@ must run north and south under the met5 straps).
 
 The channel between the energy RAMs carries their pins' wires and those of the
 symbol ports, so global placement keeps logic out of it, and only the RAMs'
-read registers are placed there. The logic fills the central band. The sample front end and the searcher sit at
-the west end beside the sample pins, the fingers in two rows in the middle, and
-the finger manager and combiner at the east end beside the energy and tap RAMs
-and the symbol pins. The APB bridge and register file sit under the north
-channel. Sizes follow from the synthesized area and are given in ``runs/``.
+read registers are placed there. The logic fills the central band. Units are
+not fenced, and the placer arranges them by their connections at a target
+density of 0.62. The table gives where each unit's registers lie in the routed
+layout of run full-2 (the middle 80% in each direction, in um from the die's
+southwest corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - x
+     - y
+   * - ``sample_frontend``
+     - 170 to 520
+     - 500 to 1,670
+   * - ``searcher``
+     - 440 to 2,100
+     - 1,300 to 1,620
+   * - finger 1, finger 2
+     - 440 to 830, 880 to 1,260
+     - 500 to 1,340
+   * - finger 0, finger 3
+     - 1,140 to 2,030
+     - 530 to 1,220 and 1,040 to 1,440
+   * - ``finger_manager``
+     - 1,740 to 2,140
+     - 990 to 1,690
+   * - ``combiner``
+     - 2,000 to 2,270
+     - 680 to 1,400
+   * - ``apb_bridge``, ``regfile``
+     - 1,460 to 1,730
+     - 1,540 to 1,720
+
+The front end thus sits at the west end beside the sample pins, the fingers in
+the middle, and the finger manager and combiner at the east end beside the
+energy and tap RAMs and the symbol pins, as planned, while the searcher spreads
+along the north rows towards its energy RAMs. The APB bridge and register file
+sit under the north channel. At this density the logic needs less than the
+core, and a band 150 to 450 um wide along the west edge of the core carries
+only the sample and scan wires, taps and fill. Fences were not tried. Sizes
+follow from the synthesized area and are given in ``runs/``.
 
 Power and routing
 -----------------
