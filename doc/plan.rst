@@ -706,6 +706,19 @@ macros and over the logic, and rails are on met1. The grid reaches every SRAM's
 ``vccd1`` and ``vssd1``. Static IR drop, with each SRAM taken at 5 mW and the grid
 fed at both ends of each met5 strap, is within 3% per rail.
 
+Global routing keeps back 45% of met1, 35% of met2, 15% of met3 and 10% of met4
+for vias and pin access, and repairs timing and antennas (``sky130_fd_sc_hd__diode_2``).
+After detailed routing a scripted repair stage works on the routed database
+with extracted wires: it repairs setup and hold (hold with the flow's 0.1 ns
+margin), and slew and capacitance with margins of 25% and 10% of their
+limits, because the sign-off reads the slow corner at maximum RC while the
+flow extracts with the platform's rules. Each round routes the nets that it
+touched again and is undone if it loses slack. The settings stand in
+``flow/flow.mk`` (``HOLD_MARGIN``, ``SLEW_MARGIN``, ``CAP_MARGIN``) and the
+router's own command in ``tools/routed_repair.tcl``. Fill and decap follow,
+and the GDS merge leaves out the placement blockages, which the kit does not
+define as a layer.
+
 Test
 ----
 

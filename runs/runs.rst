@@ -21,6 +21,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - WNS (ns)
      - TNS (ns)
      - hold (ns)
+     - global-route overflow
+     - DRC markers (router / kit deck)
      - utilization
      - die (um)
      - record
@@ -32,6 +34,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - +0.100
      - 0
      - +0.257 (slow corner)
+     - -
+     - -
      - 56.0%
      - 3,171 x 2,274
      - ``001-trial-netlist.rst``
@@ -43,6 +47,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - +0.253
      - 0
      - +0.427 (slow corner)
+     - -
+     - -
      - 56.0%
      - 2,971 x 2,130
      - ``001-trial-netlist.rst``
@@ -54,6 +60,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - +0.410
      - 0
      - +0.113
+     - -
+     - -
      - 55.9%
      - 3,034 x 2,176
      - ``002-sizing.rst``
@@ -65,6 +73,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - +0.289
      - 0
      - +0.120
+     - -
+     - -
      - 55.9%
      - 3,034 x 2,176
      - ``003-reset-bypass.rst``
@@ -76,6 +86,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - see reset-bypass (3 fingers: +0.076)
      - 0
      - see reset-bypass (3 fingers: +0.109)
+     - -
+     - -
      - 55.9%
      - 3,034 x 2,176
      - ``004-ci.rst``
@@ -87,6 +99,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - +0.118
      - 0
      - +0.148
+     - 0
+     - 0 / not run
      - 56.0% at the floorplan
      - 3,030 x 2,173
      - ``005-routed.rst``
@@ -98,6 +112,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - see routed-1
      - 0
      - see routed-1
+     - 0
+     - 0 / not finished
      - 56.0% at the floorplan
      - 3,030 x 2,173
      - ``005-routed.rst``
@@ -109,6 +125,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - +0.117
      - 0
      - +0.116
+     - 0
+     - 0 / time-out at 90 min
      - 56.0% at the floorplan
      - 3,030 x 2,173
      - ``005-routed.rst``, ``signoff.csv``
@@ -116,6 +134,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ec496d2
      - 4
      - mutant check on the RTL
+     - 
+     - 
      - 
      - 
      - 
@@ -131,6 +151,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - +0.101 (flow's extraction)
      - 0
      - +0.130 (flow's extraction)
+     - 0
+     - 0 / not run
      - 56.0% at the floorplan
      - 3,030 x 2,173
      - ``007-ci-routed.rst``
@@ -142,6 +164,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - +0.123
      - 0
      - +0.132
+     - 0
+     - 0 / not run
      - 63% after global routing
      - 3,030 x 2,173
      - ``009-clock-leaves.rst``
@@ -153,6 +177,8 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 
      - 
      - 
+     - -
+     - -
      - 
      - 3,030 x 2,173
      - ``009-clock-leaves.rst``
@@ -166,4 +192,19 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 
      - 
      - 
+     - 
+     - 
      - ``008-unit-mutants.rst``
+   * - handoff-1
+     - 9f58051 (on the routed database of full-2)
+     - 4
+     - hand-off views and their checks: Liberty within 0.007 ns of the block at 282 port slacks, LEF pins, SDCs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,030 x 2,173
+     - ``doc/integration.rst``
