@@ -6,3 +6,6 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 source $::env(SET_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# cells that the repairs must not pick
+foreach cell $::env(LAYOUT_DONT_USE) { set_dont_use [get_lib_cells */$cell] }

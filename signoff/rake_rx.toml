@@ -1,8 +1,9 @@
 include = "signoff/rake_rx.limits.toml"
 design = "designs/rake_rx.json"
 
-# the kit's DRC deck takes over 90 minutes on this 3 x 2.2 mm die, the time-out at the default patience
-patience = 8
+# The kit's DRC deck took 95 minutes on this 3 x 2.2 mm die in run drc-2, beside other runs. Patience
+# multiplies its 30-minute time-out: 3 stopped it, 4 would leave 25 minutes, so 5 gives it 150.
+patience = 5
 
 [vars]
 driver = "sky130_fd_sc_hd__buf_4"
