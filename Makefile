@@ -461,17 +461,22 @@ cases:
 model-check:
 	$(PYTHON) model/check_model.py
 
-# the whole sign-off, outside CI, then the project's own checks; the IHP reference is a netlist and is judged
-# as one. Every part runs, and the target fails if any part failed.
-PROJECT_CHECKS := check-floorplan scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault clock-report \
-    clock-report-fault ihp-bench ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault unit-mutants \
-    unit-mutants-fault check-handoff check-handoff-fault check-handoff-ihp
+# the whole sign-off, outside CI, with the project's own checks beside it; those that read the sign-off's
+# parasitics follow it. The IHP reference is a netlist and is judged as one. Every part runs, and the target
+# fails if any part failed.
+PROJECT_CHECKS := check-floorplan scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-bench \
+    ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault unit-mutants unit-mutants-fault check-handoff \
+    check-handoff-fault check-handoff-ihp
+SIGNOFF_CHECKS := clock-report clock-report-fault worst-paths
 signoff: gds handoff picture-routed
 	status=0; \
-	signoff run signoff/rake_rx.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/rake_rx.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	$(MAKE) VARIANT=rake_rx_ihp synth || status=1; \
 	signoff run signoff/rake_rx_ihp.toml --only lock,design,size --out build/signoff-rake_rx_ihp || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_OUT).log; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 
 include tools/equivalence.mk
