@@ -270,6 +270,23 @@ assignment with two saves, a save and a load, or two loads is checked at the
 registers only. No model case has a fourth finger, and no dwell longer than one
 half-slot reaches an assignment (the one in ``config`` is discarded by the slew).
 
+The ``random_start`` run passes in the sign-off's simulator, but fails in the
+team's simulator with a two-state random start of the block at seeds 1 and 11
+(not a project check; seen once by hand). Two causes were found. The
+assertions of ``finger_manager`` and ``searcher`` sit in clocked blocks that
+reset does not qualify, so the random state fires them at the first clock
+edge, before the reset synchronizer's output falls. And that simulator clears
+a register with an asynchronous reset only on a falling reset edge or a clock
+edge: where the random start leaves the synchronizer's output low, registers
+behind a closed clock gate (``est_i`` and ``est_q`` of an idle finger) keep
+their random values, and the combiner sums them into the first symbol beat.
+In the netlist and in silicon the reset level clears them, and the netlist's
+four-state reset check sees every control output known. Qualifying the
+assertions with ``rst_n``, and a power-up in the testbench that gives every
+register a reset edge before the first clock edge, passed that run at six seeds
+and the sign-off's bench check. Neither change is in the project yet. The unit
+mutant runs' ``GATE_SIM_RANDOM_START`` gives an unknown start, not a random one.
+
 Run time
 ~~~~~~~~
 
