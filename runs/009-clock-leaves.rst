@@ -107,6 +107,45 @@ from about 5,500 to about 3,800, but the tree above them came out no earlier
 than the old tree, because the tree builder still needed nine to ten levels
 above the leaves. In every variant its stages cost 0.30 to 0.50 ns at ss.
 
+The latest branch at ss from ``make clock-report``, before (run full-2) and
+after (run A, routed), each with the sign-off's parasitics of its own layout:
+
+::
+
+    slow clk_core: latest sink's branch, port first
+      level  arrival  stage    cell                          pin
+         11    0.000  +0.000   port                          clk_core
+         10    0.443  +0.443   sky130_fd_sc_hd__clkbuf_16    clkbuf_0_clk_core/X
+          9    0.965  +0.522   sky130_fd_sc_hd__clkbuf_16    clkbuf_1_0_0_clk_core/X
+          8    1.614  +0.649   sky130_fd_sc_hd__clkbuf_16    clkbuf_2_0_0_clk_core/X
+          7    2.171  +0.557   sky130_fd_sc_hd__clkbuf_16    clkbuf_3_1_0_clk_core/X
+          6    2.686  +0.515   sky130_fd_sc_hd__clkbuf_16    clkbuf_4_2__f_clk_core/X
+          5    3.079  +0.393   sky130_fd_sc_hd__clkbuf_8     clkbuf_leaf_12_clk_core/X
+          4    3.456  +0.376   sky130_fd_sc_hd__sdlclkp_2    g_finger[3].u_finger.g_tap[4].u_tap_gate.u_cell/GCLK
+          3    3.841  +0.385   sky130_fd_sc_hd__clkbuf_16    clkbuf_0__000698_/X
+          2    4.455  +0.614   sky130_fd_sc_hd__clkbuf_4     clkbuf_2_3__f__000698_/X
+          1    4.876  +0.421   sky130_fd_sc_hd__clkbuf_4     clkbuf_leaf_35__000698_/X
+          0    4.877  +0.000   sink                          g_finger[3].u_finger.g_tap[4].word[21]$_DFF_P_/CLK
+
+::
+
+    slow clk_core: latest sink's branch, port first
+      level  arrival  stage    cell                          pin
+         13    0.000  +0.000   port                          clk_core
+         12    0.376  +0.376   sky130_fd_sc_hd__clkbuf_16    clkbuf_0_clk_core/X
+         11    0.788  +0.412   sky130_fd_sc_hd__clkbuf_16    clkbuf_1_0_0_clk_core/X
+         10    1.271  +0.483   sky130_fd_sc_hd__clkbuf_16    clkbuf_2_0_0_clk_core/X
+          9    1.768  +0.497   sky130_fd_sc_hd__clkbuf_16    clkbuf_3_1_0_clk_core/X
+          8    2.153  +0.385   sky130_fd_sc_hd__clkbuf_16    clkbuf_4_3_0_clk_core/X
+          7    2.552  +0.400   sky130_fd_sc_hd__clkbuf_16    clkbuf_5_6_0_clk_core/X
+          6    2.932  +0.380   sky130_fd_sc_hd__clkbuf_16    clkbuf_6_13_0_clk_core/X
+          5    3.228  +0.296   sky130_fd_sc_hd__clkbuf_8     clkbuf_7_39_0_clk_core/X
+          4    3.525  +0.297   sky130_fd_sc_hd__clkbuf_8     clkbuf_8_92_0_clk_core/X
+          3    3.829  +0.304   sky130_fd_sc_hd__clkbuf_8     clkbuf_9_37__f_clk_core/X
+          2    4.233  +0.404   sky130_fd_sc_hd__clkbuf_4     clkbuf_leaf_739_clk_core/X
+          1    4.689  +0.456   sky130_fd_sc_hd__sdlclkp_4    g_finger[0].u_finger.u_finger_gate.u_cell_leaf30/GCLK
+          0    4.690  +0.001   sink                          g_finger[0].u_finger.product_iq[1][7]$_DFF_PN0_/CLK
+
 The latest branch of M, at the clock tree stage, against the budget that the
 plan held for the attempt:
 
