@@ -208,3 +208,29 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 
      - 3,030 x 2,173
      - ``doc/integration.rst``
+   * - drc-2
+     - 0fa7b90 (GDS of full-2)
+     - 4
+     - the sign-off's DRC check alone, 5,691 s
+     - 89,701
+     - 
+     - 
+     - 
+     - 
+     - 0 / 67 npc.2
+     - 
+     - 3,030 x 2,173
+     - ``011-drc.rst``
+   * - ci-4
+     - 96d953a
+     - 4
+     - CI: function checks and flow through detailed routing, 1,127 s, no ``and2_0``
+     - 
+     - +0.205 (flow's extraction)
+     - 0
+     - +0.110 (flow's extraction)
+     - 0
+     - 0 / not run
+     - 56.0% at the floorplan
+     - 3,030 x 2,173
+     - ``007-ci-routed.rst``
