@@ -933,15 +933,15 @@ module finger_manager #(
 
     always_ff @(posedge clk) begin
         // commands only in slot 83
-        if (cmd_valid != '0)
+        if (rst_n && cmd_valid != '0)
             assert (slot == 7'd83);
 
         // the tap port reaches only excluded fingers
-        if (slot >= 7'd24)
+        if (rst_n && slot >= 7'd24)
             assert ((tap_en & included) == '0);
 
         // every transfer ends within three frames of the apply frame
-        if (frames_since_plan == 2'd3)
+        if (rst_n && frames_since_plan == 2'd3)
             assert (transfer_state == TRANSFER_IDLE && !save_valid[1] && !load_valid[2] && tap_en == '0);
     end
 

@@ -576,17 +576,17 @@ module searcher #(
 
     always_ff @(posedge clk) begin
         // every read must find its chip written and not yet overwritten
-        if (issue)
+        if (rst_n && issue)
             assert (chip_age >= 12'sd0 && chip_age <= 12'sd511);
 
         // read q takes the pn of chip 1024*H + 464 + q of its carrier
-        if (read_valid[5])
+        if (rst_n && read_valid[5])
             assert (!pn_busy[word_generator]
                     && pn_index[word_generator] == pilot_index(search_half_slot, word_offset)
                                              + 15'(read_q_delay[5]));
 
         // a search starts at c = 1024*H with the previous one finished
-        if (search_go)
+        if (rst_n && search_go)
             assert (comb_chip[9:0] == 10'd0 && read_state == READ_IDLE && !drain_run && !sum_valid);
     end
 
