@@ -281,11 +281,12 @@ edge: where the random start leaves the synchronizer's output low, registers
 behind a closed clock gate (``est_i`` and ``est_q`` of an idle finger) keep
 their random values, and the combiner sums them into the first symbol beat.
 In the netlist and in silicon the reset level clears them, and the netlist's
-four-state reset check sees every control output known. Qualifying the
-assertions with ``rst_n``, and a power-up in the testbench that gives every
-register a reset edge before the first clock edge, passed that run at six seeds
-and the sign-off's bench check. Neither change is in the project yet. The unit
-mutant runs' ``GATE_SIM_RANDOM_START`` gives an unknown start, not a random one.
+four-state reset check sees every control output known. The assertions
+now hold only out of reset, and the testbench's power-up gives every register a
+reset edge before the first clock edge. Together they passed that run at six seeds
+and the sign-off's bench check, and both are in the project
+(``runs/012-random-start.rst``). The unit mutant runs' ``GATE_SIM_RANDOM_START``
+gives an unknown start, not a random one.
 
 Run time
 ~~~~~~~~

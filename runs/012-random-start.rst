@@ -17,7 +17,7 @@ core reset synchronizer's output ``held_n`` at 0, nothing is cleared before the
 first ``clk_core`` edge at 2 ns, and the assertions read the random state. Over
 seeds 1 to 14, ``held_n`` started at 0 in seeds 1, 2, 3, 4, 6, 7 and 11, and an
 assertion fired in every one of them. Each assertion now holds only while
-``rst_n`` is high (commit after ``65270d5``). This is the first change to
+``rst_n`` is high (commit ``287577f``). This is the first change to
 ``rtl/`` since the freeze. It changes no synthesized logic.
 
 The saturated first beat has a second cause. That simulator clears a register

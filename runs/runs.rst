@@ -1,9 +1,11 @@
 Runs
 ====
 
-The RTL is frozen at commit ``ae03a62``, its last change. A later change to
-``rtl/`` names the report, review finding or failing test that calls for it, and
-CI runs the coverage check from the freeze on.
+The RTL was frozen at commit ``ae03a62``. A later change to ``rtl/`` names the
+report, review finding or failing test that calls for it, and CI runs the
+coverage check from the freeze on. The one change since, commit ``287577f``,
+qualifies six assertions with reset after a failing random-start run
+(``012-random-start.rst``), and changes no synthesized logic.
 
 One line a run that decided something. Slacks are at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold) in the functional mode. Up to ci-1 the parasitics are
