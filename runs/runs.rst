@@ -236,3 +236,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 56.0% at the floorplan
      - 3,030 x 2,173
      - ``007-ci-routed.rst``
+   * - close-1
+     - 96d953a
+     - 4
+     - make signoff from a clean checkout: SIGNOFF FAIL on rtl, antenna and a stale DRC row (0 DRC markers)
+     - 88,417
+     - +0.097
+     - 0
+     - +0.110
+     - 0
+     - 0 / 0
+     - 
+     - 3,030 x 2,173
+     - ``013-closing.rst``, ``close-1-signoff.txt``
