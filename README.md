@@ -36,7 +36,8 @@ specification's clock uncertainty.
 | utilization | 56% at the floorplan | 56.0% at the floorplan, 62% after the repairs of global routing | full-2 |
 | IR drop | <= 3% per rail | 0.30% on VPWR, 0.29% on VGND | full-2 |
 | routing | no overflow, no marker | no overflow, 0 markers | full-2 |
-| DRC, LVS | clean | LVS clean; DRC not finished within its 90-minute time-out | full-2 |
+| DRC, LVS | clean | LVS clean; DRC 0 markers (67 npc.2 at and2_0 in run drc-2 on the full-2 GDS, fixed) | close-1 |
+| antenna | no fault | one net at an energy RAM address pin over the met3 side-area rule (897.73 vs 400) | close-1 |
 | RTL coverage | 90% lines and branches | 98.6% lines, 97.9% branches | ci-3 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | ci-3 |
 | equivalence, routed netlist to RTL | proved | equivalent | full-2 (sign-off) and ci-3 |
@@ -50,28 +51,40 @@ lines of run full-2 in [runs/full-2-signoff.txt](runs/full-2-signoff.txt).
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. The closing run close-1 (`make signoff` from a clean
+checkout at commit 96d953a, `runs/013-closing.rst`) gave SIGNOFF FAIL on the
+register check, one antenna net and a stale DRC row; DRC itself was clean.
+The table's figures are those of run full-2 where no other run is named, and
+the clock figures of close-1 are in `signoff/pending`.
 
 Closed: the specification, the bit-exact model and its cases, the RTL of every
-unit at full size (frozen at commit ae03a62), the testbench, the constraints of
+unit at full size (frozen at commit ae03a62; its one change since, 287577f, qualifies six assertions with reset), the testbench, the constraints of
 both modes, and the flow from synthesis to GDS and the hand-off views under
 make. The IHP reference synthesizes and passes the testbench, with the same
 beats and timed endpoints as the sky130 netlist.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- DRC: the kit's KLayout deck had not finished on the full GDS after the
-  sign-off's 90-minute time-out in run full-2, so the check failed without a
-  result. Every other check of that run passed but mutants, which passed in CI
-  once the testbench had its twelfth run. The time-out is now longer
-  (`patience = 8`), and DRC needs a completed run.
-- `clk_core` insertion delay: 4.877 ns at ss_100C_1v60 on the routed layout,
-  against 4.5 ns (`make clock-report`). Skew and port registers pass. The
-  deepest registers sit behind six levels of the tree, a clock gate and two
-  levels below it, and the tree delays the ungated registers to match. A
-  hand-placed trunk, the tree builder's slew, cluster and skew settings and a
-  wider trunk rule did not bring it under the limit (`runs/005-routed.rst`).
-- The testbench's twelve runs take about 108 s together in the sign-off's
+- DRC: clean in run close-1. Run drc-2 had found 67 npc.2 markers on the GDS
+  of full-2, each an `and2_0` beside a decap or `o21ai` cell; neither
+  synthesis nor repair uses `and2_0` now (`runs/011-drc.rst`).
+- Antenna: one net at the energy RAM's `addr0[5]` pin breaks the met3
+  side-area rule in the sign-off's check of close-1, while the flow's own check
+  credits the driver's diffusion and passes it.
+- Register check: in close-1 it reported 8,304 registers as differing from the
+  RTL, where full-2 passed it; equivalence and the gate-level bench passed in
+  the same run. Not yet looked into.
+- `clk_core` insertion delay: 4.877 ns at ss_100C_1v60 on the routed layout of
+  full-2 and 5.924 ns (skew 0.750 ns, over its 0.7 ns) on that of close-1,
+  against 4.5 ns (`make clock-report`). The
+  latest register is 4.3 mm from the port and ten stages of about 0.45 ns deep
+  at that corner. Four attempts missed: a hand-placed trunk, the tree builder's
+  slew, cluster and skew settings, a wider trunk rule, and clock gates copied to
+  leaf clusters with the tree above them, which reached 4.690 ns routed but
+  broke the 150 ps clock slew at the typical corner on 276 pins, and came to
+  about 4.96 ns once the slew held (`runs/005-routed.rst`,
+  `runs/009-clock-leaves.rst`).
+- The testbench's twelve runs take about 134 s together in the sign-off's
   simulator, against an aim of 40 s (`doc/verification.rst`, Run time).
 - Mutants: the bars are met (26 of 30, 15 of 20, run mut-2), but `finger` and
   `sample_frontend` carry no mutant. The sign-off command's mutant flow rewrites
@@ -87,10 +100,11 @@ Open, each listed in `signoff/pending` with its figure:
   the other one by name, and the strobes differ only long after reset. They are
   listed under `[[retimed]]` with a 'tool:' reason, and the synthesized
   registers' next-state logic matches the RTL element by element.
-- Units are not fenced into the plan's bands, and the clock tree follows the
-  tree builder's branches rather than taps placed by hand at the centres of the
-  regions. The SRAMs have typical timing views only, so their paths are
-  estimates at the slow and fast corners.
+- Units are not fenced. The placer puts them in the plan's order from west to
+  east, and the searcher along the north rows (`doc/plan.rst`, Floorplan). The
+  clock tree follows the tree builder's branches. The SRAMs have typical timing
+  views only, so their paths are estimates at the slow and fast corners, timed
+  with a 10% derate (`runs/010-timing-paths.rst`).
 
 ## Use
 
@@ -98,11 +112,16 @@ Open, each listed in `signoff/pending` with its figure:
 |---|---|
 | `make check` | what CI runs: the sign-off of the RTL and bench (lock, design, bench, coverage, mutants) beside the flow at full size through detailed routing, the floorplan and route checks with their fault tests, early sign-off of the placed layout and of the IHP netlist, equivalence of the routed netlist with the RTL |
 | `make gds handoff` | synthesis to GDS and the hand-off views, in `build/flow-rake_rx/` |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (clock report, scan shift, reset check, IHP comparisons, each with its fault test); outside CI |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (clock report, scan shift, reset check, IHP comparisons, unit mutants, hand-off checks, each with its fault test); outside CI |
+| `make clock-report` | insertion delay, skew, port registers and the latest branch of each clock, on the routed netlist with the sign-off run's parasitics |
+| `make worst-paths` | the worst setup paths at ss and hold paths at ff, and an SRAM read arc with its derate |
+| `make unit-mutants` | hand-written mutants of `finger` and `sample_frontend` against the testbench, in the simulator |
+| `make check-handoff` | the hand-off Liberty against the block's own timing at each corner, the LEF against the placed pins, each SDC in a clean timing session |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
-checkout it took 1,103 s (run ci-3 in `runs/runs.rst`).
+checkout it took 1,127 s (run ci-4 in `runs/runs.rst`), and 1,838 s beside a
+whole sign-off run.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in
