@@ -466,7 +466,7 @@ model-check:
 # fails if any part failed.
 PROJECT_CHECKS := check-floorplan scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-bench \
     ihp-beats ihp-beats-fault ihp-endpoints ihp-endpoints-fault unit-mutants unit-mutants-fault check-handoff \
-    check-handoff-fault check-handoff-ihp
+    check-handoff-fault check-handoff-ihp antenna-check antenna-check-fault equivalence
 SIGNOFF_CHECKS := clock-report clock-report-fault worst-paths
 signoff: gds handoff picture-routed
 	status=0; \
@@ -480,6 +480,7 @@ signoff: gds handoff picture-routed
 	exit $$status
 
 include tools/equivalence.mk
+include tools/antenna.mk
 
 clean-flow:
 	rm -rf $(RESULTS)
