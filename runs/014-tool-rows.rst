@@ -33,9 +33,11 @@ Register check (rtl)
        (``9_detail_route.v``), 43 s
      - EQUIVALENT: the equivalence checker proves the routed netlist
        equivalent to the RTL with ``scan_en`` held at 0 and registers free
-   * - run rtl-3: ``signoff run --only rtl`` again on the close-1 layout,
-       alone on the machine
-     - see below
+   * - run rtl-3: ``signoff run --only rtl`` again on the close-1 layout
+       (2,682 s, under another load than in close-1)
+     - the same result, line for line: 8,304 registers and 18 SRAM inputs,
+       2,613 registers without a partner on each side, and both readings in
+       its folder. The failure repeats on this netlist.
 
 What makes the first reading fail to settle on this netlist, where it settled
 on full-2's, was not found; the two netlists differ only by the mapping without
