@@ -249,3 +249,29 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 
      - 3,030 x 2,173
      - ``013-closing.rst``, ``close-1-signoff.txt``
+   * - rtl-3, eq-close, ant-1
+     - 96d953a
+     - 4
+     - the register check alone on the close-1 layout (same failure), the equivalence checker on its routed netlist (equivalent), the place-and-route tool's antenna check on its DEF (0 nets)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``014-tool-rows.rst``
+   * - close-3
+     - 8994fd3
+     - 4
+     - make signoff from a clean checkout: SIGNOFF OPEN on the tool rows rtl and antenna; unit-mutants and clock-report fail
+     - 88,417
+     - +0.097
+     - 0
+     - +0.110
+     - 0
+     - 0 / 0
+     - 62.5% after repair
+     - 3,030 x 2,173
+     - ``015-close-3.rst``, ``close-3-signoff.txt``
