@@ -4,8 +4,8 @@ rake_rx integration notes
 The sky130 block keeps the ports, clocks, port budgets and latency of the IHP
 SG13G2 design, so it drops into the same place in the modem. It is one hard
 block with ten SRAM macros, delivered as the views listed at the end of this
-page. Figures below come from the routed layout of run ``full-2`` (commit
-``4ae6de0``) unless a table says otherwise.
+page. Figures below come from the routed layout of the closing run
+``close-3`` (commit ``8994fd3``, release 1.0) unless a table says otherwise.
 
 Port from IHP SG13G2
 --------------------
@@ -139,9 +139,10 @@ from x = 10.12 to 3,019.44 um, 3.2 um wide, at a pitch of 40.8 um for each net.
 VGND centres lie at y = 31.28 + 40.8 k um (k = 0 to 52) and VPWR centres at
 y = 51.68 + 40.8 k um (k = 0 to 51). The chip's met5 straps of the same nets must
 lie on these lines, which fixes the block's y position on the chip's strap grid.
-The block's static IR drop was measured by the sign-off of run ``full-2`` with
+The block's static IR drop was measured by the sign-off of run ``close-3`` with
 the supply fed at both ends of each met5 strap and each SRAM taken at 5 mW. It
-was 0.30% on VPWR and 0.29% on VGND, a tenth of the 3% limit per rail. Drops add,
+was 0.31% on VPWR and 0.29% on VGND, a tenth of the 3% limit per rail, and an
+estimate, since the SRAMs' power is the figure given for them. Drops add,
 so the chip's grid may lose at most 2.7% per rail up to the strap ends.
 
 Resets are asserted asynchronously and released through synchronizers inside
@@ -198,7 +199,7 @@ Measured figures
 ~~~~~~~~~~~~~~~~
 
 Clock figures are from the project's clock report (``make clock-report``) on
-the sign-off extraction of run ``full-2``, without derates. The setup and hold
+the sign-off extraction of run ``close-3``, without derates. The setup and hold
 slacks are the sign-off's of the same run. The SRAMs have
 typical timing views only, so figures at ss and ff that include their paths are
 estimates.
@@ -213,34 +214,34 @@ estimates.
      - run
    * - ``clk_core`` insertion delay
      - 4.5 ns
-     - 4.877 ns (a miss)
-     - 1.766 ns
-     - ``full-2``
+     - 5.924 ns (a miss; 4.877 ns in run ``full-2``)
+     - 2.107 ns
+     - ``close-3``
    * - ``clk_core`` skew
      - 0.7 ns
-     - 0.519 ns
-     - 0.178 ns
-     - ``full-2``
+     - 0.750 ns (a miss; 0.519 ns in run ``full-2``)
+     - 0.233 ns
+     - ``close-3``
    * - ``clk_core`` port registers, worst offset from the mean arrival
      - 0.3 ns
-     - 0.191 ns
-     - 0.048 ns
-     - ``full-2``
+     - 0.299 ns
+     - 0.100 ns
+     - ``close-3``
    * - ``clk_fe`` and ``pclk`` insertion delay
      -
-     - 1.241 ns and 1.143 ns
-     - 0.461 ns and 0.430 ns
-     - ``full-2``
+     - 1.513 ns and 1.186 ns
+     - 0.572 ns and 0.445 ns
+     - ``close-3``
    * - worst setup slack, functional and shift mode
      - 0
-     - +0.117 ns and +1.679 ns
-     -
-     - ``full-2``
+     - +0.116 ns and +0.097 ns
+     - +3.804 ns and +6.266 ns
+     - ``close-3``
    * - worst hold slack, both modes
      - 0
-     - +0.518 ns
-     - +0.116 ns
-     - ``full-2``
+     - +0.532 ns
+     - +0.110 ns
+     - ``close-3``
 
 Hand-off views
 --------------
@@ -250,9 +251,9 @@ corner and parasitic corner in a session of its own. ``make check-handoff``
 checks them, and ``make check-handoff-fault`` shows that each check refuses a
 bad input (a model with one setup arc 0.5 ns longer, an abstract with a pin on
 another side and one on another layer, an SDC that names a port the block does
-not have). The views below were written from the database of run ``full-2``
-(commit ``4ae6de0``), and the figures of their checks come from
-``make check-handoff`` on them.
+not have). The views below were written from the database of the closing run
+``close-3`` (commit ``8994fd3``), and the figures of their checks come from
+``make check-handoff`` in that run.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +266,9 @@ not have). The views below were written from the database of run ``full-2``
    * - layout
      - ``final.gds``, with the cells' and SRAMs' drawn layouts
      - ``gds``
-     - The sign-off of run ``full-2`` found LVS clean, and DRC did not finish
-       within its time-out.
+     - The sign-off of run ``close-3`` found DRC clean (0 markers of 236
+       rules) and LVS clean. Its antenna check is open under a tool row, and
+       ``make antenna-check`` finds no violation.
    * - abstract
      - ``rake_rx.lef``
      - ``handoff``
@@ -280,15 +282,15 @@ not have). The views below were written from the database of run ``full-2``
      - ``handoff``
      - ``scripts/check_liberty.py`` times each APB, sample and symbol port at
        zero delay from its clock, in the model and in the routed database at
-       the same corner. The worst setup and hold slacks agree within 0.007,
-       0.004 and 0.003 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
+       the same corner. The 282 setup and hold slacks of 144 ports agree within
+       0.006, 0.004 and 0.002 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
        reach no register.
    * - netlist
      - ``rake_rx.v`` without fill, decap and tap cells, ``final_power.v`` with
        them and with supply connections
      - ``handoff``
      - ``make equivalence`` proves the routed netlist (``9_detail_route.v``)
-       equal to the RTL (sign-off of run ``full-2``, CI run ``ci-3``). The
+       equal to the RTL (run ``close-3``, and every CI run). The
        hand-off files are written from the same database after fill and are
        not run through the equivalence checker themselves.
    * - parasitics
@@ -322,12 +324,14 @@ timing repair, not the hand-off.
 The hand-off parasitics are extracted by the router with the kit's rules, and
 the sign-off extracts with its own tool from the same rules. They do not agree
 on the worst path. With ``final_max.spef`` and the hand-off constraints, a timing
-session on the routed database of run ``full-2`` gives a worst ``clk_core`` setup
-slack of -0.08 ns at ss_100C_1v60 (the finger's metric registers), where the
-sign-off of the same run measured +0.117 ns. The slow model follows the hand-off
-parasitics, so it gives ``clk_core`` a minimum period of 9.767 ns, above the
-9.688-ns period. Until this is resolved, setup inside the block at ss rests on
-the sign-off's figure.
+session on the routed database of run ``close-3`` gives a worst ``clk_core``
+setup slack of -0.001 ns at ss_100C_1v60, at one endpoint (the searcher's
+``read_q[5]``), where the sign-off of the same run measured +0.116 ns on the
+same path. The slow model follows the hand-off parasitics, so it gives
+``clk_core`` a minimum period of 9.692 ns, 4 ps above the 9.688-ns period. On
+the layout of run ``full-2`` the difference was -0.08 ns against +0.117 ns.
+Until this is resolved, setup inside the block at ss rests on the sign-off's
+figure.
 
 The timing models are written without the port driving cells, which the top
 supplies. Their setup and hold arcs include the block's 5% OCV derates, while

@@ -296,8 +296,9 @@ fingers, against an aim of 40 s, and the ``manager`` run took 18 s of that. The
 eleven runs before it took 93 s (commit ``7988926``) and about 19 s in the
 four-state simulator. With the checks added for the unit mutants they took
 134 s in the sign-off's bench check of ``runs/008-unit-mutants.rst``, on a
-loaded machine, and the ``manager`` run took 21 s of that. The times move by
-about 10% with the load of the machine. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+loaded machine, and the ``manager`` run took 21 s of that. In the closing run
+close-3 (commit ``8994fd3``) they took 85 s, beside the project's checks. The
+times move with the load of the machine. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
 model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last
