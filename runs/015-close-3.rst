@@ -108,16 +108,43 @@ Project checks
 The clock tree
 --------------
 
-A probe on the clock tree stage of this layout, outside the flow, showed what
-limits the tree beyond the distance. The tree builder resizes the clock gates
-that it balances through: of the 153 gates, which synthesis maps to
-``sdlclkp_4``, 70 leave the stage as ``sdlclkp_1``, 75 as ``sdlclkp_2`` and 8 as
-``sdlclkp_4``. It reports a latency of 4.52 to 5.07 ns and a skew of 551 ps
-before routing, with 11,239 clock buffers for 22,504 sinks, most of them
-driving one to three sinks to pad the early branches. The timing repair after
-the tree then resized 23,049 cells. Holding the gates at their size during the
-tree, and bounding the padding, is the next attempt on the insertion delay,
-and it was not run.
+Two probes ran the clock tree stage of this layout outside the flow, from its
+detailed placement, with the stage's own commands up to the tree (no timing
+repair after it) and the slow corner's estimated wires. The first kept the
+stage as it is, the second held the 153 clock gates at their cells
+(``set_dont_touch``) while the tree was built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - gates after the tree
+     - clock buffers
+     - ``clk_core`` latency (ns)
+     - skew (ps)
+   * - as in the flow
+     - 70 ``sdlclkp_1``, 75 ``sdlclkp_2``, 8 ``sdlclkp_4``
+     - 11,239
+     - 4.52 to 5.07
+     - 551
+   * - gates held
+     - 153 ``sdlclkp_4``
+     - 10,874
+     - 4.28 to 4.65
+     - 370
+
+The tree builder sizes the gates down, and the weak gates then need deeper
+trees under them. On the latest branch of close-3 (``close-3-signoff.txt``,
+clock report) the gate of a tap word is an ``sdlclkp_1`` (0.50 ns) followed by
+three buffer levels, and two ``clkbuf_4`` levels of fanout two and three lie on
+the trunk. The cells of that branch are the same in the tree stage's database
+and in the final one, yet the routed branch arrives at 5.924 ns against the
+tree stage's 5.07 ns at most, so about 0.85 ns comes from the routed clock
+wires against their estimate. Holding the gates gains about 0.4 ns at the tree
+stage, which leaves the routed tree near 5.5 ns, still over 4.5 ns. The next
+attempt must hold the gates and also find why the routed clock wires are
+0.85 ns slower than their estimate. Neither was built into the flow in this
+run.
 
 Hand-off parasitics
 -------------------
