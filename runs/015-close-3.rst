@@ -70,6 +70,10 @@ synthesized and 22,927 registers, 121,834 cells placed, die 3,029.56 x
 154.83 mW of which the SRAMs 76.94 mW, IR drop 0.309%, lines 98.55% and
 branches 97.86%, mutants 86.7% and control mutants 75.0%, testbench 85 s.
 
+A second whole sign-off run on the same layout, with ``--record``, wrote
+``signoff.csv`` and gave the same verdict, with the same two items open and
+the same figures.
+
 Project checks
 --------------
 
