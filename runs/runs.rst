@@ -275,3 +275,29 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 62.5% after repair
      - 3,030 x 2,173
      - ``015-close-3.rst``, ``close-3-signoff.txt``
+   * - release-1
+     - 8994fd3
+     - 4
+     - signoff run --release on the close-3 layout: SIGNOFF FAIL on rtl and antenna, which a release does not allow open
+     - 88,417
+     - +0.097
+     - 0
+     - +0.110
+     - 0
+     - 0 / 0
+     - 62.5% after repair
+     - 3,030 x 2,173
+     - ``016-release-1.rst``, ``release-1-signoff.txt``
+   * - ci-6
+     - 7326ca4
+     - 4
+     - CI from a clean clone: function checks and flow through detailed routing, 606 s, with the tools' own result caches holding synthesis and placement from close-3
+     - 88,417
+     - 
+     - 
+     - 
+     - 0
+     - 0 / not run
+     - 56.0% at the floorplan
+     - 3,030 x 2,173
+     - this table
