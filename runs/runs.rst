@@ -291,7 +291,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
    * - ci-6
      - 7326ca4
      - 4
-     - CI from a clean clone: function checks and flow through detailed routing, 606 s, with the tools' own result caches holding synthesis and placement from close-3
+     - CI from a clean clone: function checks and flow through detailed routing, 606 s, beside the release run
      - 88,417
      - 
      - 
