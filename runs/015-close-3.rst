@@ -144,7 +144,31 @@ three buffer levels, and two ``clkbuf_4`` levels of fanout two and three lie on
 the trunk. The cells of that branch are the same in the tree stage's database
 and in the final one, yet the routed branch arrives at 5.924 ns against the
 tree stage's 5.07 ns at most, so about 0.85 ns comes from the routed clock
-wires against their estimate. Holding the gates gains about 0.4 ns at the tree
+wires against their estimate. Stage by stage (the estimate read on the capture
+path of ``word[26]``, with its 5% early derate) every buffer of the branch is
+20 to 30% slower routed, and ``clkbuf_2_0_0_clk_core``, which drives about
+1.3 mm of wire from the trunk to the die's centre, goes from 0.57 to 0.88 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tree stage, estimated wires (ns)
+     - routed, sign-off extraction (ns)
+   * - ``clkbuf_0`` to ``clkbuf_3`` (trunk and first branches)
+     - 0.46, 0.54, 0.57, 0.41
+     - 0.59, 0.56, 0.88, 0.51
+   * - two ``clkbuf_4`` levels and the leaf ``clkbuf_16``
+     - 0.35, 0.42, 0.45
+     - 0.45, 0.54, 0.63
+   * - tap word gate ``sdlclkp_1``
+     - 0.37
+     - 0.50
+   * - three levels under the gate
+     - 0.35, 0.41, 0.30
+     - 0.43, 0.50, 0.35
+
+Holding the gates gains about 0.4 ns at the tree
 stage, which leaves the routed tree near 5.5 ns, still over 4.5 ns. The next
 attempt must hold the gates and also find why the routed clock wires are
 0.85 ns slower than their estimate. Neither was built into the flow in this
