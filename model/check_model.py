@@ -178,6 +178,8 @@ def main():
               ("core reset restarts the model", check_core_reset),
               ("reassign detects default taps on a load",
                lambda: check_fault("reassign", "load_default")),
+              ("reassign detects a late metric without carrier 2",
+               lambda: check_fault("reassign", "late_no_carrier2")),
               ("config detects a dwell kept across a W0 change",
                lambda: check_fault("config", "dwell_no_restart"))]
     for name in sorted(os.listdir(CASE_DIR)):

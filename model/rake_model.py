@@ -23,6 +23,13 @@ TAP_SETS = 10
 PEAK_ENTRIES = 8
 HISTORY_PAD = 1024
 
+# clk_fe cycles of a chip period that carry samples
+# frames take their chip just after sample 5 of a chip line, in cycle 11 of a period, so a
+# chip must complete at least two cycles after that for the frame order below to hold
+TAKE_CYCLE = 11
+CHIP_CYCLES = [2 * j + 1 for j in range(12)]
+BURST_CYCLES = [8 + j for j in range(24)]
+
 # x^15 term included
 POLY_I = (1 << 15) | (1 << 13) | (1 << 9) | (1 << 8) | (1 << 7) | (1 << 5) | 1
 POLY_Q = ((1 << 15) | (1 << 12) | (1 << 11) | (1 << 10) | (1 << 6) | (1 << 5)
@@ -210,10 +217,21 @@ def parse_stimulus(text):
             if len(words) != 13:
                 raise StimulusError(f"line {number}: a chip line needs 12 samples")
             samples = [None if w == "-" else int(w, 16) for w in words[1:]]
-            segments[-1].append({"samples": samples, "apb": apb, "fereset": fereset,
-                                 "line": number})
+            segments[-1].append({"samples": samples, "cycles": CHIP_CYCLES, "apb": apb,
+                                 "fereset": fereset, "line": number})
             apb = []
             fereset = None
+        elif kind == "burst":
+            if len(words) != 25:
+                raise StimulusError(f"line {number}: a burst line needs 24 samples")
+            if fereset is not None:
+                raise StimulusError(f"line {number}: fereset before a burst line")
+            if len(segments[-1]) < 2:
+                raise StimulusError(f"line {number}: a burst line among the first two periods")
+            samples = [None if w == "-" else int(w, 16) for w in words[1:]]
+            segments[-1].append({"samples": samples, "cycles": BURST_CYCLES, "apb": apb,
+                                 "fereset": None, "line": number})
+            apb = []
         elif kind == "idle":
             for _ in range(int(words[1])):
                 segments[-1].append({"samples": None, "apb": apb, "fereset": fereset,
@@ -299,7 +317,7 @@ class RakeModel:
         self.trace.event(frame, self.n, self.c, f"count {COUNTER_NAMES[addr]} "
                          f"{self.counters[addr]}")
 
-    def assemble(self, sample, frame, position):
+    def assemble(self, sample, frame, cycle):
         antenna = (sample >> 19) & 1
         carrier = (sample >> 17) & 3
         phase = (sample >> 16) & 1
@@ -326,8 +344,8 @@ class RakeModel:
             self.broken = True
             self.expected = index + 1
         if index == 11:
-            if position < 6:
-                raise StimulusError("a chip completes in the first half of a chip period, "
+            if cycle < TAKE_CYCLE + 2:
+                raise StimulusError("a chip completes before cycle 13 of a chip period, "
                                     "next to the frame's take point")
             if not self.broken:
                 if len(self.queue) == 3:
@@ -439,6 +457,8 @@ class RakeModel:
     def track(self, index, finger):
         early = int(np.abs(finger.tap_i[:, :, 3]).sum() + np.abs(finger.tap_q[:, :, 3]).sum())
         late = int(np.abs(finger.tap_i[:, :, 5]).sum() + np.abs(finger.tap_q[:, :, 5]).sum())
+        if "late_no_carrier2" in self.faults:
+            late -= int(np.abs(finger.tap_i[:, 2, 5]).sum() + np.abs(finger.tap_q[:, 2, 5]).sum())
         margin = self.applied[REG_TRACK_THRESH]
         step = 0
         if late > early + margin:
@@ -839,7 +859,7 @@ def run_segment(segment, num_fingers, trace, faults, result):
                     continue
                 if sample is not None:
                     try:
-                        model.assemble(sample, frame, j)
+                        model.assemble(sample, frame, period["cycles"][j])
                     except StimulusError as error:
                         raise StimulusError(f"line {period['line']}: {error}") from None
         if k >= 0:
