@@ -34,6 +34,10 @@ are ignored.
      - one chip period of 32 ``clk_fe`` cycles; ``Sj`` is a sample as five
        hexadecimal digits, driven with ``samp_valid`` high in cycle ``2j + 1``
        of the period, or ``-`` for no sample in that cycle
+   * - ``burst S0 S1 ... S23``
+     - one chip period of 32 ``clk_fe`` cycles with ``Sj`` driven in cycle
+       ``j + 8``, so that two chips can complete in one frame; never among the
+       first two periods after the start or a ``corereset``
    * - ``idle N``
      - ``N`` chip periods without samples
    * - ``write A D``
@@ -81,7 +85,8 @@ Model cases
    * - ``config``
      - ``W0`` in mid-dwell, a PN offset and a slew written in traffic
    * - ``tagerr``
-     - bad carrier codes, out-of-order and missing samples, a ``clk_fe`` reset in
+     - chips ahead of the frames, so that the chip queue fills and slips, bad
+       carrier codes, out-of-order and missing samples, a ``clk_fe`` reset in
        the middle of a chip, and the counters read back
    * - ``short``
      - a short acquisition, used by the back-pressure, reset and random-start runs
@@ -151,7 +156,8 @@ by a pseudo-random generator that is the same in every simulator.
        ``OVERFLOW_COUNT`` reads 2 and clears
      - S5
    * - ``apb``
-     - reset values, unmapped addresses, three patterns per field with every
+     - ``STATUS`` 100 and 400 cycles into the RAM clear, reset values, unmapped
+       addresses, three patterns per field with every
        register compared after each write, refused writes, counters counted,
        read twice to show that a read does not clear them, and cleared
      -
@@ -297,8 +303,11 @@ eleven runs before it took 93 s (commit ``7988926``) and about 19 s in the
 four-state simulator. With the checks added for the unit mutants they took
 134 s in the sign-off's bench check of ``runs/008-unit-mutants.rst``, on a
 loaded machine, and the ``manager`` run took 21 s of that. In the closing run
-close-3 (commit ``8994fd3``) they took 85 s, beside the project's checks. The
-times move with the load of the machine. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+close-3 (commit ``8994fd3``) they took 85 s, beside the project's checks. With
+the tests for the unit mutants below (commit ``a357bd3``) they took 64 s in the
+sign-off's bench and coverage checks alone. Those tests add no run and no
+simulated time, so the difference is the load of the machine. The times move
+with that load. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
 model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last
@@ -394,7 +403,11 @@ as survived and the script fails. Both are project checks of ``make signoff``,
 and ``make unit-mutants`` runs in CI after the sign-off's bench check.
 
 Run um-2 (commit ``6172750`` with the testbench of ``runs/008-unit-mutants.rst``)
-took 274 s with four runs at a time.
+took 274 s with four runs at a time, and F03, F18, S06, S11, S15 and S16
+survived it.
+
+With the tests below, ``make unit-mutants`` (commit ``a357bd3``) took 85 s with four
+runs at a time, and the twelve runs with no mutant took 28 s of run time.
 
 .. list-table::
    :header-rows: 1
@@ -410,17 +423,52 @@ took 274 s with four runs at a time.
    * - ``finger``
      - control
      - 9
-     - 8
+     - 9
    * - ``sample_frontend``
      - datapath
      - 6
-     - 5
+     - 6
    * - ``sample_frontend``
      - control
      - 10
-     - 7
+     - 9
 
-Six mutants survive, so the target fails. None of them was answered by a test.
+Four of the six mutants that survived run um-2 are now caught by the tests in
+this table. None of them adds a run or lengthens one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - test
+     - caught by
+   * - S06
+     - the queue's tail index is not wrapped at 3
+     - three groups of chips ahead of the frames in case ``tagerr``, each queueing
+       three chips at one take and pushing out an old chip, with fingers 0 and 1
+       combining the taken chips (``tests/cases/README.rst``); the head and tail
+       pass through every entry, so a push at a tail sum of 3 is lost in every
+       group
+     - ``tagerr``, beat 1,824
+   * - S11
+     - a slip at the take moves the head by one entry instead of two
+     - as S06; the next frame takes the same chip again
+     - ``tagerr``, beat 1,824
+   * - F18
+     - the late metric leaves out carrier 2
+     - ``TRACK_THRESH`` 24,000 in case ``reassign``, between the margins by which
+       finger 1's early metric exceeds its late metric at ``c = 1624`` with and
+       without carrier 2, so that the finger moves only when carrier 2 is left out;
+       the model checks that its own version of this fault changes the beats
+     - ``reassign``, beat 2,424
+   * - S15
+     - the RAM clear stops after 256 words
+     - a ``STATUS`` read 400 cycles after the core reset's release, when the
+       512-cycle clear still runs
+     - ``apb``
+
+Two mutants survive, so the target still fails.
 
 .. list-table::
    :header-rows: 1
@@ -430,34 +478,31 @@ Six mutants survive, so the target fails. None of them was answered by a test.
      - why no test catches it
    * - F03
      - the 12-bit saturation gives 2046 at the positive end
-     - the chip estimate and the pilot error reach 2047 only with taps far larger
-       than the path needs; NLMS holds every estimate of the cases near
-       ``PILOT_AMP`` (at most 255), and a case that trains a finger on a weak
-       path and then raises its amplitude would need a new model case
-   * - F18
-     - the late metric leaves out carrier 2
-     - every case and the ``manager`` stream give a path one delay on all three
-       carriers, so carrier 2 changes the size of the late sum but no move; a
-       test needs a path that differs on carrier 2 alone, with tap values that
-       only the model gives
-   * - S06
-     - the queue's tail index is not wrapped at 3
-     - it changes which entry a chip is written to only when a chip completes
-       while another is queued, which the fixed chip rate of the cases never
-       gives; the ``apb`` run's chips at twice the rate reach it, but carry random
-       samples with no finger assigned, so no output shows which chip was taken
-   * - S11
-     - a slip at the take moves the head by one entry instead of two
-     - as S06: the counts stay right, and only the content of the taken chip
-       differs
-   * - S15
-     - the RAM clear stops after 256 words
-     - no output can show it: every chip buffer word is written before it is
-       read, the first accumulation of a dwell writes its energies, and a tap
-       set is loaded only once a save has set its valid bit
+     - Taps stop at 2.0 and samples at 127, so a chip estimate reaches 2047 only
+       when most of the 16 taps of a carrier are near their limit and see large
+       samples of one sign. NLMS builds such taps only on small samples of one
+       sign over a run of equal pilot PN bits, which no model case and no stream
+       of the testbench gives. Even then the difference of one is lost in the
+       combiner, because a Walsh sum of estimates at 2047 either saturates the
+       symbol or is rounded away by ``SCALE``, and in the pilot error it is
+       divided by the step normalization. A test would need a period whose other
+       chips cancel the saturated ones exactly, with ``SCALE`` 0. None was
+       written.
    * - S16
      - reads go on for one cycle instead of two after a ``clk_fe`` reset
-     - in this simulation without delays the last sample before the reset
-       reaches ``clk_core`` within the first cycle; a ``clk_fe`` reset just after
-       sample 11, tried at all 84 ``clk_core`` phases of the ``phase`` run, lost
-       no chip with or without the mutant
+     - The FIFO takes no sample once ``rst_fe_n`` is low, so the write pointer of
+       the last sample changes before the reset, and in this simulation without
+       delays its synchronizer in ``clk_core`` shows it no later than the reset's
+       own synchronizer. The sample is therefore read in the first cycle of the
+       tail, and its chip is queued with either tail. The second cycle covers a
+       pointer synchronizer that resolves one cycle later than the reset's, which
+       the simulator does not model, so the mutant is equivalent at the ports
+       here. A ``clk_fe`` reset just after sample 11, tried at all 84
+       ``clk_core`` phases of the ``phase`` run, lost no chip with or without the
+       mutant.
+
+S15 was listed as invisible at the ports, since every chip buffer word is
+written before it is read, the first accumulation of a dwell writes its
+energies, and a tap set is loaded only once a save has set its valid bit. That
+holds for the RAM contents, but the clear's length is seen at the ports, in
+``STATUS`` bit 1 and in when frames can start after a core reset.
