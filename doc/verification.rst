@@ -304,7 +304,7 @@ four-state simulator. With the checks added for the unit mutants they took
 134 s in the sign-off's bench check of ``runs/008-unit-mutants.rst``, on a
 loaded machine, and the ``manager`` run took 21 s of that. In the closing run
 close-3 (commit ``8994fd3``) they took 85 s, beside the project's checks. With
-the tests for the unit mutants below (commit ``a357bd3``) they took 64 s in the
+the tests for the unit mutants below (testbench of commit ``0172076``) they took 64 s in the
 sign-off's bench and coverage checks alone. Those tests add no run and no
 simulated time, so the difference is the load of the machine. The times move
 with that load. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
@@ -406,8 +406,9 @@ Run um-2 (commit ``6172750`` with the testbench of ``runs/008-unit-mutants.rst``
 took 274 s with four runs at a time, and F03, F18, S06, S11, S15 and S16
 survived it.
 
-With the tests below, ``make unit-mutants`` (commit ``a357bd3``) took 85 s with four
-runs at a time, and the twelve runs with no mutant took 28 s of run time.
+With the tests below, run um-3 (``make unit-mutants`` at commit ``0b7cb4d``) took
+96 s with four runs at a time, and the twelve runs with no mutant took 32 s of
+run time.
 
 .. list-table::
    :header-rows: 1
