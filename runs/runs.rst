@@ -301,3 +301,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 56.0% at the floorplan
      - 3,030 x 2,173
      - this table
+   * - um-3
+     - 0b7cb4d
+     - 4
+     - make unit-mutants with the tests added for the survivors: 32 of 34 caught, F03 and S16 survive
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``017-unit-mutants.rst``
