@@ -52,7 +52,7 @@ them at ss and ff are estimates.
 | testbench on RTL and netlist | passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four start states each | close-3 |
 | RTL coverage | 90% lines and branches | 98.55% lines, 97.86% branches | close-3 |
 | mutants | 85% of all, 70% of control | 86.7% (26 of 30), 75.0% (15 of 20) | close-3 |
-| mutants of `finger` and `sample_frontend` (own check, standing in for the sign-off's) | every mutant caught, or a better test | 28 of 34 caught, six survive | close-3, `make unit-mutants` |
+| mutants of `finger` and `sample_frontend` (own check, standing in for the sign-off's) | every mutant caught, or a better test | 32 of 34 caught, two survive (28 of 34 in close-3) | um-3, `make unit-mutants` |
 | scan chains | every chain shifts | 16 of 16 chains on the final netlist | close-3, `make scan-shift` |
 | control outputs after reset | never unknown | 5 of 5 resets pass on the final netlist | close-3, `make reset-unknowns` |
 | IHP reference from the same RTL | synthesizes with no unmapped cell, same endpoints, bench cycle for cycle | no unmapped cell; 12 of 12 runs; beats identical; endpoints timed alike | close-3, `make ihp-bench ihp-beats ihp-endpoints` |
@@ -70,7 +70,8 @@ the sign-off command's `--record` on the layout of close-3.
 The block is not signed off. Run close-3 gave SIGNOFF OPEN: 28 checks passed,
 and the register check and the antenna check are open under rows of
 `signoff/pending` that trace them to the sign-off command. Two project checks
-fail, the `clk_core` tree and six surviving hand-written mutants. The release
+fail, the `clk_core` tree and the hand-written mutants (six survivors in
+close-3, two after the tests of run um-3). The release
 run release-1 on the same layout gave SIGNOFF FAIL on the same two items,
 because a release allows no open item (`runs/016-release-1.rst`).
 
@@ -114,11 +115,12 @@ Open items follow. The first three have rows in `signoff/pending` (keys
   elements in reverse order and pairs each strobe with the other one.
 - `finger` and `sample_frontend` carry no mutant of the sign-off, because its
   mutant flow rewrites their variable part-select stores into selects that its
-  simulator evaluates wrongly. `make unit-mutants` stands in and catches 28 of
-  34 hand-written mutants; the six survivors are listed with their reasons in
+  simulator evaluates wrongly. `make unit-mutants` stands in and catches 32 of
+  34 hand-written mutants in run um-3; the two survivors are listed with their reasons in
   `doc/verification.rst` (Unit mutants), and nine survivors of the sign-off's
   own draw in `runs/006-mutants.rst`.
-- The testbench's twelve runs took 85 s in close-3 against an aim of 40 s
+- The testbench's twelve runs took 85 s in close-3, and 64 s in the sign-off's
+  bench check alone with the tests of um-3, against an aim of 40 s
   (`doc/verification.rst`, Run time).
 - The hand-off parasitics, extracted by the router, give a worse `clk_core`
   setup slack at ss than the sign-off's extraction (-0.001 ns at one endpoint
