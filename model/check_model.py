@@ -181,7 +181,9 @@ def main():
               ("reassign detects a late metric without carrier 2",
                lambda: check_fault("reassign", "late_no_carrier2")),
               ("config detects a dwell kept across a W0 change",
-               lambda: check_fault("config", "dwell_no_restart"))]
+               lambda: check_fault("config", "dwell_no_restart")),
+              ("offsets detects a positive 12-bit finger limit of 2046",
+               lambda: check_fault("offsets", "positive_limit_2046"))]
     for name in sorted(os.listdir(CASE_DIR)):
         if os.path.isfile(os.path.join(CASE_DIR, name, "stimulus.txt")):
             checks.append((f"{name} expected beats match the model",

@@ -434,16 +434,22 @@ class RakeModel:
         x_q = win_q[:8].T.reshape(2, 3, 8)
         return x_i, x_q
 
+    def limit12(self, value):
+        limited = sat(value, 12)
+        if "positive_limit_2046" in self.faults:
+            limited = np.where(value > 2047, 2046, limited)
+        return limited
+
     def finger_frame(self, finger, pilot, pn_i, pn_q):
         x_i, x_q = self.window(finger)
         acc_i = (finger.tap_i * x_i - finger.tap_q * x_q).sum(axis=(0, 2))
         acc_q = (finger.tap_i * x_q + finger.tap_q * x_i).sum(axis=(0, 2))
-        y_i = sat(rnd(acc_i, 14), 12)
-        y_q = sat(rnd(acc_q, 14), 12)
+        y_i = self.limit12(rnd(acc_i, 14))
+        y_q = self.limit12(rnd(acc_q, 14))
         if pilot and self.applied[REG_CTRL] & 2:
             amp = self.applied[REG_PILOT_AMP]
-            err_i = sat(amp * pn_i - y_i, 12)
-            err_q = sat(amp * pn_q - y_q, 12)
+            err_i = self.limit12(amp * pn_i - y_i)
+            err_q = self.limit12(amp * pn_q - y_q)
             power = (x_i * x_i + x_q * x_q).sum(axis=(0, 2))
             for k in range(3):
                 lead = int(power[k]).bit_length() - 1 if power[k] > 0 else 0
