@@ -78,7 +78,9 @@ Model cases
      - three paths, all carriers at PN offset 0, acquisition, NLMS tracking and
        the sustained symbol load
    * - ``offsets``
-     - three different carrier PN offsets in acquisition
+     - three different carrier PN offsets in acquisition, then a held tail in
+       which every sample is 127 and NLMS runs at its largest step, so that chip
+       estimates and pilot errors reach both 12-bit limits
    * - ``reassign``
      - a path fades for long enough that its finger is dropped and saves its taps,
        then returns and is assigned again with those taps
@@ -307,7 +309,12 @@ close-3 (commit ``8994fd3``) they took 85 s, beside the project's checks. With
 the tests for the unit mutants below (testbench of commit ``0172076``) they took 64 s in the
 sign-off's bench and coverage checks alone. Those tests add no run and no
 simulated time, so the difference is the load of the machine. The times move
-with that load. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+with that load. The held tail of ``offsets`` (commit ``8c7e83d``) adds 372 frames
+to that run, 2,509 us simulated against 2,206 us. Run alone on one core in the
+sign-off's simulator, the run took 9.6 to 9.7 s before the tail and 11.0 to
+11.3 s with it. In the sign-off's bench check on four cores of a loaded machine,
+the twelve runs took 127 s at commit ``f48601d`` and 130 s at commit
+``d26a52c``. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
 model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last
@@ -408,7 +415,11 @@ survived it.
 
 With the tests below, run um-3 (``make unit-mutants`` at commit ``0b7cb4d``) took
 96 s with four runs at a time, and the twelve runs with no mutant took 32 s of
-run time.
+run time. Run um-4 (``make unit-mutants`` at commit ``d26a52c``), with the held
+tail of ``offsets`` for F03, took 216 s with four runs at a time on a loaded
+machine, and the twelve runs with no mutant took 59 s of run time. In the same
+conditions the testbench of um-3 took 178 s, and 57 s with no mutant (commit
+``f48601d``).
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +431,7 @@ run time.
    * - ``finger``
      - datapath
      - 9
-     - 8
+     - 9
    * - ``finger``
      - control
      - 9
@@ -434,8 +445,8 @@ run time.
      - 10
      - 9
 
-Four of the six mutants that survived run um-2 are now caught by the tests in
-this table. None of them adds a run or lengthens one.
+Five of the six mutants that survived run um-2 are now caught by the tests in
+this table. None of them adds a run, and only the test for F03 lengthens one.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +479,18 @@ this table. None of them adds a run or lengthens one.
      - a ``STATUS`` read 400 cycles after the core reset's release, when the
        512-cycle clear still runs
      - ``apb``
+   * - F03
+     - the 12-bit saturation gives 2046 at the positive end
+     - the held tail of case ``offsets``, in which every sample is 127 with
+       ``MU_SHIFT`` 0 and ``PILOT_AMP`` 255; the window's power lies just below
+       ``2**18``, so the normalized step is 1.97; in the pilot burst from
+       ``c = 2512`` an estimate or pilot error beyond 2,047 that comes out one
+       less changes the tap update, and at this step the loop keeps the
+       difference instead of letting it decay; the model checks that its own
+       version of this fault changes the beats
+     - ``offsets``, beat 3,771
 
-Two mutants survive, so the target still fails.
+One mutant survives, so the target still fails.
 
 .. list-table::
    :header-rows: 1
@@ -477,18 +498,6 @@ Two mutants survive, so the target still fails.
    * - mutant
      - change
      - why no test catches it
-   * - F03
-     - the 12-bit saturation gives 2046 at the positive end
-     - Taps stop at 2.0 and samples at 127, so a chip estimate reaches 2047 only
-       when most of the 16 taps of a carrier are near their limit and see large
-       samples of one sign. NLMS builds such taps only on small samples of one
-       sign over a run of equal pilot PN bits, which no model case and no stream
-       of the testbench gives. Even then the difference of one is lost in the
-       combiner, because a Walsh sum of estimates at 2047 either saturates the
-       symbol or is rounded away by ``SCALE``, and in the pilot error it is
-       divided by the step normalization. A test would need a period whose other
-       chips cancel the saturated ones exactly, with ``SCALE`` 0. None was
-       written.
    * - S16
      - reads go on for one cycle instead of two after a ``clk_fe`` reset
      - The FIFO takes no sample once ``rst_fe_n`` is low, so the write pointer of
@@ -507,3 +516,10 @@ written before it is read, the first accumulation of a dwell writes its
 energies, and a tap set is loaded only once a save has set its valid bit. That
 holds for the RAM contents, but the clear's length is seen at the ports, in
 ``STATUS`` bit 1 and in when frames can start after a core reset.
+
+F03 was listed as lost in the combiner and in the step normalization, because
+NLMS trained on the model cases' channels keeps estimates far below 2,047 and a
+difference of one in a Walsh sum is either clipped or rounded away by
+``SCALE``. That holds at a normalized step near 1, where the loop lets a
+difference in the error decay. A step near 2 keeps it, and the taps then swing
+far enough for the estimates and errors to reach their limits.
