@@ -55,6 +55,10 @@ twelve runs with no mutant took 59 s of run time. Run um-3's testbench
 9.6 to 9.7 s before and 11.0 to 11.3 s after, alone on one core in the
 sign-off's simulator, and the sign-off's bench check of the twelve runs took
 127 s and 130 s on four cores. ``make unit-mutants-fault`` passed beside it.
+``make ci-bench`` on the testbench and cases of commit ``d26a52c`` passed lock,
+design, bench, coverage and mutants, with lines at 98.6%, branches at 97.9% and
+26 of 30 and 15 of 20 sign-off mutants caught. It took 42 minutes on four cores,
+and its bench runs took 167 s beside the coverage runs.
 
 The target still fails on S16. The tail drives the estimates and errors to
 their limits on one window value and in one pilot burst. The 16-bit tap
