@@ -27,8 +27,9 @@ EQUIVALENCE_DIR = $(RESULTS)/equivalence
 EQUIVALENCE_JOB = tools/equivalence.yaml
 
 # the router's own options and steps that the layout stages call
-export CLOCK_TREE_OPTIONS = -max_skew 0.5
+export CLOCK_TREE_OPTIONS = -max_skew 0.5 -max_sink_slew 0.27
 export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+export ESTIMATE_TCL = tools/estimate.tcl
 
 # the simulator for the netlist checks; the scripts fill in {top} and {sources}
 NETLIST_SIMULATE = poppy sim -nospecify --threads 4 --top {top} -f {sources}
