@@ -31,7 +31,7 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time
 endef
 
-FLOW_COMMON := flow/flow.mk flow/load.tcl flow/timing.tcl $(SDC_FILES)
+FLOW_COMMON := flow/flow.mk flow/load.tcl flow/timing.tcl $(ESTIMATE_TCL) $(SDC_FILES)
 
 # run-time copies of the SRAM views
 ifeq ($(KIT),sky130)

@@ -31,10 +31,17 @@ proc trunk_nets {port levels} {
 set_max_transition $::env(CLOCK_MAX_SLEW) -clock_path [all_clocks]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 estimate_parasitics -placement
+
+# the gates keep their cells while the tree is built, since the builder sizes them down and then hangs
+# deeper trees under the weak ones
+set gates [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELL)"]
+set_dont_touch $gates
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
     -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -apply_ndr none \
     {*}$::env(CLOCK_TREE_OPTIONS)
+unset_dont_touch $gates
+puts "clock tree: [llength $gates] clock gates held"
 
 # the clk_core trunk from the southwest port to the first branches, on double width and spacing
 create_ndr -name CLOCK_TRUNK -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}

@@ -42,10 +42,11 @@ DRIVER_CELL := sky130_fd_sc_hd__buf_4
 CLOCK_GATE_CELL := sky130_fd_sc_hd__*lclkp*
 
 # and2_0's implant breaks npc.2 beside the decap and o21ai cells, and repair sizes gates down to it, so neither
-# synthesis nor the layout stages use it
-LAYOUT_DONT_USE := sky130_fd_sc_hd__and2_0
+# synthesis nor the layout stages use it. Repair also took probe_p_8 as a buffer, whose output pin the router
+# could not reach (DRT-0073)
+LAYOUT_DONT_USE := sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
-    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* $(LAYOUT_DONT_USE)
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__and2_0
 
 SET_RC := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 TRACKS_TCL := $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
@@ -89,14 +90,15 @@ PLACE_DENSITY := 0.62
 PLACE_SEED := 1
 READ_REGISTER_OFFSET := 6
 
-# clock tree: root and tree cells, the slew aim at the sinks (ns), sinks per leaf and the leaf's span (um),
-# and the clk_core levels from the port that take the trunk rule
+# clock tree: root and tree cells, the slew aim of its inner nets (ns), sinks per leaf and the leaf's span (um),
+# and the clk_core levels from the port that take the trunk rule. At about 3,500 registers a square millimetre
+# a leaf of 30 um held two or three sinks, and the tree grew 10,000 leaf buffers
 CLOCK_ROOT_CELL := sky130_fd_sc_hd__clkbuf_16
 CLOCK_BUFFER_CELLS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_BUFFER_PATTERN := sky130_fd_sc_hd__clkbuf_*
 CLOCK_MAX_SLEW := 0.4
-CLOCK_CLUSTER_SIZE := 40
-CLOCK_CLUSTER_DIAMETER := 30
+CLOCK_CLUSTER_SIZE := 24
+CLOCK_CLUSTER_DIAMETER := 100
 CLOCK_TRUNK_LEVELS := 3
 
 # hold margin of every repair from the clock tree on (ns), and the slew and capacitance margins of the repair
