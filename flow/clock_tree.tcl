@@ -43,6 +43,25 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CLOCK
 unset_dont_touch $gates
 puts "clock tree: [llength $gates] clock gates held"
 
+# leaves whose registers see a slow edge on the estimate take the next size up, since routed leaves came out
+# about 10% slower than estimated and the clock pins must keep 150 ps at the typical corner
+estimate_parasitics -placement
+set stronger [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+set resized 0
+foreach leaf [get_cells -hierarchical clkbuf_leaf_*] {
+    set master [get_property $leaf ref_name]
+    if {![dict exists $stronger $master]} continue
+    set slew 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==output"]] -filter "direction==input"] {
+        set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    if {$slew > $::env(CLOCK_LEAF_SLEW)} {
+        replace_cell $leaf [dict get $stronger $master]
+        incr resized
+    }
+}
+puts "clock tree: $resized leaf buffers sized up"
+
 # the clk_core trunk from the southwest port to the first branches, on double width and spacing
 create_ndr -name CLOCK_TRUNK -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
 set trunk [trunk_nets [$block findBTerm clk_core] $::env(CLOCK_TRUNK_LEVELS)]
