@@ -574,29 +574,37 @@ Clock trees
 ``clk_core`` enters at the southwest corner and drives one tree over the die,
 built after detailed placement and balanced through the clock gates, so that
 the registers behind a gate arrive with the ungated ones. The tree branches
-from the port by location in levels of ``clkbuf_16`` buffers, with leaf
-clusters of at most 40 sinks within 30 um and a slew aim of 0.4 ns at the slow
-corner, sharper than the data nets' 1.0 ns so that each stage keeps its delay.
-The short leaf wires hold the clock pins' slew at the typical corner to the
-sign-off's 150 ps. The nets of the first
-three levels from the port form the trunk to the centre of the die. They are
-routed on met3 and met4 under a rule of double width and double spacing. SRAM
-clock pins are sinks of the same tree as the registers that capture their read
-data. The tree's own skew is bounded at 0.5 ns, and the timing repair that
-follows takes the port budgets at the built tree's mean arrival. ``clk_fe`` and
-``pclk`` have small trees of their own beside their pins.
+from the port by location in levels of ``clkbuf_8`` and ``clkbuf_16`` buffers
+down to leaf clusters of at most 24 sinks within 100 um. At the die's register
+density of about 3,500 a square millimetre such a leaf holds its 24 sinks,
+where a span of 30 um held only two or three and the tree needed 10,000 leaf
+buffers. The inner nets aim at a slew of 0.4 ns at the slow corner, and the
+register clock pins at 0.27 ns, so that they keep the sign-off's 150 ps at the
+typical corner. The clock gates keep their ``sdlclkp_4`` cells while the tree
+is built, since the builder would size them down and hang deeper trees under
+the weak ones. Once the tree is built, a leaf whose registers see more than
+0.2 ns at the slow corner on the estimate takes the next size up, because
+routed leaves come out about 10% slower than estimated. The layout stages estimate wires from the extraction rules of
+the routed stages, because the platform's wire values put the clock wires 28%
+under the sign-off's extraction. The nets of the first three levels from the
+port form the trunk to the centre of the die. They are routed on met3 and met4
+under a rule of double width and double spacing. SRAM clock pins are sinks of
+the same tree as the registers that capture their read data. The tree's own
+skew is bounded at 0.5 ns, and the timing repair that follows takes the port
+budgets at the built tree's mean arrival. ``clk_fe`` and ``pclk`` have small
+trees of their own beside their pins.
 
 Insertion delay and skew are measured by the project's clock script at both
 corners on the routed layout with extracted parasitics, without derates. The
 limits are 4.5 ns and 0.7 ns for ``clk_core``, with port registers within
 0.3 ns of the mean arrival.
 
-At the slow corner a ``clkbuf_16`` stage costs 0.26 ns with no load and about
-0.45 ns with the 0.1 to 0.2 pF that a branch of this die drives at a 0.25 to
-0.4 ns slew, and a clock gate with its registers about 0.4 ns. The latest
-``clk_core`` register is about 4.3 mm from the port, and the tree reaches it
-in ten stages. The table
-gives the latest branch of the routed layout (run full-2) at the slow corner.
+At the slow corner a ``clkbuf_16`` stage costs 0.26 ns with no load and 0.3 to
+0.55 ns with the loads that a branch of this die drives, and a clock gate with
+its registers about 0.6 ns. The latest ``clk_core`` register is about 4.3 mm
+from the port, and the tree reaches it in eleven stages. The table gives the
+latest branch of the routed layout (run clock-7, ``runs/019-clock-tree.rst``)
+at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -605,20 +613,27 @@ gives the latest branch of the routed layout (run full-2) at the slow corner.
      - cells
      - delay at ss (ns)
    * - trunk and branches to the leaf clusters
-     - 5 x ``clkbuf_16``
-     - 2.69
+     - 6 x ``clkbuf_16``
+     - 2.31
    * - leaf buffer ahead of the gate
-     - ``clkbuf_8``
-     - 0.39
+     - ``clkbuf_16``
+     - 0.37
    * - tap word gate
-     - ``sdlclkp_2``
-     - 0.38
+     - ``sdlclkp_4``
+     - 0.65
    * - tree under the gate
      - ``clkbuf_16``, 2 x ``clkbuf_4``
-     - 1.42
+     - 1.68
    * - total
      -
-     - 4.88
+     - 5.00
+
+The gate and the tree under it take 2.32 ns of the 5.00 ns. Each tap gate
+drives the 64 registers of its tap word, which placement spreads along the
+finger's datapath, so this tail follows the placement of those registers. The
+builder's levels reach the far corner by different branches from one layout to
+the next, and two runs that differed only in the cells that repair may pick
+gave 4.97 and 5.83 ns.
 
 Gates copied to leaf clusters of their registers, with the tree built above
 the leaves, were tried and measured no earlier once the clock pins kept their
