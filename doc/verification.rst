@@ -314,7 +314,8 @@ to that run, 2,509 us simulated against 2,206 us. Run alone on one core in the
 sign-off's simulator, the run took 9.6 to 9.7 s before the tail and 11.0 to
 11.3 s with it. In the sign-off's bench check on four cores of a loaded machine,
 the twelve runs took 127 s at commit ``f48601d`` and 130 s at commit
-``d26a52c``. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+``d26a52c``. In the closing run close-5 (commit ``2a8e238``) they took 159 s,
+beside the project's checks, and 181 s in CI run ci-7 beside that closing run. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
 model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last
