@@ -95,8 +95,7 @@ the last digit.
      - +0.022
      - +0.117
 
-Clock-1 failed setup on the recovery of the reset synchronizer's fanout, whose
-launch register hung on an early branch. Clock-2 and clock-6 copied the 153
+Clock-1 failed setup at ss by 0.308 ns, with the tree's skew at 0.925 ns. Clock-2 and clock-6 copied the 153
 gates into 490 and sized them freely. A first try of clock-6 stopped in
 detailed routing, because repair had placed a ``probe_p_8`` as a buffer and the
 router found no access to its output (``DRT-0073``). The flow now bars the
@@ -118,12 +117,11 @@ clock-7 (``signoff run --only clocks``, 22 of 22 items). Clock-7 is the
 committed flow (commit ``7ff9d01``).
 
 The setup slack of ``func`` at ss fell from +0.116 ns in close-3 to +0.022 ns
-in clock-7. The worst path is the recovery check of a chip buffer's address
-register against the reset synchronizer's ``held_n``, whose clock arrives at
-4.82 ns against a mean of 4.66 ns, and the reset reaches the register 7.46 ns
-after that clock edge. The
-router's own extraction read the same layout +0.281 ns, so the routed repair
-did not see this path as the sign-off does.
+in clock-7. The worst path runs from the scan input ``scan_in[9]`` through nine
+buffers and inverters (4.3 ns) to the scan data pin of
+``u_regfile.thresh_high[22]``, and the next is a finger multiplier path at
++0.286 ns. The router's own extraction read the same layout +0.281 ns, so the
+routed repair did not see this path as the sign-off does.
 
 Clock-6 was about 0.1 ns earlier than clock-5. It was run at
 four threads and would need another run at the flow's eight, and its gate

@@ -314,3 +314,81 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 
      - 
      - ``017-unit-mutants.rst``
+   * - um-4
+     - d26a52c
+     - 4
+     - make unit-mutants with the held tail of ``offsets``: 33 of 34 caught, S16 survives
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``018-unit-mutants.rst``
+   * - clock-1 to clock-7
+     - ac9bdc1 (clock-5), 7ff9d01 (clock-7)
+     - 4
+     - clock tree settings through GDS, each measured on the sign-off's extraction; clock-7: insertion 4.997 ns, skew 0.486 ns, clock pins at most 138.8 ps at tt
+     - 88,417
+     - +0.022 (clock-7)
+     - 0
+     - +0.117 (clock-7)
+     - 
+     - 0 / not run
+     - 
+     - 3,030 x 2,173
+     - ``019-clock-tree.rst``
+   * - rec-2
+     - 7ff9d01 (layout of clock-7)
+     - 4
+     - the sign-off's ``--record`` with size, placement, routing, power, slack, exceptions and sdc: ``signoff.csv`` renewed (commit 2a8e238)
+     - 88,417
+     - +0.022
+     - 0
+     - +0.117
+     - 
+     - 
+     - 
+     - 3,030 x 2,173
+     - this table
+   * - close-4
+     - 7ff9d01
+     - 4
+     - make signoff from a clean clone, stopped in the sign-off, since its record check would have compared the new layout with close-3's figures
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
+   * - ci-7
+     - 2a8e238
+     - 4
+     - CI from a clean clone with an empty home: function checks and flow through detailed routing, 1,181 s beside the closing run close-5
+     - 88,417
+     - +0.281 (flow's extraction)
+     - 0
+     - +0.128 (flow's extraction)
+     - 0
+     - 0 / not run
+     - 56.0% at the floorplan
+     - 3,030 x 2,173
+     - this table
+   * - close-5
+     - 2a8e238
+     - 4
+     - make signoff from a clean checkout: SIGNOFF OPEN on the antenna tool row alone (29 passed, the register check among them); clock-report (insertion 4.997 ns) and unit-mutants (S16) fail as listed
+     - 88,417
+     - +0.022
+     - 0
+     - +0.117
+     - 0
+     - 0 / 0
+     - 60.6% placed
+     - 3,030 x 2,173
+     - ``020-close-5.rst``, ``close-5-signoff.txt``
