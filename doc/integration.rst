@@ -5,7 +5,9 @@ The sky130 block keeps the ports, clocks, port budgets and latency of the IHP
 SG13G2 design, so it drops into the same place in the modem. It is one hard
 block with ten SRAM macros, delivered as the views listed at the end of this
 page. Figures below come from the routed layout of the closing run
-``close-3`` (commit ``8994fd3``, release 1.0) unless a table says otherwise.
+``close-5`` (commit ``2a8e238``) unless a table says otherwise. Release 1.0
+(commit ``8994fd3``) is the layout of run ``close-3``, with the earlier clock
+tree, and close-5 has not been through a release run.
 
 Port from IHP SG13G2
 --------------------
@@ -139,9 +141,9 @@ from x = 10.12 to 3,019.44 um, 3.2 um wide, at a pitch of 40.8 um for each net.
 VGND centres lie at y = 31.28 + 40.8 k um (k = 0 to 52) and VPWR centres at
 y = 51.68 + 40.8 k um (k = 0 to 51). The chip's met5 straps of the same nets must
 lie on these lines, which fixes the block's y position on the chip's strap grid.
-The block's static IR drop was measured by the sign-off of run ``close-3`` with
+The block's static IR drop was measured by the sign-off of run ``close-5`` with
 the supply fed at both ends of each met5 strap and each SRAM taken at 5 mW. It
-was 0.31% on VPWR and 0.29% on VGND, a tenth of the 3% limit per rail, and an
+was 0.28% on VPWR and 0.26% on VGND, a tenth of the 3% limit per rail, and an
 estimate, since the SRAMs' power is the figure given for them. Drops add,
 so the chip's grid may lose at most 2.7% per rail up to the strap ends.
 
@@ -199,7 +201,7 @@ Measured figures
 ~~~~~~~~~~~~~~~~
 
 Clock figures are from the project's clock report (``make clock-report``) on
-the sign-off extraction of run ``close-3``, without derates. The setup and hold
+the sign-off extraction of run ``close-5``, without derates. The setup and hold
 slacks are the sign-off's of the same run. The SRAMs have
 typical timing views only, so figures at ss and ff that include their paths are
 estimates.
@@ -214,34 +216,34 @@ estimates.
      - run
    * - ``clk_core`` insertion delay
      - 4.5 ns
-     - 5.924 ns (a miss; 4.877 ns in run ``full-2``)
-     - 2.107 ns
-     - ``close-3``
+     - 4.997 ns (a miss; 5.924 ns in run ``close-3``)
+     - 1.821 ns
+     - ``close-5``
    * - ``clk_core`` skew
      - 0.7 ns
-     - 0.750 ns (a miss; 0.519 ns in run ``full-2``)
-     - 0.233 ns
-     - ``close-3``
+     - 0.486 ns
+     - 0.163 ns
+     - ``close-5``
    * - ``clk_core`` port registers, worst offset from the mean arrival
      - 0.3 ns
-     - 0.299 ns
-     - 0.100 ns
-     - ``close-3``
+     - 0.275 ns
+     - 0.089 ns
+     - ``close-5``
    * - ``clk_fe`` and ``pclk`` insertion delay
      -
-     - 1.513 ns and 1.186 ns
-     - 0.572 ns and 0.445 ns
-     - ``close-3``
+     - 1.289 ns and 0.966 ns
+     - 0.498 ns and 0.363 ns
+     - ``close-5``
    * - worst setup slack, functional and shift mode
      - 0
-     - +0.116 ns and +0.097 ns
-     - +3.804 ns and +6.266 ns
-     - ``close-3``
+     - +0.022 ns and +0.752 ns
+     - +3.701 ns and +6.457 ns
+     - ``close-5``
    * - worst hold slack, both modes
      - 0
-     - +0.532 ns
-     - +0.110 ns
-     - ``close-3``
+     - +0.512 ns
+     - +0.117 ns
+     - ``close-5``
 
 Hand-off views
 --------------
@@ -252,7 +254,7 @@ checks them, and ``make check-handoff-fault`` shows that each check refuses a
 bad input (a model with one setup arc 0.5 ns longer, an abstract with a pin on
 another side and one on another layer, an SDC that names a port the block does
 not have). The views below were written from the database of the closing run
-``close-3`` (commit ``8994fd3``), and the figures of their checks come from
+``close-5`` (commit ``2a8e238``), and the figures of their checks come from
 ``make check-handoff`` in that run.
 
 .. list-table::
@@ -266,7 +268,7 @@ not have). The views below were written from the database of the closing run
    * - layout
      - ``final.gds``, with the cells' and SRAMs' drawn layouts
      - ``gds``
-     - The sign-off of run ``close-3`` found DRC clean (0 markers of 236
+     - The sign-off of run ``close-5`` found DRC clean (0 markers of 236
        rules) and LVS clean. Its antenna check is open under a tool row, and
        ``make antenna-check`` finds no violation.
    * - abstract
@@ -290,7 +292,7 @@ not have). The views below were written from the database of the closing run
        them and with supply connections
      - ``handoff``
      - ``make equivalence`` proves the routed netlist (``9_detail_route.v``)
-       equal to the RTL (run ``close-3``, and every CI run). The
+       equal to the RTL (run ``close-5``, and every CI run). The
        hand-off files are written from the same database after fill and are
        not run through the equivalence checker themselves.
    * - parasitics
@@ -330,8 +332,9 @@ setup slack of -0.001 ns at ss_100C_1v60, at one endpoint (the searcher's
 same path. The slow model follows the hand-off parasitics, so it gives
 ``clk_core`` a minimum period of 9.692 ns, 4 ps above the 9.688-ns period. On
 the layout of run ``full-2`` the difference was -0.08 ns against +0.117 ns.
-Until this is resolved, setup inside the block at ss rests on the sign-off's
-figure.
+The comparison was not repeated on the layout of close-5, whose sign-off
+measured +0.022 ns and whose router extraction read +0.281 ns. Until this is
+resolved, setup inside the block at ss rests on the sign-off's figure.
 
 The timing models are written without the port driving cells, which the top
 supplies. Their setup and hold arcs include the block's 5% OCV derates, while
