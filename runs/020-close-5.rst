@@ -105,5 +105,39 @@ Project checks
        ``tap[34]`` to ``product_iq[1][22]`` at +0.286 ns; the worst hold path
        at ff is +0.117 ns
 
+Worst paths
+-----------
+
+``make worst-paths`` read the sign-off's parasitics of the run. The five worst
+``clk_core`` setup paths of ``func`` at ss_100C_1v60 and hold paths at
+ff_n40C_1v95:
+
+.. code-block:: text
+
+   setup  +0.023  scan_in[9]                                   -> u_regfile.thresh_high[22] (SCD)
+   setup  +0.286  g_finger[1].u_finger.tap[34]                 -> g_finger[1].u_finger.product_iq[1][22]
+   setup  +0.315  g_finger[0].u_finger.product_qq[1][0]        -> g_finger[0].u_finger.acc_i[26]
+   setup  +0.337  g_finger[0].u_finger.product_qq[1][0]        -> g_finger[0].u_finger.acc_i[12]
+   hold   +0.117  g_finger[2].u_finger.g_tap[13].word[35]      -> g_finger[2].u_finger.g_tap[12].word[7]
+   hold   +0.122  g_finger[3].u_finger.g_tap[5].word[4]        -> g_finger[3].u_finger.g_tap[20].word[14]
+   hold   +0.125  g_finger[3].u_finger.g_tap[7].word[63]       -> g_finger[3].u_finger.g_tap[8].word[63]
+   hold   +0.131  g_finger[3].u_finger.g_tap[3].word[1]        -> g_finger[3].u_finger.g_tap[4].word[1]
+   hold   +0.132  g_finger[3].u_finger.g_tap[15].word[47]      -> g_finger[3].u_finger.g_tap[3].word[40]
+
+The report lists four ``clk_core`` setup paths with the five paths of each
+other group, so the fifth is not in it. The worst setup path takes 3.875 ns of
+input delay from a reference register whose clock arrives at 4.90 ns, and
+then 4.3 ns through nine buffers and inverters from the west edge to the
+register file. Its capture register's clock arrives at 4.41 ns, so the
+reference's late branch costs about 0.5 ns. A reference register on an
+earlier branch, or the scan inputs retimed near their pins, would be tried
+next. The hold paths are tap-word shifts between neighbouring gated words, met
+with the hold margin of the repair.
+
+The SRAM read arc ``clk0`` to ``dout0[0]`` of a chip buffer RAM comes from the
+typical view (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C``) at 0.394 ns,
+and is timed at 0.433 ns on the setup path at ss and 0.354 ns on the hold path
+at ff, the view's delay with the 10% derate of the constraints.
+
 Not checked in this run: the hand-off parasitics against the sign-off's
 extraction, which was compared on close-3 only (``doc/integration.rst``).
