@@ -7,7 +7,7 @@ NETLIST := $(RESULTS)/1_synth.v
 export NETLIST
 
 .PHONY: cases model-check all synth floorplan scan place stitch detail picture picture-routed timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-netlist ihp-bench ihp-beats \
-    ihp-beats-fault ihp-endpoints ihp-endpoints-fault clock-report clock-report-placed clock-report-fault \
+    ihp-beats-fault ihp-endpoints ihp-endpoints-fault clock-report clock-report-placed clock-report-fault clock-stages \
     check ci-function ci-flow ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
     trial-f3 ihp clean-flow worst-paths check-handoff check-handoff-fault check-handoff-ihp FORCE
 
@@ -85,7 +85,7 @@ $(RESULTS)/6_detail_place.def $(RESULTS)/6_detail_place.v: $(RESULTS)/6_detail_p
 detail: $(RESULTS)/6_detail_place.odb
 
 # clock trees, and timing repaired on them
-$(eval $(call inputs,7_clock_tree,$(RESULTS)/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl,$(CLOCK_TREE_OPTIONS)))
+$(eval $(call inputs,7_clock_tree,$(RESULTS)/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_distribution.tcl,$(CLOCK_TREE_OPTIONS)))
 $(RESULTS)/7_clock_tree.odb: $(RESULTS)/7_clock_tree.inputs
 	$(call run,7_clock_tree,$(PLACE_AND_ROUTE) flow/clock_tree.tcl)
 cts: $(RESULTS)/7_clock_tree.odb
@@ -345,6 +345,14 @@ clock-report-placed: $(CLOCK_PLACED_DEF) $(VIEW_FILES)
 	$(CLOCK_REPORT) --estimate --def $(CLOCK_PLACED_DEF) --lef $(TECH_LEF) --lef $(SC_LEF) \
 	    $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --set-rc $(SET_RC) --out $(CLOCK_REPORT_DIR)/placed
 
+# delay of each planned clk_core stage at the slow corner on the placement estimate, the basis of the
+# clock budget in doc/plan.rst
+clock-stages: $(RESULTS)/6_detail_place.odb
+	$(PLACE_AND_ROUTE) flow/clock_stages.tcl > $(LOGS)/clock_stages.log 2>&1
+	@sed -n '/^stage /,$$p' $(LOGS)/clock_stages.log | tee $(RESULTS)/clock_stages.txt
+	@test $$(grep -c "sky130_fd_sc_hd__" $(RESULTS)/clock_stages.txt) -eq 14 || \
+	    { echo "clock-stages: not every stage was timed"; exit 1; }
+
 # the check must refuse a pclk leaf loaded with 2 pF, which moves its port registers off the mean
 CLOCK_FAULT_PIN := u_apb_bridge.pslverr*/CLK
 clock-report-fault: $(VIEW_FILES)
@@ -366,9 +374,11 @@ worst-paths: $(VIEW_FILES)
 	@mkdir -p $(PATHS_DIR)
 	$(call PATHS_SESSION,max,$(SLOW_LIBS),$(CLOCK_SPEF_SLOW)) > $(PATHS_DIR)/setup_slow.txt
 	$(call PATHS_SESSION,min,$(FAST_LIBS),$(CLOCK_SPEF_FAST)) > $(PATHS_DIR)/hold_fast.txt
-	@test $$(grep -c "^Startpoint:" $(PATHS_DIR)/setup_slow.txt) -ge 6 && \
-	    test $$(grep -c "^Startpoint:" $(PATHS_DIR)/hold_fast.txt) -ge 6 || \
-	    { echo "worst-paths: fewer than five paths and the SRAM arc reported"; exit 1; }
+	@test $$(grep -c "^Startpoint:" $(PATHS_DIR)/setup_slow.txt) -ge 7 && \
+	    test $$(grep -c "^Startpoint:" $(PATHS_DIR)/hold_fast.txt) -ge 7 && \
+	    grep -q "^worst functional max path, scan ports left out: 16 inputs, 16 outputs" $(PATHS_DIR)/setup_slow.txt && \
+	    grep -q "^worst functional min path, scan ports left out: 16 inputs, 16 outputs" $(PATHS_DIR)/hold_fast.txt || \
+	    { echo "worst-paths: fewer than five paths, the SRAM arc and the worst functional path reported"; exit 1; }
 
 # the IHP reference against the sky130 netlist: testbench, beats cycle for cycle, timed endpoints
 IHP_NETLIST := build/flow-rake_rx_ihp/1_synth.v
