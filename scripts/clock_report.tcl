@@ -61,9 +61,9 @@ dict for {name pin} $candidates {
     foreach clock $clocks {
         set clock_name [get_name $clock]
         set head [string map {( \\( ) \\) ^ \\^} "($clock_name ^)"]
-        if {[regexp "$head r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        if {[regexp "$head r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
             set sense positive
-        } elseif {[regexp "$head r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        } elseif {[regexp "$head r \\S+ f (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
             set sense inverted
         } else {
             error "no arrival of $clock_name at $name:\n$text"
@@ -81,8 +81,8 @@ dict for {name pin} $candidates {
 proc late_arrival {pin clock_name} {
     sta::with_output_to_variable text [list report_arrival -digits 6 $pin]
     set head [string map {( \\( ) \\) ^ \\^} "($clock_name ^)"]
-    if {[regexp "$head r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return [expr {max($early, $late)}] }
-    if {[regexp "$head r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return [expr {max($early, $late)}] }
+    if {[regexp "$head r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} { return [expr {max($early, $late)}] }
+    if {[regexp "$head r \\S+ f (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} { return [expr {max($early, $late)}] }
     return -
 }
 
