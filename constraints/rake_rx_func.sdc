@@ -28,7 +28,12 @@ set_input_delay {*}$outside -min 0.0 [get_ports {paddr[*] psel penable pwrite pw
 set_output_delay {*}$outside -max 10.0 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$outside -min 0.0 [get_ports {prdata[*] pready pslverr}]
 
-# scan ports: chains 0 to 13 in clk_core, 14 in clk_fe, 15 in pclk, each at 40% of its clock
+# scan ports: chains 0 to 13 in clk_core, 14 in clk_fe, 15 in pclk, each at 40% of its clock. The functional
+# mode keeps the shift budget on them, although scan_en = 0 holds every scan flip-flop on its functional input
+# and no functional value crosses these ports: the block's timing views are written from this mode, and the
+# chip's scan wiring to these ports is timed against them, so the ports carry the one budget that the chip
+# plans for them in both modes. The worst path of the mode's own function is reported beside the worst path
+# (make worst-paths), with these ports left out.
 set core_chains {}
 for {set chain 0} {$chain < 14} {incr chain} { lappend core_chains $chain }
 foreach {clock chains budget} [list clk_core $core_chains 3.875 clk_fe 14 10.172 pclk 15 8.0] {
