@@ -367,4 +367,4 @@ reason = "its variable part-select store of assembly_next is rewritten by the mu
 # element.
 [[retimed]]
 registers = ["u_searcher.pn_load*", "u_searcher.g_pn*"]
-reason = "tool: the check flattens the RTL's unpacked pn_load[2] with element 0 in bit 1, so it pairs the netlist's pn_load[0] with the RTL's element 1 and the reverse, and each PN generator then sees the other's load strobe; the strobes are equal in every state that its search reaches from reset"
+reason = "tool: the check flattens the RTL's unpacked pn_load[2] with element 0 in bit 1, so it pairs the netlist's pn_load[0] with the RTL's element 1 and the reverse, and each PN generator then sees the other's load strobe; the strobes are equal in every state that its search reaches from reset. Run without this entry (rtl-2, on the netlist of commit 6f129fe), the check failed: 8447 of 20430 registers' next states differed from u_searcher.g_pn[0].u_pn_gen onwards, with 18 energy RAM address inputs"
