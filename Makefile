@@ -85,7 +85,7 @@ $(RESULTS)/6_detail_place.def $(RESULTS)/6_detail_place.v: $(RESULTS)/6_detail_p
 detail: $(RESULTS)/6_detail_place.odb
 
 # clock trees, and timing repaired on them
-$(eval $(call inputs,7_clock_tree,$(RESULTS)/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_distribution.tcl,$(CLOCK_TREE_OPTIONS)))
+$(eval $(call inputs,7_clock_tree,$(RESULTS)/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_distribution.tcl,$(CLOCK_TREE_OPTIONS) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)))
 $(RESULTS)/7_clock_tree.odb: $(RESULTS)/7_clock_tree.inputs
 	$(call run,7_clock_tree,$(PLACE_AND_ROUTE) flow/clock_tree.tcl)
 cts: $(RESULTS)/7_clock_tree.odb

@@ -14,7 +14,8 @@ proc trunk_nets {port levels} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {![string match $::env(CLOCK_BUFFER_PATTERN) [[$inst getMaster] getName]]} continue
+                set master [[$inst getMaster] getName]
+                if {![string match $::env(CLOCK_BUFFER_PATTERN) $master] && $master ne $::env(CLOCK_INVERTER_CELL)} continue
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                 }
@@ -30,64 +31,80 @@ proc trunk_nets {port levels} {
 set_max_transition $::env(CLOCK_MAX_SLEW) -clock_path [all_clocks]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
-# clock gates copied to clusters of their registers, so that each gate drives one leaf
-source $::env(FLOW_DIR)/clock_gates.tcl
-# the clk_core distribution, built by its own script; the tree builder builds the other clocks' trees
-source $::env(FLOW_DIR)/clock_distribution.tcl
+# CLOCK_STRUCTURE picks the clk_core tree: the tree builder's, balanced through the clock gates, or the designed
+# one of clock_distribution.tcl, with the tree builder for clk_fe and pclk alone
+if {$::env(CLOCK_STRUCTURE) eq "designed"} {
+    # clock gates copied to clusters of their registers, so that each gate drives one leaf
+    source $::env(FLOW_DIR)/clock_gates.tcl
+    # the clk_core distribution, built by its own script; the tree builder builds the other clocks' trees
+    source $::env(FLOW_DIR)/clock_distribution.tcl
 
-# collectors whose registers arrive early on the estimate take the next smaller cell, once, so that the
-# regions that the H-tree reaches with light loads arrive with the rest
-set_propagated_clock [get_clocks clk_core]
-set weaker [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4]
-proc latest_below {net} {
-    set latest 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match $::env(CLOCK_BUFFER_PATTERN) $master] || [string match $::env(CLOCK_GATE_CELL) $master]} {
-            set latest [expr {max($latest, [latest_below [[output_of [$iterm getInst]] getNet]])}]
-        } else {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    # collectors whose registers arrive early on the estimate take the next smaller cell, once, so that the
+    # regions that the H-tree reaches with light loads arrive with the rest
+    set_propagated_clock [get_clocks clk_core]
+    set weaker [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4]
+    proc latest_below {net} {
+        set latest 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match $::env(CLOCK_BUFFER_PATTERN) $master] || [string match $::env(CLOCK_GATE_CELL) $master]} {
+                set latest [expr {max($latest, [latest_below [[output_of [$iterm getInst]] getNet]])}]
+            } else {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+            }
+        }
+        return $latest
+    }
+    estimate_parasitics -placement
+    set arrival {}
+    foreach name $new_clock_cells {
+        if {![string match clkbuf_collector_* $name]} continue
+        dict set arrival $name [latest_below [[output_of [$block findInst $name]] getNet]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set trimmed 0
+    dict for {name time} $arrival {
+        set master [[[$block findInst $name] getMaster] getName]
+        if {$latest - $time > $::env(CLOCK_TRIM_GAP) && [dict exists $weaker $master]} {
+            replace_cell [get_cells $name] [dict get $weaker $master]
+            incr trimmed
         }
     }
-    return $latest
-}
-estimate_parasitics -placement
-set arrival {}
-foreach name $new_clock_cells {
-    if {![string match clkbuf_collector_* $name]} continue
-    dict set arrival $name [latest_below [[output_of [$block findInst $name]] getNet]]
-}
-set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-set trimmed 0
-dict for {name time} $arrival {
-    set master [[[$block findInst $name] getMaster] getName]
-    if {$latest - $time > $::env(CLOCK_TRIM_GAP) && [dict exists $weaker $master]} {
-        replace_cell [get_cells $name] [dict get $weaker $master]
-        incr trimmed
-    }
-}
-puts "clock tree: latest collector sink [format %.3f $latest] ns, $trimmed collectors a size smaller"
+    puts "clock tree: latest collector sink [format %.3f $latest] ns, $trimmed collectors a size smaller"
 
-# the repairs keep the designed tree and the gates as built; the gates' enables, which now reach every copy,
-# are buffered
-set_dont_touch [get_cells $new_clock_cells]
-set_dont_touch [get_nets $new_clock_nets]
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELL)"]
-estimate_parasitics -placement
-repair_design
+    # the repairs keep the designed tree and the gates as built; the gates' enables, which now reach every copy,
+    # are buffered
+    set_dont_touch [get_cells $new_clock_cells]
+    set_dont_touch [get_nets $new_clock_nets]
+    set_dont_touch [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELL)"]
+    estimate_parasitics -placement
+    repair_design
 
-set other_clocks {}
-foreach port {clk_fe pclk} { lappend other_clocks [[[$block findBTerm $port] getNet] getName] }
-clock_tree_synthesis -clk_nets $other_clocks -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
-    -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -apply_ndr none \
-    {*}$::env(CLOCK_TREE_OPTIONS)
+    set other_clocks {}
+    foreach port {clk_fe pclk} { lappend other_clocks [[[$block findBTerm $port] getNet] getName] }
+    clock_tree_synthesis -clk_nets $other_clocks -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
+        -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+        -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -apply_ndr none \
+        {*}$::env(CLOCK_TREE_OPTIONS)
+} else {
+    estimate_parasitics -placement
 
-# leaves of the clk_fe and pclk trees whose registers see a slow edge on the estimate take the next size up,
-# since routed leaves came out about 10% slower than estimated and the clock pins must keep 150 ps at the
-# typical corner
+    # the gates keep their cells while the tree is built, since the builder sizes them down and then hangs
+    # deeper trees under the weak ones
+    set gates [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELL)"]
+    set_dont_touch $gates
+    clock_tree_synthesis -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
+        -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+        -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -apply_ndr none \
+        {*}$::env(CLOCK_TREE_OPTIONS)
+    unset_dont_touch $gates
+    puts "clock tree: [llength $gates] clock gates held"
+}
+
+# leaves whose registers see a slow edge on the estimate take the next size up, since routed leaves came out
+# about 10% slower than estimated and the clock pins must keep 150 ps at the typical corner
 estimate_parasitics -placement
 set stronger [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
 set resized 0
@@ -104,16 +121,17 @@ foreach leaf [get_cells -hierarchical clkbuf_leaf_*] {
     }
 }
 puts "clock tree: $resized leaf buffers sized up"
-set worst_slew 0
-foreach pin [get_pins -of_objects [get_nets clk_core_leaf_*] -filter "direction == input"] {
-    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
-puts "clock tree: worst clk_core register clock pin slew [format %.3f $worst_slew] ns at the slow corner on the estimate"
 
-# the clk_core trunk and the first H-tree levels on double spacing, and double width on met4 alone: double
-# width on met3 fits nowhere between the grid's via stacks on the rails, and jogged to met4 at every strap
-create_ndr -name CLOCK_TRUNK -width {met4 *2} -spacing {met3 *2 met4 *2}
-set trunk [trunk_nets [$block findBTerm clk_core] $::env(CLOCK_TRUNK_LEVELS)]
+# the clk_core trunk from the southwest port to the first branches on double spacing and width; the designed
+# tree's takes double width on met4 alone, because double width on met3 fits nowhere between the grid's via
+# stacks on the rails, and jogged to met4 at every strap
+if {$::env(CLOCK_STRUCTURE) eq "designed"} {
+    create_ndr -name CLOCK_TRUNK -width {met4 *2} -spacing {met3 *2 met4 *2}
+    set trunk [trunk_nets [$block findBTerm clk_core] $::env(CLOCK_H_TRUNK_LEVELS)]
+} else {
+    create_ndr -name CLOCK_TRUNK -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+    set trunk [trunk_nets [$block findBTerm clk_core] $::env(CLOCK_TRUNK_LEVELS)]
+}
 foreach net $trunk { assign_ndr -ndr CLOCK_TRUNK -net [$net getName] }
 puts "clock tree: [llength $trunk] clk_core trunk nets on the trunk rule"
 detailed_placement

@@ -95,11 +95,17 @@ READ_REGISTER_OFFSET := 6
 # a leaf of 30 um held two or three sinks, and the tree grew 10,000 leaf buffers
 CLOCK_ROOT_CELL := sky130_fd_sc_hd__clkbuf_16
 CLOCK_BUFFER_CELLS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-CLOCK_BUFFER_PATTERN := sky130_fd_sc_hd__clk*
+CLOCK_BUFFER_PATTERN := sky130_fd_sc_hd__clkbuf_*
 CLOCK_MAX_SLEW := 0.4
 CLOCK_CLUSTER_SIZE := 24
 CLOCK_CLUSTER_DIAMETER := 100
-CLOCK_TRUNK_LEVELS := 5
+CLOCK_TRUNK_LEVELS := 3
+# the clk_core tree: builder, the tree builder's through the clock gates, or designed, the trunk and H-tree of
+# flow/clock_distribution.tcl, whose routed layouts (runs/021-clock-structure.rst) met the insertion delay but
+# not yet the skew or the port registers
+CLOCK_STRUCTURE := builder
+# the designed tree's levels from the port that take the trunk rule
+CLOCK_H_TRUNK_LEVELS := 5
 # the designed clk_core distribution (flow/clock_distribution.tcl): trunk buffers at most this far apart (um),
 # binary levels of the H-tree, loads a collector drives, sinks an ungated leaf drives and the leaf cell;
 # registers a clock gate drives at most, through its leaf: a gate with more is copied for each cluster of them
@@ -143,5 +149,6 @@ export TOP THREADS PYTHON RESULTS FLOW_DIR NUM_FINGERS SDC_FUNC SDC_SHIFT TECH_L
     FLOORPLAN_SETTINGS IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL TAP_CELL TAP_DISTANCE TIE_CELL LAYOUT_DONT_USE MIN_ROW_SITES \
     MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_PORT_ORDER PLACE_DENSITY PLACE_SEED READ_REGISTER_OFFSET \
     CLOCK_ROOT_CELL CLOCK_BUFFER_CELLS CLOCK_BUFFER_PATTERN CLOCK_MAX_SLEW CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_TRUNK_LEVELS CLOCK_LEAF_SLEW CLOCK_GATE_SINKS \
+    CLOCK_STRUCTURE CLOCK_H_TRUNK_LEVELS \
     CLOCK_TRUNK_STEP CLOCK_H_LEVELS CLOCK_COLLECTOR_LOADS CLOCK_COLLECTOR_SPAN CLOCK_TRIM_GAP CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SPAN CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_INVERTER_CELL \
     HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES
