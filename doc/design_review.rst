@@ -226,3 +226,84 @@ through five enable buffers), hold at ff in both modes (+0.100 ns at the
 repair margin), gated against ungated skew (0.403 ns at ss, 0.178 ns at ff),
 port registers (within 0.179 ns), SRAM clock pins (0.092 ns apart), and the
 test enable of every copy traced to ``test_mode``.
+
+Clock structure review
+----------------------
+
+The designed ``clk_core`` tree of ``flow/clock_distribution.tcl`` was reviewed
+in the same way before it was routed a second time: on its database at the
+clock tree stage (run e1, placement estimate) and on the first routed layout
+(run d1, the router's extraction), by timing sessions of both. The flow keeps
+the tree builder's tree by default until K2 and K3 are closed
+(``runs/021-clock-structure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - 7,171 of 22,504 ``clk_core`` clock pins under 343 of 1,014 leaves had
+       more than 150 ps of slew at the typical corner on the routed layout
+       (worst 234.5 ps at ``g_finger[3].u_finger.g_tap[9].word[16]``). Leaf
+       clusters were cut by count alone, and 237 leaves measured more than
+       300 um across and up together.
+     - serious
+     - Leaves, gate copies and pad clusters are held to 160 um across and up
+       together. On the estimate, leaves over 200 um had carried nearly all
+       the slow pins.
+     - run i2 (worst register clock pin 0.210 ns at ss on the estimate); the
+       sign-off's clock check was not run on it
+   * - K2
+     - A port register, ``u_finger_manager.u_tap_ram_0.rdata[30]``, arrived
+       0.317 ns before the mean of the port registers at ss. The ``clkbuf_2``
+       pad in place of a gate was 0.142 ns faster than the gate at ss and
+       0.039 ns at ff.
+     - serious
+     - ``clkbuf_1`` pads, and the H-tree's box taken from the registers alone,
+       so that the SRAM pins at the die's edges join loaded regions.
+     - open: run i2 was within 0.286 ns on the estimate and 0.361 ns outside
+       once routed
+   * - K3
+     - Skew at ss was 0.647 ns on the router's extraction against the plan's
+       aim of 0.6 ns, with ungated sinks earliest.
+     - medium
+     - As K2, and collectors whose registers arrive more than 0.25 ns before
+       the latest take the next smaller cell once.
+     - open: run i2 read 0.609 ns on the estimate and 0.784 ns routed
+   * - K4
+     - The 32 taps drove 0 to 7 collectors, and ``clkinv_h_h00001`` drove
+       nothing.
+     - medium
+     - H-tree nodes without loads below them are left out; the collector trim
+       of K3 evens the light regions.
+     - run i2 (62 H-tree inverters for 32 taps, none without load)
+   * - K5
+     - ``u_searcher.busy``, the enable of the searcher's gate, drove 55 gate
+       copies over 1,653 um without a buffer at the clock tree stage (3.89 ns
+       of slew at ss).
+     - minor
+     - ``repair_design`` runs once the gates are copied, with the tree held.
+     - run i2 clock tree stage log
+   * - K6
+     - The leaf sizing after the tree could not act on ``clkbuf_16`` leaves.
+     - minor
+     - The span limit of K1 takes its place for ``clk_core``; the sizing stays
+       for the ``clk_fe`` and ``pclk`` leaves of the tree builder.
+     - run i2
+
+Checked without a fault: every sink traced to the port through exactly eight
+inverters, the enable, test enable and cell of each of the 636 gate copies of
+run d1 equal to its gate's, every test enable traced to ``test_mode``, hold at
+ff (+0.130 ns routed), the gates' enable setup (+0.52 ns routed), the SRAM
+clock pins against their capture registers (-0.246 to +0.217 ns) with 3.486 ns
+of setup slack on the half-cycle read, the reset synchronizers on the tree, and
+the high phase shortened by at most 0.188 ns at ss. Not checked in the review:
+the shift mode on the routed layout and the slack at the typical corner. Found
+after the review: the equivalence job with free registers did not decide the
+gate copies of run i2 within its hour; with registers paired and copies of
+clock gates allowed it proves that netlist in about two minutes.

@@ -640,6 +640,123 @@ the leaves, were tried and measured no earlier once the clock pins kept their
 150 ps of slew at the typical corner, because about 3,800 leaves need as many
 levels above them as the gates and their trees did (``runs/009-clock-leaves.rst``).
 
+Designed tree
+~~~~~~~~~~~~~
+
+With ``CLOCK_STRUCTURE = designed`` the flow builds the ``clk_core`` tree from
+its own script (``flow/clock_distribution.tcl``) and the tree builder builds
+only the ``clk_fe`` and ``pclk`` trees. Every position in it is computed from
+the positions of the sinks, so a placement always gives the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - rule
+   * - trunk
+     - ``clkinv_16``
+     - one at the port, then one at most 1,300 um further on, north and then
+       east to the centre of the registers' box
+   * - H-tree
+     - ``clkinv_16``
+     - five binary levels, each half of the box driven from its centre, 32
+       taps; a node with no load below it is left out
+   * - collectors
+     - ``clkbuf_16``
+     - the gates and pads of a tap's region in groups of at most 12 within
+       400 um, each at its group's centre; one that arrives more than 0.25 ns
+       before the latest on the estimate takes the next smaller cell
+   * - gates and pads
+     - ``sdlclkp_4``, ``clkbuf_1``
+     - a copy of a clock gate for each cluster of at most 24 of its registers
+       within 160 um across and up together, and a pad buffer for each such
+       cluster of ungated sinks
+   * - leaves
+     - ``clkbuf_16``
+     - one beside each gate or pad, driving its cluster
+
+The trunk and the H-tree are inverters, because a ``clkinv_16`` stage costs
+about half of a ``clkbuf_16`` stage over the same wire at the slow corner
+(0.24 against 0.56 ns over 1 mm), and their count on every branch is even. The
+SRAM clock pins at the die's edges join the nearest region. A gate copy shares
+its gate's clock, enable and test enable, so that only the gated clock net is
+new. Leaves are held to 160 um because clock pins under leaves of more than
+200 um reached over 0.2 ns of slew at the slow corner, about 150 ps at the
+typical corner. The trunk nets and the first two H-tree levels take double
+spacing, and double width on met4 alone: double-width met3 fits nowhere
+between the met3 pads of the grid's via stacks, and jogged to met4 at every
+strap.
+
+The budget is set stage by stage from ``make clock-stages``, which builds each
+planned stage beside the placed design and times it at the slow corner on the
+placement estimate. Routed wires came out about 20% slower than that estimate,
+so a stage's budget is its characterized delay and 20%, with room for the
+port's driver and for the spread of a tap's loads. The last column is the
+latest branch of the routed layout i2 (``runs/021-clock-structure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wire and loads
+     - characterized (ns)
+     - budget (ns)
+     - routed i2 (ns)
+   * - port and first trunk inverter
+     - 1,200 um to the next inverter
+     - 0.27
+     - 0.45
+     - 0.40
+   * - second trunk inverter
+     - 1,200 um to the root
+     - 0.27
+     - 0.32
+     - 0.33
+   * - H-tree root
+     - two inverters 700 um either side
+     - 0.29
+     - 0.35
+     - 0.47
+   * - H-tree levels 1 to 4
+     - two inverters at 350, 340, 175 and 170 um
+     - 0.79
+     - 0.95
+     - 1.15
+   * - tap
+     - seven collectors over 350 x 340 um
+     - 0.15
+     - 0.30
+     - 0.44
+   * - collector
+     - 12 gates and pads over 120 x 100 um
+     - 0.39
+     - 0.46
+     - 0.54
+   * - gate or pad
+     - one leaf beside it
+     - 0.37, 0.47
+     - 0.56
+     - 0.38
+   * - leaf
+     - 24 registers over 120 x 100 um
+     - 0.43
+     - 0.51
+     - 0.35
+   * - total
+     -
+     - 2.96
+     - 3.90
+     - 4.06
+
+The routed layouts of the designed tree met the insertion delay (4.026 and
+4.060 ns at ss against 4.5), but not the skew (0.784 ns in i2 against 0.7) and
+not the port registers (-0.361 ns against 0.3). The flow therefore builds the
+tree builder's tree by default (``CLOCK_STRUCTURE = builder``), and the
+designed tree stays a setting until its early regions are balanced. The
+equivalence job pairs registers one to one and allows copies of clock gates,
+which proves the designed tree's netlist in about two minutes.
+
 Floorplan
 ---------
 

@@ -392,3 +392,55 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 60.6% placed
      - 3,030 x 2,173
      - ``020-close-5.rst``, ``close-5-signoff.txt``
+   * - rtl-2
+     - 6f129fe
+     - 4
+     - sign-off register check alone, without the ``[[retimed]]`` entry: FAIL, 8,447 of 20,430 registers' next states differ
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``021-clock-structure.rst``
+   * - d1
+     - 6f129fe with the designed tree
+     - 4
+     - GDS; sign-off extraction and timing: clk_core 4.026 ns, skew 0.699 ns, one port register at -0.322 ns
+     - 88,417
+     - +0.360
+     - 0
+     - +0.119
+     - not read
+     - not read / not run
+     - -
+     - 3,030 x 2,173
+     - ``021-clock-structure.rst``
+   * - i2
+     - c10d030 (``CLOCK_STRUCTURE = designed``)
+     - 4
+     - GDS; sign-off extraction: clk_core 4.060 ns, skew 0.784 ns, two port registers outside (-0.361 ns)
+     - 88,417
+     - +0.011 (flow's extraction)
+     - 0
+     - +0.127 (flow's extraction)
+     - not read
+     - 0 / not run
+     - -
+     - 3,030 x 2,173
+     - ``021-clock-structure.rst``
+   * - c5-power
+     - 2a8e238
+     - 4
+     - the close-5 layout rebuilt; sign-off power check alone: 145.72 mW, 21.70 mW of it clock power
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``021-clock-structure.rst``

@@ -98,7 +98,12 @@ the antenna check the row `rake_rx:antenna`, the unit mutants the row
   5.924 ns and 0.750 ns of skew to 4.997 ns and 0.486 ns
   (`runs/019-clock-tree.rst`). Two runs that differed only in the cells that
   repair may pick gave 4.97 and 5.83 ns, so the figure is one draw of the
-  tree builder, repeated exactly at eight threads.
+  tree builder, repeated exactly at eight threads. A designed tree
+  (`CLOCK_STRUCTURE = designed`: `clkinv_16` trunk and H-tree, collectors,
+  clock gates copied with one leaf each) reached 4.060 ns once routed, but
+  0.784 ns of skew and port registers 0.361 ns off the mean, so the flow
+  keeps the tree builder's tree (`runs/021-clock-structure.rst`,
+  `doc/plan.rst`, Designed tree).
 - Antenna (tool row): the sign-off's check gives the energy RAM's address pins
   no credit for the driver that their vias join, while it credits the cell
   pins of the same nets. The place-and-route tool's own checker, on the same
@@ -113,14 +118,18 @@ the antenna check the row `rake_rx:antenna`, the unit mutants the row
   own draw are in `runs/006-mutants.rst`.
 - The searcher's PN load strobes and generators stay listed under `[[retimed]]`
   with a tool reason. The register check passed in close-5 with the entry in
-  place; it was not run without it.
+  place, and failed without it (run rtl-2: 8,447 of 20,430 registers' next
+  states differ).
 - Setup at ss in the functional mode has +0.022 ns, against +0.116 ns in
   close-3. The worst path runs from the scan input `scan_in[9]` on the west
   edge through nine buffers and inverters (4.3 ns) to the scan data pin of
   `u_regfile.thresh_high[22]`, after an input delay that counts from the mean
-  clock arrival. The next is a finger multiplier path at +0.286 ns. The
-  router's own extraction reads the same layout +0.281 ns, so the routed
-  repair did not see this path as the sign-off does.
+  clock arrival. In the functional mode no value crosses the scan ports, which
+  keep their shift budget for the chip's scan wiring, as the constraints say;
+  `make worst-paths` reports the worst path with the scan ports left out beside
+  it. The next is a finger multiplier path at +0.286 ns. The router's own
+  extraction reads the same layout +0.281 ns, so the routed repair did not see
+  this path as the sign-off does.
 - The testbench's twelve runs took 159 s in the sign-off's bench check of
   close-5, beside the project's checks, against an aim of 40 s
   (`doc/verification.rst`, Run time).
@@ -135,6 +144,7 @@ the antenna check the row `rake_rx:antenna`, the unit mutants the row
 | `make gds handoff` | synthesis to GDS and the hand-off views, in `build/flow-rake_rx/` |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (clock report, scan shift, reset check, IHP comparisons, unit mutants, hand-off checks, antenna check, equivalence, each with its fault test); outside CI |
 | `make clock-report` | insertion delay, skew, port registers and the latest branch of each clock, on the routed netlist with the sign-off run's parasitics |
+| `make clock-stages` | delay of each stage of the designed `clk_core` tree at the slow corner on the placement estimate, the basis of its budget in `doc/plan.rst` |
 | `make worst-paths` | the worst setup paths at ss and hold paths at ff, and an SRAM read arc with its derate |
 | `make unit-mutants` | hand-written mutants of `finger` and `sample_frontend` against the testbench, in the simulator |
 | `make antenna-check` | antenna ratios of the final layout by the place-and-route tool's checker, standing in for the sign-off's check |
