@@ -39,16 +39,17 @@ if {$::env(CLOCK_STRUCTURE) eq "designed"} {
     # the clk_core distribution, built by its own script; the tree builder builds the other clocks' trees
     source $::env(FLOW_DIR)/clock_distribution.tcl
 
-    # collectors whose registers arrive early on the estimate take the next smaller cell, once, so that the
-    # regions that the H-tree reaches with light loads arrive with the rest
+    # cells of the tree whose registers arrive early on the estimate take the next slower cell of their ladder, a
+    # step a round, first the collectors and then the pads. The aim is the latest register of the untrimmed tree;
+    # a cell that a step takes past the aim goes back and stays.
     set_propagated_clock [get_clocks clk_core]
-    set weaker [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4]
     proc latest_below {net} {
         set latest 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set master [[[$iterm getInst] getMaster] getName]
-            if {[string match $::env(CLOCK_BUFFER_PATTERN) $master] || [string match $::env(CLOCK_GATE_CELL) $master]} {
+            if {[string match $::env(CLOCK_BUFFER_PATTERN) $master] || $master in $::env(CLOCK_PAD_LADDER) ||
+                [string match $::env(CLOCK_GATE_CELL) $master]} {
                 set latest [expr {max($latest, [latest_below [[output_of [$iterm getInst]] getNet]])}]
             } else {
                 set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -57,22 +58,48 @@ if {$::env(CLOCK_STRUCTURE) eq "designed"} {
         }
         return $latest
     }
-    estimate_parasitics -placement
-    set arrival {}
-    foreach name $new_clock_cells {
-        if {![string match clkbuf_collector_* $name]} continue
-        dict set arrival $name [latest_below [[output_of [$block findInst $name]] getNet]]
+
+    proc arrivals {names} {
+        estimate_parasitics -placement
+        set arrival {}
+        foreach name $names { dict set arrival $name [latest_below [[output_of [$::block findInst $name]] getNet]] }
+        return $arrival
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-    set trimmed 0
-    dict for {name time} $arrival {
-        set master [[[$block findInst $name] getMaster] getName]
-        if {$latest - $time > $::env(CLOCK_TRIM_GAP) && [dict exists $weaker $master]} {
-            replace_cell [get_cells $name] [dict get $weaker $master]
-            incr trimmed
+
+    proc trim {names ladder aim} {
+        set slower {}
+        foreach faster [lrange $ladder 0 end-1] next [lrange $ladder 1 end] { dict set slower $faster $next }
+        set arrival [arrivals $names]
+        set settled {}
+        for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
+            set stepped {}
+            dict for {name time} $arrival {
+                set master [[[$::block findInst $name] getMaster] getName]
+                if {$aim - $time > $::env(CLOCK_TRIM_GAP) && [dict exists $slower $master] && $name ni $settled} {
+                    replace_cell [get_cells $name] [dict get $slower $master]
+                    dict set stepped $name $master
+                }
+            }
+            set arrival [arrivals $names]
+            set undone 0
+            dict for {name master} $stepped {
+                if {[dict get $arrival $name] > $aim} {
+                    replace_cell [get_cells $name] $master
+                    lappend settled $name
+                    incr undone
+                }
+            }
+            if {$undone} { set arrival [arrivals $names] }
+            set times [dict values $arrival]
+            puts "clock tree: [lindex $ladder 0] and slower, round $round: [dict size $stepped] cells a step slower, $undone\
+                back; from [format %.3f [tcl::mathfunc::min {*}$times]] to [format %.3f [tcl::mathfunc::max {*}$times]] ns"
         }
     }
-    puts "clock tree: latest collector sink [format %.3f $latest] ns, $trimmed collectors a size smaller"
+
+    set collectors [lsearch -all -inline $new_clock_cells clkbuf_collector_*]
+    set aim [tcl::mathfunc::max {*}[dict values [arrivals $collectors]]]
+    trim $collectors $::env(CLOCK_COLLECTOR_LADDER) $aim
+    trim [lsearch -all -inline $new_clock_cells clkbuf_pad_*] $::env(CLOCK_PAD_LADDER) $aim
 
     # the repairs keep the designed tree and the gates as built; the gates' enables, which now reach every copy,
     # are buffered

@@ -103,7 +103,7 @@ CLOCK_TRUNK_LEVELS := 3
 # the clk_core tree: builder, the tree builder's through the clock gates, or designed, the trunk and H-tree of
 # flow/clock_distribution.tcl, whose routed layouts (runs/021-clock-structure.rst) met the insertion delay but
 # not yet the skew or the port registers
-CLOCK_STRUCTURE := builder
+CLOCK_STRUCTURE := designed
 # the designed tree's levels from the port that take the trunk rule
 CLOCK_H_TRUNK_LEVELS := 5
 # the designed clk_core distribution (flow/clock_distribution.tcl): trunk buffers at most this far apart (um),
@@ -113,8 +113,13 @@ CLOCK_TRUNK_STEP := 1300
 CLOCK_H_LEVELS := 5
 CLOCK_COLLECTOR_LOADS := 12
 CLOCK_COLLECTOR_SPAN := 400
-# collectors whose registers arrive this much before the latest (ns, slow corner, estimate) take a smaller cell
-CLOCK_TRIM_GAP := 0.25
+# cells whose registers arrive this much before the latest (ns, slow corner, estimate) take the next slower
+# cell of their ladder, in up to this many rounds
+CLOCK_TRIM_GAP := 0.15
+CLOCK_TRIM_ROUNDS := 3
+CLOCK_COLLECTOR_LADDER := sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+CLOCK_PAD_LADDER := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+    sky130_fd_sc_hd__clkdlybuf4s25_2
 CLOCK_LEAF_SINKS := 24
 CLOCK_LEAF_SPAN := 160
 CLOCK_LEAF_CELL := sky130_fd_sc_hd__clkbuf_16
@@ -150,5 +155,6 @@ export TOP THREADS PYTHON RESULTS FLOW_DIR NUM_FINGERS SDC_FUNC SDC_SHIFT TECH_L
     MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_PORT_ORDER PLACE_DENSITY PLACE_SEED READ_REGISTER_OFFSET \
     CLOCK_ROOT_CELL CLOCK_BUFFER_CELLS CLOCK_BUFFER_PATTERN CLOCK_MAX_SLEW CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_TRUNK_LEVELS CLOCK_LEAF_SLEW CLOCK_GATE_SINKS \
     CLOCK_STRUCTURE CLOCK_H_TRUNK_LEVELS \
-    CLOCK_TRUNK_STEP CLOCK_H_LEVELS CLOCK_COLLECTOR_LOADS CLOCK_COLLECTOR_SPAN CLOCK_TRIM_GAP CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SPAN CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_INVERTER_CELL \
+    CLOCK_TRUNK_STEP CLOCK_H_LEVELS CLOCK_COLLECTOR_LOADS CLOCK_COLLECTOR_SPAN CLOCK_TRIM_GAP CLOCK_TRIM_ROUNDS CLOCK_COLLECTOR_LADDER CLOCK_PAD_LADDER \
+    CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SPAN CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_INVERTER_CELL \
     HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES
