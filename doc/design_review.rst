@@ -233,8 +233,7 @@ Clock structure review
 The designed ``clk_core`` tree of ``flow/clock_distribution.tcl`` was reviewed
 in the same way before it was routed a second time: on its database at the
 clock tree stage (run e1, placement estimate) and on the first routed layout
-(run d1, the router's extraction), by timing sessions of both. The flow keeps
-the tree builder's tree by default until K2 and K3 are closed
+(run d1, the router's extraction), by timing sessions of both
 (``runs/021-clock-structure.rst``).
 
 .. list-table::
@@ -264,23 +263,23 @@ the tree builder's tree by default until K2 and K3 are closed
        pad in place of a gate was 0.142 ns faster than the gate at ss and
        0.039 ns at ff.
      - serious
-     - ``clkbuf_1`` pads, and the H-tree's box taken from the registers alone,
-       so that the SRAM pins at the die's edges join loaded regions.
-     - open: run i2 was within 0.286 ns on the estimate and 0.361 ns outside
-       once routed
+     - ``clkbuf_1`` pads, the H-tree's box taken from the registers alone, so
+       that the SRAM pins at the die's edges join loaded regions, and early
+       collectors and pads slowed step by step towards a fixed aim.
+     - run m1r, routed: within 0.181 ns (run i2 without the steps: 0.361 ns
+       outside)
    * - K3
      - Skew at ss was 0.647 ns on the router's extraction against the plan's
        aim of 0.6 ns, with ungated sinks earliest.
      - medium
-     - As K2, and collectors whose registers arrive more than 0.25 ns before
-       the latest take the next smaller cell once.
-     - open: run i2 read 0.609 ns on the estimate and 0.784 ns routed
+     - As K2.
+     - run m1r, routed: 0.486 ns (run i2: 0.784 ns)
    * - K4
      - The 32 taps drove 0 to 7 collectors, and ``clkinv_h_h00001`` drove
        nothing.
      - medium
-     - H-tree nodes without loads below them are left out; the collector trim
-       of K3 evens the light regions.
+     - H-tree nodes without loads below them are left out; the steps of K2
+       even the light regions.
      - run i2 (62 H-tree inverters for 32 taps, none without load)
    * - K5
      - ``u_searcher.busy``, the enable of the searcher's gate, drove 55 gate

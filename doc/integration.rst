@@ -204,7 +204,12 @@ Clock figures are from the project's clock report (``make clock-report``) on
 the sign-off extraction of run ``close-5``, without derates. The setup and hold
 slacks are the sign-off's of the same run. The SRAMs have
 typical timing views only, so figures at ss and ff that include their paths are
-estimates.
+estimates. The flow now builds the designed ``clk_core`` tree of run ``m1r``
+(``runs/021-clock-structure.rst``): 4.064 ns of insertion delay at ss and
+1.539 ns at ff, 0.486 ns and 0.176 ns of skew, and port registers within
+0.181 ns and 0.063 ns of the mean. Its hand-off views have not been written or
+checked yet, so the table keeps the figures of ``close-5``, whose views they
+are.
 
 .. list-table::
    :header-rows: 1

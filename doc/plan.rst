@@ -571,81 +571,34 @@ and bypasses the reset synchronizers.
 Clock trees
 -----------
 
-``clk_core`` enters at the southwest corner and drives one tree over the die,
-built after detailed placement and balanced through the clock gates, so that
-the registers behind a gate arrive with the ungated ones. The tree branches
-from the port by location in levels of ``clkbuf_8`` and ``clkbuf_16`` buffers
-down to leaf clusters of at most 24 sinks within 100 um. At the die's register
-density of about 3,500 a square millimetre such a leaf holds its 24 sinks,
-where a span of 30 um held only two or three and the tree needed 10,000 leaf
-buffers. The inner nets aim at a slew of 0.4 ns at the slow corner, and the
-register clock pins at 0.27 ns, so that they keep the sign-off's 150 ps at the
-typical corner. The clock gates keep their ``sdlclkp_4`` cells while the tree
-is built, since the builder would size them down and hang deeper trees under
-the weak ones. Once the tree is built, a leaf whose registers see more than
-0.2 ns at the slow corner on the estimate takes the next size up, because
-routed leaves come out about 10% slower than estimated. The layout stages estimate wires from the extraction rules of
-the routed stages, because the platform's wire values put the clock wires 28%
-under the sign-off's extraction. The nets of the first three levels from the
-port form the trunk to the centre of the die. They are routed on met3 and met4
-under a rule of double width and double spacing. SRAM clock pins are sinks of
-the same tree as the registers that capture their read data. The tree's own
-skew is bounded at 0.5 ns, and the timing repair that follows takes the port
-budgets at the built tree's mean arrival. ``clk_fe`` and ``pclk`` have small
-trees of their own beside their pins.
+``clk_core`` enters at the southwest corner and reaches about 22,500 register
+and SRAM clock pins through the designed tree below, built after detailed
+placement (``CLOCK_STRUCTURE = designed``, the default). ``clk_fe`` and
+``pclk`` have small trees of their own beside their pins, from the tree
+builder. Insertion delay and skew are measured by the project's clock script
+at both corners on the routed layout with extracted parasitics, without
+derates. The limits are 4.5 ns and 0.7 ns for ``clk_core``, with port
+registers within 0.3 ns of the mean arrival, and clock pins within 150 ps of
+slew at the typical corner. SRAM clock pins are sinks of the same tree as the
+registers that capture their read data, and the timing repair after the tree
+takes the port budgets at its mean arrival.
 
-Insertion delay and skew are measured by the project's clock script at both
-corners on the routed layout with extracted parasitics, without derates. The
-limits are 4.5 ns and 0.7 ns for ``clk_core``, with port registers within
-0.3 ns of the mean arrival.
-
-At the slow corner a ``clkbuf_16`` stage costs 0.26 ns with no load and 0.3 to
-0.55 ns with the loads that a branch of this die drives, and a clock gate with
-its registers about 0.6 ns. The latest ``clk_core`` register is about 4.3 mm
-from the port, and the tree reaches it in eleven stages. The table gives the
-latest branch of the routed layout (run clock-7, ``runs/019-clock-tree.rst``)
-at the slow corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - cells
-     - delay at ss (ns)
-   * - trunk and branches to the leaf clusters
-     - 6 x ``clkbuf_16``
-     - 2.31
-   * - leaf buffer ahead of the gate
-     - ``clkbuf_16``
-     - 0.37
-   * - tap word gate
-     - ``sdlclkp_4``
-     - 0.65
-   * - tree under the gate
-     - ``clkbuf_16``, 2 x ``clkbuf_4``
-     - 1.68
-   * - total
-     -
-     - 5.00
-
-The gate and the tree under it take 2.32 ns of the 5.00 ns. Each tap gate
-drives the 64 registers of its tap word, which placement spreads along the
-finger's datapath, so this tail follows the placement of those registers. The
-builder's levels reach the far corner by different branches from one layout to
-the next, and two runs that differed only in the cells that repair may pick
-gave 4.97 and 5.83 ns.
-
-Gates copied to leaf clusters of their registers, with the tree built above
-the leaves, were tried and measured no earlier once the clock pins kept their
-150 ps of slew at the typical corner, because about 3,800 leaves need as many
-levels above them as the gates and their trees did (``runs/009-clock-leaves.rst``).
+With ``CLOCK_STRUCTURE = builder`` the tree builder builds ``clk_core`` too,
+balanced through the clock gates, in leaf clusters of at most 24 sinks within
+100 um, with the gates held at their cells while it builds and the leaves
+sized up after it. Its latest branch in run clock-7 had six builder levels
+(2.31 ns), a leaf buffer (0.37 ns), the tap word gate (0.65 ns) and three
+levels under the gate (1.68 ns), 5.00 ns in all, because each tap gate drives
+the 64 registers of its tap word spread along the finger's datapath, and two
+runs that differed only in the cells that repair may pick gave 4.97 and
+5.83 ns. Gates copied to leaf clusters with the builder's tree above them
+measured no earlier (``runs/009-clock-leaves.rst``).
 
 Designed tree
 ~~~~~~~~~~~~~
 
-With ``CLOCK_STRUCTURE = designed`` the flow builds the ``clk_core`` tree from
-its own script (``flow/clock_distribution.tcl``) and the tree builder builds
-only the ``clk_fe`` and ``pclk`` trees. Every position in it is computed from
+The flow builds the ``clk_core`` tree from its own script
+(``flow/clock_distribution.tcl``). Every position in it is computed from
 the positions of the sinks, so a placement always gives the same tree.
 
 .. list-table::
@@ -665,8 +618,7 @@ the positions of the sinks, so a placement always gives the same tree.
    * - collectors
      - ``clkbuf_16``
      - the gates and pads of a tap's region in groups of at most 12 within
-       400 um, each at its group's centre; one that arrives more than 0.25 ns
-       before the latest on the estimate takes the next smaller cell
+       400 um, each at its group's centre
    * - gates and pads
      - ``sdlclkp_4``, ``clkbuf_1``
      - a copy of a clock gate for each cluster of at most 24 of its registers
@@ -675,6 +627,14 @@ the positions of the sinks, so a placement always gives the same tree.
    * - leaves
      - ``clkbuf_16``
      - one beside each gate or pad, driving its cluster
+
+Once the tree is built, a collector whose registers arrive more than 0.15 ns
+before the latest register on the estimate takes the next smaller cell
+(``clkbuf_8``, ``clkbuf_4``, ``clkbuf_2``), and then a pad the next slower one
+(``clkdlybuf4s15``, ``18``, ``25``), a step a round for three rounds. The aim
+stays the latest register of the untrimmed tree, and a step that takes a cell
+past it is taken back. Without this the regions that the H-tree reaches with
+light loads, near the SRAM rows, arrived up to 0.8 ns early once routed.
 
 The trunk and the H-tree are inverters, because a ``clkinv_16`` stage costs
 about half of a ``clkbuf_16`` stage over the same wire at the slow corner
@@ -693,7 +653,8 @@ planned stage beside the placed design and times it at the slow corner on the
 placement estimate. Routed wires came out about 20% slower than that estimate,
 so a stage's budget is its characterized delay and 20%, with room for the
 port's driver and for the spread of a tap's loads. The last column is the
-latest branch of the routed layout i2 (``runs/021-clock-structure.rst``).
+latest branch of the routed layout m1r (``runs/021-clock-structure.rst``), in
+which the collector had been trimmed to ``clkbuf_4``.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +663,7 @@ latest branch of the routed layout i2 (``runs/021-clock-structure.rst``).
      - wire and loads
      - characterized (ns)
      - budget (ns)
-     - routed i2 (ns)
+     - routed m1r (ns)
    * - port and first trunk inverter
      - 1,200 um to the next inverter
      - 0.27
@@ -727,35 +688,35 @@ latest branch of the routed layout i2 (``runs/021-clock-structure.rst``).
      - seven collectors over 350 x 340 um
      - 0.15
      - 0.30
-     - 0.44
+     - 0.39
    * - collector
      - 12 gates and pads over 120 x 100 um
      - 0.39
      - 0.46
-     - 0.54
+     - 0.61
    * - gate or pad
      - one leaf beside it
      - 0.37, 0.47
      - 0.56
-     - 0.38
+     - 0.40
    * - leaf
      - 24 registers over 120 x 100 um
      - 0.43
      - 0.51
-     - 0.35
+     - 0.31
    * - total
      -
      - 2.96
      - 3.90
      - 4.06
 
-The routed layouts of the designed tree met the insertion delay (4.026 and
-4.060 ns at ss against 4.5), but not the skew (0.784 ns in i2 against 0.7) and
-not the port registers (-0.361 ns against 0.3). The flow therefore builds the
-tree builder's tree by default (``CLOCK_STRUCTURE = builder``), and the
-designed tree stays a setting until its early regions are balanced. The
-equivalence job pairs registers one to one and allows copies of clock gates,
-which proves the designed tree's netlist in about two minutes.
+The H-tree, the tap and the collector took 0.56 ns over their budget on the
+routed layout, and the port stage, the gate and the leaf gave 0.41 ns back, so
+the branch ended 0.16 ns over the budget and 0.24 ns under the planned 4.3 ns. Run m1r met the insertion delay
+(4.064 ns at ss), the skew (0.486 ns) and the port registers (within 0.181 ns),
+with setup and hold met in both modes at every corner. The equivalence job
+pairs registers one to one and allows copies of clock gates, which proves this
+netlist in a few minutes.
 
 Floorplan
 ---------

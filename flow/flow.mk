@@ -100,9 +100,8 @@ CLOCK_MAX_SLEW := 0.4
 CLOCK_CLUSTER_SIZE := 24
 CLOCK_CLUSTER_DIAMETER := 100
 CLOCK_TRUNK_LEVELS := 3
-# the clk_core tree: builder, the tree builder's through the clock gates, or designed, the trunk and H-tree of
-# flow/clock_distribution.tcl, whose routed layouts (runs/021-clock-structure.rst) met the insertion delay but
-# not yet the skew or the port registers
+# the clk_core tree: designed, the trunk and H-tree of flow/clock_distribution.tcl, or builder, the tree
+# builder's through the clock gates, which missed the insertion delay (runs/021-clock-structure.rst)
 CLOCK_STRUCTURE := designed
 # the designed tree's levels from the port that take the trunk rule
 CLOCK_H_TRUNK_LEVELS := 5

@@ -6,8 +6,10 @@ The tree builder's ``clk_core`` tree of run close-5 reached its latest register
 neighbouring blocks were given. Its latest branch had six builder levels
 (2.31 ns), a leaf buffer, the tap word gate and three levels under the gate
 (2.32 ns together). This record covers the structures that replaced it in
-scratch databases and two routed layouts, and why the flow keeps the builder's
-tree as its default (``CLOCK_STRUCTURE = builder``) for now.
+scratch databases and three routed layouts. The third, m1r, met every clock
+limit, and the flow builds it by default since commit ``2d5f042``
+(``CLOCK_STRUCTURE = designed``); the same flow, at eight threads, rebuilds its
+DEF and routed netlist bit for bit.
 
 Stage delays
 ------------
@@ -132,9 +134,22 @@ Two were routed at eight threads through GDS and measured with
      - 0.784 / 0.278
      - -0.361 (fail)
      - +0.011 and +0.127 on the router's extraction
+   * - m1r
+     - i2 with early collectors and pads slowed a step a round towards a fixed
+       aim, up to three rounds (the committed designed tree)
+     - 4.064 / 1.539
+     - 0.486 / 0.176
+     - within 0.181
+     - +0.071, +0.093
 
-Both meet the insertion delay with 0.44 ns to spare, and both fail the port
-registers, and i2 the skew. In d1, 7,171 of 22,504 clock pins had more than
+All three meet the insertion delay with 0.44 ns to spare. d1 and i2 fail the
+port registers, and i2 the skew. m1r meets all three clock limits at both
+corners, and its setup and hold pass in both modes at every corner on the
+sign-off's extraction (shift setup +0.317 ns at ss, hold +0.093 ns at ff).
+The sign-off's clock check passed m1r (22 of 22 items, the clock-pin slew at
+the typical corner among them) and its electrical check too (19 of 19). The
+worst functional setup path of m1r runs from ``g_finger[3].u_finger.tap[24]``
+to ``metric_term[14]`` at +0.071 ns. In d1, 7,171 of 22,504 clock pins had more than
 150 ps of slew at the typical corner, under leaves whose boxes measured up to
 849 um; i2 holds leaves to 160 um, and its worst register clock pin read
 0.210 ns at the slow corner on the estimate. The sign-off's clock check was not
@@ -166,10 +181,33 @@ root stage fell from 0.624 to 0.473 ns.
 
 The earliest registers of i2 (``g_chip_buffer[1].u_chip_buffer.ram_wdata[0]``
 at 3.276 ns) hang under collectors with three to eight loads, already a size
-smaller, near the SRAM rows. Slowing them by more sizes on the estimate moved
-other regions past the aim (runs j1 to m1): the two estimates and the routed
-layout disagree by up to 0.3 ns on single collectors, and the routed skew of
-d1 and i2 came out 0.15 to 0.18 ns above the placed figure.
+smaller, near the SRAM rows. Stepping every early collector again in each
+round moved others past the latest (run j1, 4.763 ns placed). With the aim
+fixed at the untrimmed tree's latest register and a step taken back where it
+passes the aim, collectors and then the pads (``clkbuf_1`` to the
+``clkdlybuf4s`` delay cells) came within 0.15 ns of the aim on the flow's
+estimate, and the routed skew of m1r fell to 0.486 ns. The platform's estimate
+in ``make clock-report-placed`` had read run m1, which also stepped the gates
+to smaller cells to no effect, at 4.422 ns and 0.588 ns, and the routed layout came out between the two estimates.
+
+The latest branch of m1r at ss:
+
+.. code-block:: text
+
+     level  arrival  stage    cell                          pin
+        12    0.000  +0.000   port                          clk_core
+        11    0.399  +0.399   sky130_fd_sc_hd__clkinv_16    clkinv_trunk_0/Y
+        10    0.732  +0.333   sky130_fd_sc_hd__clkinv_16    clkinv_trunk_1/Y
+         9    1.204  +0.472   sky130_fd_sc_hd__clkinv_16    clkinv_h_h/Y
+         8    1.582  +0.378   sky130_fd_sc_hd__clkinv_16    clkinv_h_h0/Y
+         7    1.884  +0.301   sky130_fd_sc_hd__clkinv_16    clkinv_h_h01/Y
+         6    2.132  +0.248   sky130_fd_sc_hd__clkinv_16    clkinv_h_h010/Y
+         5    2.351  +0.219   sky130_fd_sc_hd__clkinv_16    clkinv_h_h0100/Y
+         4    2.736  +0.385   sky130_fd_sc_hd__clkinv_16    clkinv_h_h01000/Y
+         3    3.348  +0.612   sky130_fd_sc_hd__clkbuf_4     clkbuf_collector_33/X
+         2    3.750  +0.402   sky130_fd_sc_hd__sdlclkp_4    g_finger[3].u_finger.g_tap[5].u_tap_gate.u_cell/GCLK
+         1    4.052  +0.302   sky130_fd_sc_hd__clkbuf_16    clkbuf_leaf_core_1492/X
+         0    4.064  +0.012   sink                          g_finger[3].u_finger.g_tap[5].word[52]$_DFF_P_/CLK
 
 Equivalence
 -----------
@@ -185,7 +223,8 @@ checker up (it ended at 3,600 s with exit 2, 1,038 points undecided and 2,039
 registers without a partner, the copies' latches). With ``registers: paired``
 and ``cloned_gates: allow`` the job proved the i2 netlist in about two minutes
 and the close-5 netlist in about three, both at four threads, and
-``tools/equivalence.yaml`` now holds both keys. The tree without copies (n1)
+``tools/equivalence.yaml`` now holds both keys. ``make equivalence`` proved the
+m1r netlist with it (EQUIVALENT, mode strict). The tree without copies (n1)
 needs more stages under the large gates and missed by far.
 
 Register check without the retimed entry
@@ -207,10 +246,11 @@ Clock power
 
 The sign-off's power check on the close-5 layout, rebuilt from commit
 ``2a8e238`` (run c5-power, 1,653 s), gives 21.70 mW of clock power in
-145.72 mW. No designed layout reached the power check.
+145.72 mW.
 
 Not run
 -------
 
 The sign-off's clock, DRC, LVS, antenna and netlist checks on d1 and i2, the
-shift mode on i2, and a closing run of any designed layout.
+shift mode on i2, and DRC, LVS, antenna, the netlist simulations, the hand-off
+views and a closing run on m1r.

@@ -431,6 +431,19 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``021-clock-structure.rst``
+   * - m1r
+     - c10d030 with the steps towards an aim; the flow of 2d5f042 rebuilds it
+     - 4
+     - GDS; sign-off extraction, timing, clock (22 of 22) and electrical (19 of 19) checks; clock report PASS: clk_core 4.064 ns, skew 0.486 ns, port registers within 0.181 ns; equivalence proved
+     - 88,417
+     - +0.071
+     - 0
+     - +0.093
+     - not read
+     - not read / not run
+     - -
+     - 3,030 x 2,173
+     - ``021-clock-structure.rst``
    * - c5-power
      - 2a8e238
      - 4

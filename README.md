@@ -20,7 +20,12 @@ band, and the symbol channel between the energy RAMs kept free of logic.
 ## Targets and results
 
 The figures below come from the closing run close-5 (`make signoff` from a
-clean checkout at commit 2a8e238) unless the run column names another run.
+clean checkout at commit 2a8e238, with the tree builder's clock tree) unless
+the run column names another run. Run m1r is the layout of the designed clock
+tree, which the flow builds by default since commit 2d5f042; it has been
+measured by the sign-off's extraction, timing, clock, electrical and power
+checks and by `make clock-report` and `make equivalence`, and has not been
+through a closing run.
 Timing is the sign-off's, on its own extraction, with 5% OCV and the
 specification's clock uncertainty (0.29 ns setup, 50 ps hold). The SRAMs have
 typical timing views only, so slacks of paths through them at ss and ff are
@@ -29,15 +34,15 @@ the earlier clock tree; close-5 has not been through a release run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core` 103.2192 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.022 ns (the scan input `scan_in[9]` to a register file flop's scan data pin), TNS 0 (+2.644 ns at tt, +3.701 ns at ff) | close-5 |
-| scan shift at 25 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.752 ns, TNS 0 | close-5 |
-| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.117 ns (+0.234 ns at tt, +0.512 ns at ss) | close-5 |
+| `clk_core` 103.2192 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.071 ns, TNS 0 (+2.856 ns at tt, +3.845 ns at ff); worst path with the scan ports left out +0.286 ns in close-5 | m1r |
+| scan shift at 25 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.317 ns, TNS 0 | m1r |
+| hold at ff_n40C_1v95, both modes | slack >= 0 | +0.093 ns (+0.181 ns at tt, +0.399 ns at ss) | m1r |
 | `clk_fe` 39.3216 MHz and `pclk` 50 MHz, asynchronous | slack >= 0, crossings bounded | met in every mode and corner; the sign-off's crossing check passes | close-5, `make worst-paths` |
 | port budgets: samples 11.4 ns in, symbols 3.9 ns out, ready 4.3 ns in, APB 10 ns | slack >= 0 | met in every mode and corner; the hand-off Liberty within 0.006 ns of the block's port timing | close-5, `make check-handoff` |
-| `clk_core` insertion delay | <= 4.5 ns | 4.997 ns at ss_100C_1v60 (a miss; 5.924 ns in close-3), 1.821 ns at ff_n40C_1v95 | close-5, `make clock-report` |
-| `clk_core` skew | <= 0.7 ns | 0.486 ns at ss_100C_1v60, 0.163 ns at ff_n40C_1v95 | close-5, `make clock-report` |
-| port registers of `clk_core` | within 0.3 ns of the mean arrival | within 0.275 ns at ss, 0.089 ns at ff | close-5, `make clock-report` |
-| clock pins at tt_025C_1v80 | slew <= 150 ps | 138.8 ps at worst | close-5 (sign-off clock check) |
+| `clk_core` insertion delay | <= 4.5 ns | 4.064 ns at ss_100C_1v60 (4.997 ns with the tree builder's tree in close-5), 1.539 ns at ff_n40C_1v95 | m1r, `make clock-report` |
+| `clk_core` skew | <= 0.7 ns | 0.486 ns at ss_100C_1v60, 0.176 ns at ff_n40C_1v95 | m1r, `make clock-report` |
+| port registers of `clk_core` | within 0.3 ns of the mean arrival | within 0.181 ns at ss, 0.063 ns at ff | m1r, `make clock-report` |
+| clock pins at tt_025C_1v80 | slew <= 150 ps | met (the sign-off's clock check, 22 of 22 items); its electrical check 19 of 19 | m1r |
 | pin sides | `clk_core` southwest, samples and scan west, symbols east, APB north | 184 pins on their sides | close-5, `make check-floorplan` |
 | outline | rectangle, 1.4:1 | die 3,029.56 x 2,173.28 um (1.394:1), 6,584,082 um2 against the goal of 6,620,000 | close-5 |
 | utilization | 56% at the start | 56.0% at the floorplan, 60.6% placed | close-5 |
@@ -69,11 +74,15 @@ the sign-off command's `--record` on the layout of close-5 (run rec-2).
 
 ## Status
 
-The block is not signed off. Run close-5 gave SIGNOFF OPEN, 29 checks passed and the antenna check open under its tool row. Two project checks
-fail: the `clk_core` insertion delay, and one hand-written mutant (S16) that
-is equivalent at the ports in a simulation without delays. The release run
-release-1 on the close-3 layout gave SIGNOFF FAIL, because a release allows no
-open item (`runs/016-release-1.rst`).
+The block is not signed off. Run close-5 gave SIGNOFF OPEN, 29 checks passed
+and the antenna check open under its tool row, with the tree builder's clock
+tree, whose `clk_core` insertion delay missed its limit. The flow now builds
+the designed tree of run m1r, which meets the insertion delay, skew, port
+register and clock-pin limits, and a closing run and release 1.1 of that layout
+are still to be made. One hand-written mutant (S16) survives, equivalent at
+the ports in a simulation without delays. The release run release-1 on the
+close-3 layout gave SIGNOFF FAIL, because a release allows no open item
+(`runs/016-release-1.rst`).
 
 Closed: the specification, the bit-exact model and its cases, the RTL of every
 unit at full size (frozen at commit ae03a62; its one change since, 287577f,
@@ -84,26 +93,17 @@ the clock tree meets its skew, port-register and clock-pin slew limits, and
 the IHP reference synthesizes from the same RTL and passes the same testbench
 with the same beats and timed endpoints.
 
-Open items follow. The first has the row `clock-report` in `signoff/pending`,
-the antenna check the row `rake_rx:antenna`, the unit mutants the row
-`unit-mutants`, and the last four are weaknesses that no check fails on.
+Open items follow. The antenna check has the row `rake_rx:antenna` in
+`signoff/pending`, the unit mutants the row `unit-mutants`, and the last four
+are weaknesses that no check fails on.
 
-- `clk_core` insertion delay: 4.997 ns at ss_100C_1v60 against 4.5 ns. The
-  latest register is 4.3 mm from the port, and its branch is eleven stages:
-  six `clkbuf_16` levels to the leaf clusters (2.31 ns), a leaf buffer, the
-  tap word gate, and three levels under the gate that reach the 64 registers
-  of a tap word spread along the finger's datapath (1.68 ns). Leaves sized to
-  the register density, clock gates held at their size while the tree is
-  built, and wire estimates from the extraction rules took the tree from
-  5.924 ns and 0.750 ns of skew to 4.997 ns and 0.486 ns
-  (`runs/019-clock-tree.rst`). Two runs that differed only in the cells that
-  repair may pick gave 4.97 and 5.83 ns, so the figure is one draw of the
-  tree builder, repeated exactly at eight threads. A designed tree
-  (`CLOCK_STRUCTURE = designed`: `clkinv_16` trunk and H-tree, collectors,
-  clock gates copied with one leaf each) reached 4.060 ns once routed, but
-  0.784 ns of skew and port registers 0.361 ns off the mean, so the flow
-  keeps the tree builder's tree (`runs/021-clock-structure.rst`,
-  `doc/plan.rst`, Designed tree).
+- The designed clock tree (`runs/021-clock-structure.rst`, `doc/plan.rst`,
+  Designed tree): 4.064 ns of insertion delay, 0.486 ns of skew and port
+  registers within 0.181 ns at ss in run m1r, against 4.997 ns with the tree
+  builder's tree. Its layout has not been through a closing run, so DRC, LVS,
+  antenna, the netlist simulations and the hand-off views are still those of
+  close-5, and `runs/signoff.csv` needs the sign-off's `--record` on it
+  before that run.
 - Antenna (tool row): the sign-off's check gives the energy RAM's address pins
   no credit for the driver that their vias join, while it credits the cell
   pins of the same nets. The place-and-route tool's own checker, on the same
@@ -120,16 +120,12 @@ the antenna check the row `rake_rx:antenna`, the unit mutants the row
   with a tool reason. The register check passed in close-5 with the entry in
   place, and failed without it (run rtl-2: 8,447 of 20,430 registers' next
   states differ).
-- Setup at ss in the functional mode has +0.022 ns, against +0.116 ns in
-  close-3. The worst path runs from the scan input `scan_in[9]` on the west
-  edge through nine buffers and inverters (4.3 ns) to the scan data pin of
-  `u_regfile.thresh_high[22]`, after an input delay that counts from the mean
-  clock arrival. In the functional mode no value crosses the scan ports, which
-  keep their shift budget for the chip's scan wiring, as the constraints say;
-  `make worst-paths` reports the worst path with the scan ports left out beside
-  it. The next is a finger multiplier path at +0.286 ns. The router's own
-  extraction reads the same layout +0.281 ns, so the routed repair did not see
-  this path as the sign-off does.
+- Setup at ss in the functional mode has +0.071 ns in run m1r, on a finger
+  path from `tap[24]` to `metric_term[14]` of finger 3. In close-5 the worst
+  path (+0.022 ns) ran from the scan input `scan_in[9]` to a scan data pin,
+  and the worst with the scan ports left out was +0.286 ns (`make
+  worst-paths`). In the functional mode no value crosses the scan ports, which
+  keep their shift budget for the chip's scan wiring, as the constraints say.
 - The testbench's twelve runs took 159 s in the sign-off's bench check of
   close-5, beside the project's checks, against an aim of 40 s
   (`doc/verification.rst`, Run time).
