@@ -714,7 +714,10 @@ The H-tree, the tap and the collector took 0.56 ns over their budget on the
 routed layout, and the port stage, the gate and the leaf gave 0.41 ns back, so
 the branch ended 0.16 ns over the budget and 0.24 ns under the planned 4.3 ns. Run m1r met the insertion delay
 (4.064 ns at ss), the skew (0.486 ns) and the port registers (within 0.181 ns),
-with setup and hold met in both modes at every corner. The equivalence job
+with setup and hold met in both modes at every corner. Its clock power in the
+sign-off's workload is 40.58 mW of 164.67 mW, against 21.70 mW of 145.72 mW
+for the tree builder's tree in close-5: the 2,188 gate copies clock their
+latches in every cycle, and each drives a ``clkbuf_16`` leaf. The equivalence job
 pairs registers one to one and allows copies of clock gates, which proves this
 netlist in a few minutes.
 

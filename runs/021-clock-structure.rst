@@ -244,9 +244,46 @@ The entry stays, and its reason names this run.
 Clock power
 -----------
 
-The sign-off's power check on the close-5 layout, rebuilt from commit
-``2a8e238`` (run c5-power, 1,653 s), gives 21.70 mW of clock power in
-145.72 mW.
+The sign-off's power check (typical corner, the workload of the bench) on the
+close-5 layout, rebuilt from commit ``2a8e238`` (run c5-power, 1,653 s), and on
+m1r (run m1r-power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - close-5, tree builder
+     - m1r, designed tree
+   * - clock
+     - 21.70
+     - 40.58
+   * - sequential
+     - 34.94
+     - 34.97
+   * - combinational
+     - 12.14
+     - 12.17
+   * - macros
+     - 76.94
+     - 76.95
+   * - total
+     - 145.72
+     - 164.67
+
+The designed tree takes 18.9 mW more. Its 2,188 gate copies clock their
+latches in every cycle, where 153 gates did, each drives a ``clkbuf_16`` leaf,
+and the trunk and H-tree inverters have 38 fF inputs. Smaller leaves behind
+the gates and fewer copies are the first places to look.
+
+Worst functional path
+---------------------
+
+``make worst-paths`` now also reports the worst path of the functional mode
+with the scan ports left out. On the close-5 layout it reads +0.286 ns at ss
+(``u_reset_sync_core.held_n`` to ``g_chip_buffer[1].u_chip_buffer.ram_addr[0]``)
+beside the worst path of +0.023 ns from ``scan_in[9]``, and +0.117 ns of hold
+at ff. Its check failed, as it must, on a copy of the report without the
+functional path.
 
 Not run
 -------

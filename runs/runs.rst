@@ -457,3 +457,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``021-clock-structure.rst``
+   * - m1r-power
+     - c10d030 with the steps towards an aim (layout m1r)
+     - 4
+     - sign-off power check alone: 164.67 mW, 40.58 mW of it clock power
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``021-clock-structure.rst``

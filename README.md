@@ -63,7 +63,7 @@ the earlier clock tree; close-5 has not been through a release run.
 | scan chains | every chain shifts | 16 of 16 chains on the final netlist | close-5, `make scan-shift` |
 | control outputs after reset | never unknown | 5 of 5 resets pass on the final netlist | close-5, `make reset-unknowns` |
 | IHP reference from the same RTL | synthesizes with no unmapped cell, same endpoints, bench cycle for cycle | no unmapped cell; 12 of 12 runs; beats identical; endpoints timed alike | close-5, `make ihp-bench ihp-beats ihp-endpoints` |
-| power | (no limit) | 145.72 mW in the workload (154.83 mW in close-3), SRAMs included (estimate) | close-5 |
+| power | (no limit) | 164.67 mW in the workload, 40.58 mW of it in the clock tree (close-5: 145.72 and 21.70 mW), SRAMs included (estimate) | m1r |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each, the
 check lines of run close-5 in
@@ -104,6 +104,9 @@ are weaknesses that no check fails on.
   antenna, the netlist simulations and the hand-off views are still those of
   close-5, and `runs/signoff.csv` needs the sign-off's `--record` on it
   before that run.
+- The designed tree takes 40.58 mW of clock power against 21.70 mW for the
+  tree builder's, mainly in its 2,188 clock gate copies and their leaves
+  (`runs/021-clock-structure.rst`, Clock power).
 - Antenna (tool row): the sign-off's check gives the energy RAM's address pins
   no credit for the driver that their vias join, while it credits the cell
   pins of the same nets. The place-and-route tool's own checker, on the same
