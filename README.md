@@ -12,8 +12,8 @@ reference netlist.
 
 ![routed layout at four fingers](doc/img/routed.png)
 
-The picture is the routed layout of the closing run close-5 (`make
-picture-routed`, scaled down): chip buffers in the north and south rows, tap
+The picture is the routed layout of run m1r, which the flow builds by default
+(`flow/picture.tcl` with `PICTURE_WIDTH=640`): chip buffers in the north and south rows, tap
 RAMs at their east ends, energy RAMs on the east edge, logic in the central
 band, and the symbol channel between the energy RAMs kept free of logic.
 
