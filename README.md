@@ -70,7 +70,8 @@ check lines of run close-5 in
 [runs/close-5-signoff.txt](runs/close-5-signoff.txt) and those of the release
 run of close-3 in [runs/release-1-signoff.txt](runs/release-1-signoff.txt). The
 sign-off's main figures are in [runs/signoff.csv](runs/signoff.csv), written by
-the sign-off command's `--record` on the layout of close-5 (run rec-2).
+the sign-off command's `--record` on the layout of m1r (run rec-4, size,
+placement, routing, power, slack, exceptions and SDC checks, all passing).
 
 ## Status
 
@@ -102,8 +103,7 @@ are weaknesses that no check fails on.
   registers within 0.181 ns at ss in run m1r, against 4.997 ns with the tree
   builder's tree. Its layout has not been through a closing run, so DRC, LVS,
   antenna, the netlist simulations and the hand-off views are still those of
-  close-5, and `runs/signoff.csv` needs the sign-off's `--record` on it
-  before that run.
+  close-5. `runs/signoff.csv` holds its figures (run rec-4).
 - The designed tree takes 40.58 mW of clock power against 21.70 mW for the
   tree builder's, mainly in its 2,188 clock gate copies and their leaves
   (`runs/021-clock-structure.rst`, Clock power).
