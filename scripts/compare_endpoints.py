@@ -145,6 +145,29 @@ def unconstrained(constraints, cells, path):
 
 SCAN_KEYS = re.compile(r"(/SCD|/SCE|^port scan_out\[\d+\])$")
 
+# the sky130 flow copies a clock gate once for each cluster of its registers (flow/clock_gates.tcl), and
+# names each copy after the gate with _copyN; the IHP netlist has the gate alone
+GATE_COPY = re.compile(r"^(?P<gate>.+)_copy\d+/(?P<pin>[^/]+)$")
+GATE_CELLS = re.compile(r"(sdlclkp|dlclkp|slgcp|lgcp)")
+
+
+def fold_gate_copies(constraints, cells):
+    """Takes each clock gate copy's endpoints out of the map. Returns how many were constrained as their
+    gate's, and as (copy key, its constraints, gate key, the gate's) those that were not; a copy whose gate
+    is missing is one of them."""
+    folded, unlike = 0, []
+    for key in sorted(constraints):
+        match = GATE_COPY.match(key)
+        if not match or not GATE_CELLS.search(cells.get(key) or ""):
+            continue
+        gate = f"{match['gate']}/{match['pin']}"
+        entries = constraints.pop(key)
+        if gate in constraints and constraints[gate] == entries:
+            folded += 1
+        else:
+            unlike.append((key, entries, gate, constraints.get(gate)))
+    return folded, unlike
+
 
 def compare(mode, first, second, out, set_aside_scan):
     (first_kit, (first_map, first_cells)), (second_kit, (second_map, second_cells)) = first, second
@@ -158,6 +181,14 @@ def compare(mode, first, second, out, set_aside_scan):
         print(f"  unconstrained in {kit}: " + ", ".join(f"{count} {name}" for name, count in sorted(groups.items())))
 
     differences = []
+    for kit, constraints, cells in ((first_kit, first_map, first_cells), (second_kit, second_map, second_cells)):
+        folded, unlike = fold_gate_copies(constraints, cells)
+        if folded or unlike:
+            print(f"  {folded} endpoints of clock gate copies in {kit} constrained as their gate's, and folded onto it")
+        for key, entries, gate, gate_entries in unlike:
+            gate_entries = "no such gate" if gate_entries is None else describe(gate_entries)
+            own, gate_side = f"this copy: {describe(entries)}", f"its gate {gate}: {gate_entries}"
+            differences.append((key, own, gate_side) if kit == first_kit else (key, gate_side, own))
     alone = collections.Counter()
     scan = collections.Counter()
     for key in sorted(set(first_map) | set(second_map)):
