@@ -5,9 +5,10 @@ The sky130 block keeps the ports, clocks, port budgets and latency of the IHP
 SG13G2 design, so it drops into the same place in the modem. It is one hard
 block with ten SRAM macros, delivered as the views listed at the end of this
 page. Figures below come from the routed layout of the closing run
-``close-5`` (commit ``2a8e238``) unless a table says otherwise. Release 1.0
-(commit ``8994fd3``) is the layout of run ``close-3``, with the earlier clock
-tree, and close-5 has not been through a release run.
+``close-6`` (commit ``fd08e11``) unless a table says otherwise. Release 1.1
+is that layout, with the designed ``clk_core`` tree; release 1.0 (commit
+``8994fd3``) is the layout of run ``close-3``, with the tree builder's tree.
+Neither is signed off (``README.md``, Status).
 
 Port from IHP SG13G2
 --------------------
@@ -141,9 +142,9 @@ from x = 10.12 to 3,019.44 um, 3.2 um wide, at a pitch of 40.8 um for each net.
 VGND centres lie at y = 31.28 + 40.8 k um (k = 0 to 52) and VPWR centres at
 y = 51.68 + 40.8 k um (k = 0 to 51). The chip's met5 straps of the same nets must
 lie on these lines, which fixes the block's y position on the chip's strap grid.
-The block's static IR drop was measured by the sign-off of run ``close-5`` with
+The block's static IR drop was measured by the sign-off of run ``close-6`` with
 the supply fed at both ends of each met5 strap and each SRAM taken at 5 mW. It
-was 0.28% on VPWR and 0.26% on VGND, a tenth of the 3% limit per rail, and an
+was 0.32% on VPWR and 0.31% on VGND, a ninth of the 3% limit per rail, and an
 estimate, since the SRAMs' power is the figure given for them. Drops add,
 so the chip's grid may lose at most 2.7% per rail up to the strap ends.
 
@@ -201,15 +202,13 @@ Measured figures
 ~~~~~~~~~~~~~~~~
 
 Clock figures are from the project's clock report (``make clock-report``) on
-the sign-off extraction of run ``close-5``, without derates. The setup and hold
+the sign-off extraction of run ``close-6``, without derates. The setup and hold
 slacks are the sign-off's of the same run. The SRAMs have
 typical timing views only, so figures at ss and ff that include their paths are
-estimates. The flow now builds the designed ``clk_core`` tree of run ``m1r``
-(``runs/021-clock-structure.rst``): 4.064 ns of insertion delay at ss and
-1.539 ns at ff, 0.486 ns and 0.176 ns of skew, and port registers within
-0.181 ns and 0.063 ns of the mean. Its hand-off views have not been written or
-checked yet, so the table keeps the figures of ``close-5``, whose views they
-are.
+estimates. The ``clk_core`` tree is the designed tree of ``doc/plan.rst``
+(Designed tree): a trunk and H-tree of ``clkinv_16`` from the southwest port,
+collectors, a copy of each clock gate per cluster of its registers, and
+``clkbuf_16`` leaves.
 
 .. list-table::
    :header-rows: 1
@@ -221,34 +220,34 @@ are.
      - run
    * - ``clk_core`` insertion delay
      - 4.5 ns
-     - 4.997 ns (a miss; 5.924 ns in run ``close-3``)
-     - 1.821 ns
-     - ``close-5``
+     - 4.064 ns (4.997 ns with the tree builder's tree in ``close-5``)
+     - 1.539 ns
+     - ``close-6``
    * - ``clk_core`` skew
      - 0.7 ns
      - 0.486 ns
-     - 0.163 ns
-     - ``close-5``
+     - 0.176 ns
+     - ``close-6``
    * - ``clk_core`` port registers, worst offset from the mean arrival
      - 0.3 ns
-     - 0.275 ns
-     - 0.089 ns
-     - ``close-5``
+     - 0.181 ns
+     - 0.063 ns
+     - ``close-6``
    * - ``clk_fe`` and ``pclk`` insertion delay
      -
-     - 1.289 ns and 0.966 ns
-     - 0.498 ns and 0.363 ns
-     - ``close-5``
+     - 1.332 ns and 0.990 ns
+     - 0.516 ns and 0.370 ns
+     - ``close-6``
    * - worst setup slack, functional and shift mode
      - 0
-     - +0.022 ns and +0.752 ns
-     - +3.701 ns and +6.457 ns
-     - ``close-5``
+     - +0.071 ns and +0.317 ns
+     - +3.845 ns and +6.358 ns
+     - ``close-6``
    * - worst hold slack, both modes
      - 0
-     - +0.512 ns
-     - +0.117 ns
-     - ``close-5``
+     - +0.399 ns
+     - +0.093 ns
+     - ``close-6``
 
 Hand-off views
 --------------
@@ -259,7 +258,7 @@ checks them, and ``make check-handoff-fault`` shows that each check refuses a
 bad input (a model with one setup arc 0.5 ns longer, an abstract with a pin on
 another side and one on another layer, an SDC that names a port the block does
 not have). The views below were written from the database of the closing run
-``close-5`` (commit ``2a8e238``), and the figures of their checks come from
+``close-6`` (commit ``fd08e11``), and the figures of their checks come from
 ``make check-handoff`` in that run.
 
 .. list-table::
@@ -273,8 +272,8 @@ not have). The views below were written from the database of the closing run
    * - layout
      - ``final.gds``, with the cells' and SRAMs' drawn layouts
      - ``gds``
-     - The sign-off of run ``close-5`` found DRC clean (0 markers of 236
-       rules) and LVS clean. Its antenna check is open under a tool row, and
+     - The sign-off of run ``close-6`` found DRC clean (0 markers) and LVS
+       clean. Its antenna check is open under a tool row, and
        ``make antenna-check`` finds no violation.
    * - abstract
      - ``rake_rx.lef``
@@ -290,14 +289,14 @@ not have). The views below were written from the database of the closing run
      - ``scripts/check_liberty.py`` times each APB, sample and symbol port at
        zero delay from its clock, in the model and in the routed database at
        the same corner. The 282 setup and hold slacks of 144 ports agree within
-       0.006, 0.004 and 0.002 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
+       0.007, 0.004 and 0.003 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
        reach no register.
    * - netlist
      - ``rake_rx.v`` without fill, decap and tap cells, ``final_power.v`` with
        them and with supply connections
      - ``handoff``
      - ``make equivalence`` proves the routed netlist (``9_detail_route.v``)
-       equal to the RTL (run ``close-5``, and every CI run). The
+       equal to the RTL (run ``close-6``, and every CI run). The
        hand-off files are written from the same database after fill and are
        not run through the equivalence checker themselves.
    * - parasitics
@@ -330,16 +329,18 @@ timing repair, not the hand-off.
 
 The hand-off parasitics are extracted by the router with the kit's rules, and
 the sign-off extracts with its own tool from the same rules. They do not agree
-on the worst path. With ``final_max.spef`` and the hand-off constraints, a timing
-session on the routed database of run ``close-3`` gives a worst ``clk_core``
-setup slack of -0.001 ns at ss_100C_1v60, at one endpoint (the searcher's
-``read_q[5]``), where the sign-off of the same run measured +0.116 ns on the
-same path. The slow model follows the hand-off parasitics, so it gives
-``clk_core`` a minimum period of 9.692 ns, 4 ps above the 9.688-ns period. On
-the layout of run ``full-2`` the difference was -0.08 ns against +0.117 ns.
-The comparison was not repeated on the layout of close-5, whose sign-off
-measured +0.022 ns and whose router extraction read +0.281 ns. Until this is
-resolved, setup inside the block at ss rests on the sign-off's figure.
+on the worst path. On the layout of run ``close-6``, ``make worst-paths`` with
+``final_max.spef`` and ``final_min.spef`` in place of the sign-off's
+parasitics (run wp-handoff, ``runs/022-close-6.rst``) gives a worst
+``clk_core`` setup slack of -0.066 ns at ss_100C_1v60 (TNS -0.163 ns, at four
+endpoints ``metric_term[14:17]`` of finger 3, from ``tap[24]``), where the
+sign-off measured +0.071 ns on the same path; hold at ff is +0.097 ns against
++0.093 ns. The slow model follows the hand-off parasitics, so it gives
+``clk_core`` a minimum period of 9.755 ns, 67 ps above the 9.688-ns period. A
+top that times the block with these views sees that miss. On close-3 the
+difference was -0.001 ns against +0.116 ns, and on full-2 -0.08 ns against
++0.117 ns. Setup inside the block at ss rests on the sign-off's figure, and
+this difference is open (``README.md``, Status).
 
 The timing models are written without the port driving cells, which the top
 supplies. Their setup and hold arcs include the block's 5% OCV derates, while

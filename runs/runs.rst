@@ -470,3 +470,55 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``021-clock-structure.rst``
+   * - close-6
+     - fd08e11
+     - 4
+     - make signoff from a clean checkout, the designed tree (the layout of m1r rebuilt): SIGNOFF FAIL, 27 passed, rtl failed on its flattening reading (tool row again), record failed on the endpoint count that rec-4 left out, antenna open (tool row); DRC and LVS clean; clock report PASS (4.064 ns, skew 0.486 ns); ihp-endpoints failed on the gate copies, unit-mutants on S16
+     - 88,417
+     - +0.071
+     - 0
+     - +0.093
+     - 0
+     - 0 / 0
+     - 60.6% placed
+     - 3,030 x 2,173
+     - ``022-close-6.rst``, ``close-6-signoff.txt``
+   * - ci-10
+     - fd08e11
+     - 4
+     - .ci/run from a clean clone with an empty HOME, beside close-6: passed in 1,364 s
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``022-close-6.rst``
+   * - ep-close6
+     - 5fac3d5
+     - 4
+     - ihp-endpoints with gate copies folded onto their gates, on the close-6 netlists: PASS in both modes (4,070 copy endpoints folded); a listing with one copy's hold check removed fails
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``022-close-6.rst``
+   * - wp-handoff
+     - fd08e11
+     - 4
+     - make worst-paths on the close-6 layout with the hand-off parasitics (final_max.spef, final_min.spef): setup -0.066 ns at ss (TNS -0.163 ns, four finger-3 endpoints), hold +0.097 ns at ff
+     - 88,417
+     - -0.066
+     - -0.163
+     - +0.097
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``022-close-6.rst``
