@@ -315,7 +315,8 @@ sign-off's simulator, the run took 9.6 to 9.7 s before the tail and 11.0 to
 11.3 s with it. In the sign-off's bench check on four cores of a loaded machine,
 the twelve runs took 127 s at commit ``f48601d`` and 130 s at commit
 ``d26a52c``. In the closing run close-5 (commit ``2a8e238``) they took 159 s,
-beside the project's checks, and 181 s in CI run ci-7 beside that closing run. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+beside the project's checks, and 181 s in CI run ci-7 beside that closing run;
+in the closing run close-6 (commit ``fd08e11``) 164 s. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
 model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last
@@ -362,7 +363,10 @@ fault target that must fail.
    * - ``ihp-endpoints``
      - IHP and sky130 routed
      - the same timed endpoints with the same checks and exceptions under both
-       kits' constraints, in both modes, scan pins aside
+       kits' constraints, in both modes, scan pins aside; each sky130 copy of
+       a clock gate is folded onto its gate when constrained alike, and is a
+       difference otherwise (seen failing on a listing with one copy's hold
+       check removed, run ep-close6 in ``runs/022-close-6.rst``)
      - IHP constraints without the first ``set_max_delay``
 
 The netlist simulations have no cell delays, so they say nothing of timing.

@@ -290,4 +290,5 @@ Not run
 
 The sign-off's clock, DRC, LVS, antenna and netlist checks on d1 and i2, the
 shift mode on i2, and DRC, LVS, antenna, the netlist simulations, the hand-off
-views and a closing run on m1r.
+views and a closing run on m1r. The closing run close-6 then rebuilt m1r
+byte for byte and ran all of them (``022-close-6.rst``).
