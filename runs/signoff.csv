@@ -11,5 +11,5 @@ rake_rx,period_ns,9.688
 rake_rx,power_mw,164.668
 rake_rx,setup_slack_ns,0.071044
 rake_rx,synth_cells,88417
-rake_rx,timed_endpoints,105979
+rake_rx,timed_endpoints,110049
 rake_rx,wire_length_um,6.70935e+06
