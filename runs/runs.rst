@@ -522,3 +522,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``022-close-6.rst``
+   * - rec-5
+     - fd08e11
+     - 4
+     - signoff run --record --only constrained on the close-6 layout, beside release-2: 19 of 19 passed; runs/signoff.csv takes timed_endpoints 110,049 (was 105,979)
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``022-close-6.rst``
