@@ -535,3 +535,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``022-close-6.rst``
+   * - ci-11
+     - d51c3a1
+     - 4
+     - .ci/run from a clean clone with an empty HOME, beside release-2 and rec-5 at lowest priority: passed in 1,957 s
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``022-close-6.rst``
