@@ -186,3 +186,44 @@ Record run rec-5
 ``signoff run signoff/rake_rx.toml --record --only constrained`` on the close-6
 layout, beside the release run, to write the endpoint count of this layout to
 ``runs/signoff.csv``.
+
+It wrote ``timed_endpoints`` 110,049 to ``runs/signoff.csv`` (was 105,979),
+committed as ``fb09ed9``; the constrained check passed, 19 of 19.
+
+Release run release-2
+---------------------
+
+``signoff run signoff/rake_rx.toml --release --out build/signoff-release`` ran
+on the close-6 layout, in the clone of close-6 at commit ``fd08e11``. Run rec-5
+renewed ``runs/signoff.csv`` in that clone while it ran. The check lines up to
+6,746 s are in ``release-2-signoff.txt``. The drc, goals and record checks had
+not reported when these notes were written, and the run was ended with the
+session, so it gave no verdict line.
+
+Result: release 1.1 fails. A release allows no open item, and two checks had
+already failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - close-6
+     - release-2
+   * - antenna
+     - OPEN, ``rake_rx:antenna`` (tool row)
+     - FAIL, the same three nets and ratios
+   * - rtl
+     - FAIL (its tool row went back after close-6)
+     - FAIL, the same 8,315 registers and 18 SRAM inputs
+   * - lock, design, size, structure, grid, bench, equiv, coverage,
+       crossings, macros, placement, parasitics, electrical, slack, corners,
+       exceptions, clocks, constrained, sdc, routing, lvs, power, mutants, ir,
+       gatesim
+     - PASS
+     - PASS, with the same figures
+   * - drc, goals, record
+     - PASS, PASS, FAIL (endpoint count)
+     - not reported (the run was ended)
+
+Release 1.1 is the close-6 layout, commit ``fd08e11``. Both tool rows were
+tried again here and fail as before. The block is not signed off.

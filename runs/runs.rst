@@ -548,3 +548,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``022-close-6.rst``
+   * - release-2
+     - fd08e11 (runs/signoff.csv of fb09ed9)
+     - 4
+     - signoff run --release on the close-6 layout: antenna and rtl FAIL (a release allows no open item); 25 other checks passed to 6,746 s; drc, goals and record had not reported when the run was ended, and there was no verdict line
+     - 88,417
+     - +0.071
+     - 0
+     - +0.093
+     - 0
+     - - / not reported
+     - 60.6% placed
+     - 3,030 x 2,173
+     - ``022-close-6.rst``, ``release-2-signoff.txt``
