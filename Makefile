@@ -31,7 +31,7 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time
 endef
 
-FLOW_COMMON := flow/flow.mk flow/load.tcl flow/timing.tcl $(ESTIMATE_TCL) $(SDC_FILES)
+FLOW_COMMON := flow/flow.mk flow/load.tcl flow/timing.tcl flow/cuts.tcl $(ESTIMATE_TCL) $(SDC_FILES)
 
 # run-time copies of the SRAM views
 ifeq ($(KIT),sky130)
@@ -192,7 +192,7 @@ TYPICAL_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_LIBS)
 export TYPICAL_LIBS
 MODEL_CORNERS := slow:max typical:nom fast:min
 
-$(RESULTS)/final_%.spef: $(RESULTS)/final.odb flow/extract.tcl
+$(RESULTS)/final_%.spef: $(RESULTS)/final.odb flow/extract.tcl flow/cuts.tcl
 	$(call run,extract_$*,env RC_CORNER=$* RC_RULES=$(subst %,$*,$(RC_RULES)) $(PLACE_AND_ROUTE) flow/extract.tcl)
 
 define timing_model

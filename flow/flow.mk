@@ -140,7 +140,11 @@ ROUTING_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.15 met4 0.10
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 FILL_CELLS := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# the kit's maximum-RC extraction rules, which the hand-off parasitics and the sign-off's slow corner read, so that
+# the routed repair closes setup on the worse wires; the placement estimates keep the platform's patterns, on
+# which the clock tree is balanced
+RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ESTIMATE_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 # GDS merge
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -156,4 +160,4 @@ export TOP THREADS PYTHON RESULTS FLOW_DIR NUM_FINGERS SDC_FUNC SDC_SHIFT TECH_L
     CLOCK_STRUCTURE CLOCK_H_TRUNK_LEVELS \
     CLOCK_TRUNK_STEP CLOCK_H_LEVELS CLOCK_COLLECTOR_LOADS CLOCK_COLLECTOR_SPAN CLOCK_TRIM_GAP CLOCK_TRIM_ROUNDS CLOCK_COLLECTOR_LADDER CLOCK_PAD_LADDER \
     CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SPAN CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_INVERTER_CELL \
-    HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES
+    HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES ESTIMATE_RULES

@@ -5,6 +5,7 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 source $::env(SET_RC)
+source $::env(FLOW_DIR)/cuts.tcl
 source $::env(ESTIMATE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
