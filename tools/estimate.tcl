@@ -1,3 +1,2 @@
-# wire estimates from the extraction rules of the routed stages, so that the tree and the repairs see the
-# loads that extraction will find
-set_extraction_rules_file $::env(RCX_RULES)
+# wire estimates from the platform's extraction patterns, on which the clock tree is balanced
+set_extraction_rules_file $::env(ESTIMATE_RULES)
