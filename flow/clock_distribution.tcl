@@ -1,15 +1,15 @@
 # the clk_core tree, built on the placed database: a trunk of inverters from the port to the centre of the
-# sinks, an H-tree of inverters to the taps, collectors under each tap, and leaves behind the clock gates and
-# behind the collectors of the ungated sinks. Positions come from the sinks' positions alone, so a placement
-# always gives the same tree. The tree builder builds only the clk_fe and pclk trees.
+# sinks, an H-tree of inverters to the taps, collectors under each tap, and a leaf buffer behind every clock
+# gate or small pad buffer. Positions come from the sinks' positions alone, so a placement always gives the
+# same tree. The tree builder builds only the clk_fe and pclk trees.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set inverter_master [$db findMaster $::env(CLOCK_INVERTER_CELL)]
-set leaf_master [$db findMaster [lindex $::env(CLOCK_LEAF_LADDER) 0]]
 set tree_master [$db findMaster $::env(CLOCK_ROOT_CELL)]
-set tap_master [$db findMaster [lindex $::env(CLOCK_TAP_LADDER) 0]]
+set inverter_master [$db findMaster $::env(CLOCK_INVERTER_CELL)]
+set leaf_master [$db findMaster $::env(CLOCK_LEAF_CELL)]
 set pad_master [$db findMaster $::env(CLOCK_PAD_CELL)]
+set gate_span [expr {int($::env(CLOCK_GATE_SPAN) * $dbu)}]
 set new_clock_cells {}
 set new_clock_nets {}
 
@@ -142,11 +142,9 @@ set sink_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl:
 set taps [h_boxes $sink_box $::env(CLOCK_H_LEVELS) h]
 
 # leaves under a driver: its sinks cut into clusters of at most CLOCK_LEAF_SINKS within CLOCK_LEAF_SPAN, each
-# with a leaf buffer at its centre; returns the leaves' inputs. The leaves start at the smallest cell and are
-# sized to their loads once the tree stands
+# with a leaf buffer at its centre
 set leaf_count 0
 proc build_leaves {sinks driver_net} {
-    set leaf_inputs {}
     set k [expr {([llength $sinks] + $::env(CLOCK_LEAF_SINKS) - 1) / $::env(CLOCK_LEAF_SINKS)}]
     foreach cluster [gate_clusters $sinks $k] {
         lassign [cluster_centre $cluster] x y
@@ -154,56 +152,39 @@ proc build_leaves {sinks driver_net} {
         set leaf [new_buffer "clkbuf_leaf_core_$::leaf_count" $::leaf_master $x $y $driver_net]
         [$leaf findITerm X] connect $net
         feed $cluster $net
-        lappend leaf_inputs [pin_item [$leaf findITerm A]]
         incr ::leaf_count
     }
-    return $leaf_inputs
 }
 
-# a buffer behind each gate drives the gate's leaves, so that one gate can serve registers across its cluster:
-# the gate's own output is too weak to drive the leaves' wires in time
-set gate_buffers 0
+# leaves of the gates
 foreach gate $gate_cells {
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gated getITerms] {
         if {[$iterm isInputSignal]} { lappend sinks [pin_item $iterm] }
     }
-    if {![llength $sinks]} continue
-    lassign [pin_item [$gate findITerm GCLK]] iterm x y
-    set buffer [new_buffer "clkbuf_gate_$gate_buffers" $tree_master $x $y $gated]
-    set net [new_net "clk_core_gate_$gate_buffers"]
-    [$buffer findITerm X] connect $net
-    build_leaves $sinks $net
-    incr gate_buffers
+    if {[llength $sinks]} { build_leaves $sinks $gated }
 }
 
-# ungated sinks: leaves within each tap region, gathered under collectors of their own, each fed by a pad
-# buffer from the tap; the pad stands in the gate's place, so that these leaves can arrive with the gated ones
+# ungated sinks: cut within each tap region as the gates' registers were, each group behind a pad buffer in
+# place of a gate, so that its leaves arrive with the gated ones
 array set region_sinks {}
 foreach item $ungated { lappend region_sinks([region_of [lindex $item 1] [lindex $item 2]]) $item }
 array set region_loads {}
 foreach item $gate_pins { lappend region_loads([region_of [lindex $item 1] [lindex $item 2]]) $item }
-array set region_pads {}
-set collector_span [expr {int($::env(CLOCK_COLLECTOR_SPAN) * $dbu)}]
-set collectors 0
 set pads 0
 foreach tap $taps {
     set region [lindex $tap 0]
     if {![info exists region_sinks($region)]} continue
-    set leaf_inputs [build_leaves $region_sinks($region) $root_net]
-    set k [expr {([llength $leaf_inputs] + $::env(CLOCK_COLLECTOR_LOADS) - 1) / $::env(CLOCK_COLLECTOR_LOADS)}]
-    foreach group [gate_clusters $leaf_inputs $k $collector_span] {
+    set sinks $region_sinks($region)
+    set k [expr {([llength $sinks] + $::env(CLOCK_GATE_SINKS) - 1) / $::env(CLOCK_GATE_SINKS)}]
+    foreach group [gate_clusters $sinks $k $gate_span] {
         lassign [cluster_centre $group] x y
         set pad_net [new_net "clk_core_pad_$pads"]
         set pad [new_buffer "clkbuf_pad_$pads" $pad_master $x $y $root_net]
         [$pad findITerm X] connect $pad_net
-        set collector [new_buffer "clkbuf_ungated_collector_$collectors" $leaf_master $x $y $pad_net]
-        set net [new_net "clk_core_ungated_collector_$collectors"]
-        [$collector findITerm X] connect $net
-        feed $group $net
-        lappend region_pads($region) [pin_item [$pad findITerm A]]
-        incr collectors
+        build_leaves $group $pad_net
+        lappend region_loads($region) [pin_item [$pad findITerm A]]
         incr pads
     }
 }
@@ -215,16 +196,13 @@ foreach path [array names h_box] {
     set used 0
     foreach tap $taps {
         set region [lindex $tap 0]
-        if {[string match $path* $region] && ([info exists region_loads($region)] || [info exists region_pads($region)])} {
-            set used 1
-        }
+        if {[string match $path* $region] && [info exists region_loads($region)]} { set used 1 }
     }
     if {!$used} { unset h_box($path) }
 }
 foreach path [lsort [array names h_box]] {
     lassign [box_centre $h_box($path)] x y
-    set master [expr {[string length $path] == $levels + 1 ? $tap_master : $inverter_master}]
-    set h_cell($path) [new_buffer "clkinv_h_$path" $master $x $y $root_net]
+    set h_cell($path) [new_buffer "clkinv_h_$path" $inverter_master $x $y $root_net]
     set h_net($path) [new_net "clk_core_h_$path"]
     [output_of $h_cell($path)] connect $h_net($path)
 }
@@ -233,10 +211,11 @@ foreach path [lsort [array names h_box]] {
     feed [list [list [$h_cell($path) findITerm A]]] $h_net([string range $path 0 end-1])
 }
 
-# collectors of the gates under each tap, and the pads of the ungated leaves on the tap itself
+# collectors under each tap
+set collector_span [expr {int($::env(CLOCK_COLLECTOR_SPAN) * $dbu)}]
+set collectors 0
 foreach tap $taps {
     set region [lindex $tap 0]
-    if {[info exists region_pads($region)]} { feed $region_pads($region) $h_net($region) }
     if {![info exists region_loads($region)]} continue
     set loads $region_loads($region)
     set k [expr {([llength $loads] + $::env(CLOCK_COLLECTOR_LOADS) - 1) / $::env(CLOCK_COLLECTOR_LOADS)}]
@@ -284,6 +263,6 @@ feed [list [list [$h_cell(h) findITerm A]]] $driver_net
 global_connect
 detailed_placement
 puts "clock distribution: trunk of [llength $points] inverters, H-tree of [llength [array names h_box]] inverters\
-    to [llength $taps] taps, $collectors collectors, [llength $gate_cells] gates and their buffers,\
-    $pads pads and $leaf_count leaves; [llength $ungated] ungated sinks in the box\
+    to [llength $taps] taps, $collectors collectors, [llength $gate_cells] gates, $pads pads and $leaf_count\
+    leaves; [llength $ungated] ungated sinks in the box\
     [lmap v $sink_box {format %.1f [expr {$v / double($dbu)}]}]"

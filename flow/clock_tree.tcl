@@ -27,34 +27,6 @@ proc trunk_nets {port levels} {
     return $nets
 }
 
-# cells whose loads see a slower edge than the limit on the estimate take the next size of their ladder, a
-# step a round
-proc size_to_slew {cells ladder limit rounds} {
-    set stronger {}
-    foreach smaller [lrange $ladder 0 end-1] larger [lrange $ladder 1 end] { dict set stronger $smaller $larger }
-    set resized 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_parasitics -placement
-        set stepped 0
-        foreach cell $cells {
-            set master [get_property $cell ref_name]
-            if {![dict exists $stronger $master]} continue
-            set output [get_pins -of_objects $cell -filter "direction==output"]
-            set slew 0
-            foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-                set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
-            }
-            if {$slew > $limit} {
-                replace_cell $cell [dict get $stronger $master]
-                incr stepped
-            }
-        }
-        incr resized $stepped
-        if {!$stepped} break
-    }
-    return $resized
-}
-
 # sharper edges than the data nets get keep the clock cells from spreading their delay with load
 set_max_transition $::env(CLOCK_MAX_SLEW) -clock_path [all_clocks]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
@@ -124,19 +96,6 @@ if {$::env(CLOCK_STRUCTURE) eq "designed"} {
         }
     }
 
-    # leaves, the ungated leaves' collectors and the taps sized to their loads, from the smallest cell up
-    set_propagated_clock [get_clocks clk_core]
-    set leaves [get_cells [lsearch -all -inline $new_clock_cells clkbuf_leaf_*]]
-    puts "clock tree: [size_to_slew $leaves $::env(CLOCK_LEAF_LADDER) $::env(CLOCK_LEAF_SLEW) 3] leaf steps up"
-    set ungated [get_cells [lsearch -all -inline $new_clock_cells clkbuf_ungated_collector_*]]
-    puts "clock tree: [size_to_slew $ungated $::env(CLOCK_LEAF_LADDER) $::env(CLOCK_INNER_SLEW) 3] ungated collector steps up"
-    set tap_pattern clkinv_h_h[string repeat {[01]} $::env(CLOCK_H_LEVELS)]
-    set taps [get_cells [lsearch -all -inline $new_clock_cells $tap_pattern]]
-    puts "clock tree: [size_to_slew $taps $::env(CLOCK_TAP_LADDER) $::env(CLOCK_INNER_SLEW) 2] tap steps up"
-
-    # the gates' collectors and the pads of the ungated leaves then slow the early branches. The gates' buffers
-    # keep their cells: trimmed ones drive their leaves' long wires with slow edges, which the estimate
-    # underrates, and came out the latest branches once routed
     set collectors [lsearch -all -inline $new_clock_cells clkbuf_collector_*]
     set aim [tcl::mathfunc::max {*}[dict values [arrivals $collectors]]]
     trim $collectors $::env(CLOCK_COLLECTOR_LADDER) $aim
@@ -173,11 +132,21 @@ if {$::env(CLOCK_STRUCTURE) eq "designed"} {
 
 # leaves whose registers see a slow edge on the estimate take the next size up, since routed leaves came out
 # about 10% slower than estimated and the clock pins must keep 150 ps at the typical corner
-set leaves [get_cells -hierarchical clkbuf_leaf_*]
-unset_dont_touch $leaves
-set resized [size_to_slew $leaves {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    $::env(CLOCK_LEAF_SLEW) 1]
-if {$::env(CLOCK_STRUCTURE) eq "designed"} { set_dont_touch [get_cells [lsearch -all -inline $new_clock_cells clkbuf_leaf_*]] }
+estimate_parasitics -placement
+set stronger [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+set resized 0
+foreach leaf [get_cells -hierarchical clkbuf_leaf_*] {
+    set master [get_property $leaf ref_name]
+    if {![dict exists $stronger $master]} continue
+    set slew 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==output"]] -filter "direction==input"] {
+        set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    if {$slew > $::env(CLOCK_LEAF_SLEW)} {
+        replace_cell $leaf [dict get $stronger $master]
+        incr resized
+    }
+}
 puts "clock tree: $resized leaf buffers sized up"
 
 # the clk_core trunk from the southwest port to the first branches on double spacing and width; the designed

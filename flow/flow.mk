@@ -106,32 +106,28 @@ CLOCK_STRUCTURE := designed
 # the designed tree's levels from the port that take the trunk rule
 CLOCK_H_TRUNK_LEVELS := 5
 # the designed clk_core distribution (flow/clock_distribution.tcl): trunk buffers at most this far apart (um),
-# binary levels of the H-tree, loads a collector drives and their span (um)
+# binary levels of the H-tree, loads a collector drives, sinks an ungated leaf drives and the leaf cell;
+# registers a clock gate drives at most, through its leaf: a gate with more is copied for each cluster of them
 CLOCK_TRUNK_STEP := 1300
 CLOCK_H_LEVELS := 5
-CLOCK_COLLECTOR_LOADS := 16
+CLOCK_COLLECTOR_LOADS := 12
 CLOCK_COLLECTOR_SPAN := 400
 # cells whose registers arrive this much before the latest (ns, slow corner, estimate) take the next slower
 # cell of their ladder, in up to this many rounds
 CLOCK_TRIM_GAP := 0.15
 CLOCK_TRIM_ROUNDS := 3
 CLOCK_COLLECTOR_LADDER := sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
-CLOCK_PAD_LADDER := sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1 \
-    sky130_fd_sc_hd__clkdlybuf4s50_2
-CLOCK_PAD_CELL := sky130_fd_sc_hd__clkdlybuf4s18_2
+CLOCK_PAD_LADDER := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+CLOCK_LEAF_SINKS := 24
+CLOCK_LEAF_SPAN := 160
+CLOCK_LEAF_CELL := sky130_fd_sc_hd__clkbuf_16
+CLOCK_PAD_CELL := sky130_fd_sc_hd__clkbuf_1
 CLOCK_INVERTER_CELL := sky130_fd_sc_hd__clkinv_16
-# a clock gate is copied for each cluster of at most this many of its registers within this span (um)
-CLOCK_GATE_SINKS := 64
-CLOCK_GATE_SPAN := 400
-# sinks a leaf drives and their span (um); leaves take the smallest cell of their ladder whose loads see no more
-# than this slew at the slow corner on the estimate (ns), and taps and the ungated leaves' collectors no more
-# than the inner slew
-CLOCK_LEAF_SINKS := 16
-CLOCK_LEAF_SPAN := 240
-CLOCK_LEAF_LADDER := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CLOCK_GATE_SINKS := 24
+CLOCK_GATE_SPAN := 160
+# leaves above this slew at the slow corner on the estimate take the next size up (ns)
 CLOCK_LEAF_SLEW := 0.2
-CLOCK_TAP_LADDER := sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
-CLOCK_INNER_SLEW := 0.35
 
 # hold margin of every repair from the clock tree on (ns), and the slew and capacitance margins of the repair
 # after routing (percent of the limits)
@@ -145,10 +141,10 @@ DIODE_CELL := sky130_fd_sc_hd__diode_2
 FILL_CELLS := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 # the kit's maximum-RC extraction rules, which the hand-off parasitics and the sign-off's slow corner read, so that
-# the routed repair closes setup on the worse wires; the placement estimates of these clock tree attempts read
-# them too
+# the routed repair closes setup on the worse wires; the placement estimates keep the platform's patterns, on
+# which the clock tree is balanced
 RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-ESTIMATE_RULES := $(RCX_RULES)
+ESTIMATE_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 # GDS merge
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -163,6 +159,5 @@ export TOP THREADS PYTHON RESULTS FLOW_DIR NUM_FINGERS SDC_FUNC SDC_SHIFT TECH_L
     CLOCK_ROOT_CELL CLOCK_BUFFER_CELLS CLOCK_BUFFER_PATTERN CLOCK_MAX_SLEW CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_TRUNK_LEVELS CLOCK_LEAF_SLEW CLOCK_GATE_SINKS \
     CLOCK_STRUCTURE CLOCK_H_TRUNK_LEVELS \
     CLOCK_TRUNK_STEP CLOCK_H_LEVELS CLOCK_COLLECTOR_LOADS CLOCK_COLLECTOR_SPAN CLOCK_TRIM_GAP CLOCK_TRIM_ROUNDS CLOCK_COLLECTOR_LADDER CLOCK_PAD_LADDER \
-    CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SPAN CLOCK_LEAF_LADDER CLOCK_PAD_CELL CLOCK_INVERTER_CELL \
-    CLOCK_TAP_LADDER CLOCK_INNER_SLEW \
+    CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SPAN CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_INVERTER_CELL \
     HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTING_ADJUSTMENTS DIODE_CELL FILL_CELLS RCX_RULES ESTIMATE_RULES
