@@ -306,3 +306,72 @@ the shift mode on the routed layout and the slack at the typical corner. Found
 after the review: the equivalence job with free registers did not decide the
 gate copies of run i2 within its hour; with registers paired and copies of
 clock gates allowed it proves that netlist in about two minutes.
+
+Clock power review
+------------------
+
+The tree with few gate copies, a buffer behind each gate and leaves sized to
+their loads (``runs/024-clock-power.rst``) was given to one reviewer with the
+requirements and the plan, for about ten minutes, on the clock tree stage
+databases of attempts r1 and r2. The structure was not released, so no fix
+below is in the release layout; the release keeps the close-6 tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Insertion over 4.5 ns at ss on the estimate already: 4.719 ns in r1
+       at ``u_combiner.g_staging[23].beat[29]``, through a collector trimmed
+       to ``clkbuf_4`` (0.595 ns) and a gate buffer trimmed to ``clkbuf_2``
+       (0.419 ns). The trim's aim is the untrimmed tree's latest register,
+       4.537 ns on the flow's estimate, with no bound.
+     - serious
+     - Bound the aim by the insertion budget less the routing margin, and
+       never trim both a collector and the buffer below it on one branch.
+     - routed r1: 4.621 ns, failed; not built further
+   * - P2
+     - Skew over 0.7 ns at ss on the estimate: 0.868 ns (r1) and 0.790 ns
+       (r2) from ``g_finger[1].u_finger.fing_addr_b[2]``. The trim looks only
+       at the latest register below a cell, so early sinks under an untouched
+       collector stay early.
+     - serious
+     - Trim against the earliest register too, and stop the stage when the
+       estimated skew exceeds about 0.55 ns.
+     - routed r1 to r3: 0.933, 0.769 and 0.858 ns, failed; not built further
+   * - P3
+     - Trimmed collectors and gate buffers have no slew bound:
+       ``clkbuf_collector_84`` at ``clkbuf_2`` gave 0.408 ns of slew at ss,
+       and a ``clkbuf_2`` may drive a 500-um cluster's leaves.
+     - medium
+     - Take a trim step back when its loads would exceed the inner slew.
+     - routed r1 and r2, whose latest branches ran through such buffers; r3
+       left the buffers untrimmed
+   * - P4
+     - The gate enable setup loses the new buffer's delay: the worst GATE pin,
+       ``g_finger[1].u_finger.g_tap[21].u_tap_gate.u_cell``, had +0.524 ns on
+       the estimate, with its launch register at 4.273 ns and the gate's
+       clock at 2.707 ns; 73 of 248 GATE pins under 1 ns.
+     - medium
+     - Budget the enable path in the plan, or feed the gates' clock pins
+       later.
+     - the sign-off's slack check passed on r1 to r3 (+0.200, +0.219 and
+       +0.451 ns at ss)
+   * - P5
+     - Port registers within 60 to 80 ps of the 0.3-ns limit on the estimate.
+     - minor
+     - A collector of their own at the mean arrival.
+     - routed r1: 0.355 ns, failed; r2 and r3 passed (0.251, 0.194 ns)
+
+Checked without a fault on the estimate of r1: the SRAM clock pins (spread
+0.326 ns at ss, worst half-cycle read +3.432 ns), the reset synchronizers
+(recovery +3.002 ns at ss, removal +0.187 ns at ff), scan shift setup
+(+1.175 ns), the ff skew (0.343 to 0.353 ns) and every gate copy's clock,
+enable and test enable. Not checked: routed figures (none existed then), the
+clock pin slew at the typical corner, and register-to-register hold apart
+from the flow's own figure.

@@ -714,12 +714,27 @@ The H-tree, the tap and the collector took 0.56 ns over their budget on the
 routed layout, and the port stage, the gate and the leaf gave 0.41 ns back, so
 the branch ended 0.16 ns over the budget and 0.24 ns under the planned 4.3 ns. Run m1r met the insertion delay
 (4.064 ns at ss), the skew (0.486 ns) and the port registers (within 0.181 ns),
-with setup and hold met in both modes at every corner. Its clock power in the
-sign-off's workload is 40.58 mW of 164.67 mW, against 21.70 mW of 145.72 mW
-for the tree builder's tree in close-5: the 2,188 gate copies clock their
-latches in every cycle, and each drives a ``clkbuf_16`` leaf. The equivalence job
+with setup and hold met in both modes at every corner. The equivalence job
 pairs registers one to one and allows copies of clock gates, which proves this
 netlist in a few minutes.
+
+Clock power
+~~~~~~~~~~~
+
+The tree's clock power in the sign-off's workload is about 40 mW of 164 mW,
+against 21.70 mW of 145.72 mW for the tree builder's tree in close-5. The
+gates and their collectors take 15.5 mW of it, because each of the 2,168 gates
+and gate copies clocks its latch in every cycle, and the leaves of the 5,042
+ungated registers with their pads take 15.1 mW (``runs/024-clock-power.rst``).
+A tree with a copy for each cluster of up to 96 registers within 500 um, a
+``clkbuf_16`` behind each gate to drive its leaves, leaves sized to their loads
+and the ungated leaves on collectors of their own behind delay cells came to
+24.56 mW, close to the aim of 24 mW. Its trim stepped buffers down on branches
+that were early on the estimate, and those weak buffers drove long leaf wires
+with slow edges, so that the routed skew reached 0.77 to 0.93 ns in three
+attempts. Such a tree must bound each trim step by the inner slew of 0.35 ns
+and balance against the earliest register as well as the latest; until it
+does, the release keeps the tree above.
 
 Floorplan
 ---------

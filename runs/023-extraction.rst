@@ -248,10 +248,43 @@ on each accounts for the 178 ohm and 12 ohm rise. Over the whole block the
 router's resistance stays 3.2% below OpenROAD's after the fix, because the
 two extractors model the metal differently.
 
+Release layout
+--------------
+
+The flow of commit ``ea0802e`` (these settings with the close-6 clock tree)
+was built from scratch at eight threads in run fb. Its routed repair reported
++0.187 ns of setup at ss and +0.108 ns of hold at ff on the router's max-rule
+extraction. ``make worst-paths`` with ``CLOCK_SPEF_SLOW=final_max.spef`` and
+``CLOCK_SPEF_FAST=final_min.spef``, in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - close-6, hand-off
+     - fb, hand-off
+   * - worst setup at ss, func
+     - -0.066 ns, TNS -0.163 ns
+     - +0.165 ns, TNS 0
+   * - worst setup at ss, shift
+     - not run
+     - +0.225 ns, TNS 0
+   * - worst hold at ff, both modes
+     - +0.097 ns
+     - +0.110 ns
+   * - ``clk_core`` minimum period of the slow model
+     - 9.755 ns
+     - 9.525 ns
+
+``make check-handoff`` passed on fb: the slow, typical and fast models lie
+within 0.007, 0.004 and 0.003 ns of the block on 282 port slacks. The
+sign-off's own slack check passed on the same layout (45 of 45). The closing
+run of release 1.2 rebuilt this layout (``runs/025-close-7.rst``).
+
 Not run
 -------
 
-Only the max corner was extracted and timed in these runs. The nom and min
-SPEFs and the timing models built from them were compared on the next layout
-(``runs/024-clock-power.rst``). The kit's high-resistance contact values were
-not tried, because the sign-off takes the typical ones at every corner.
+Only the max corner was extracted and timed on the close-6 layout. The nom and
+min SPEFs were read only through the timing models and the hold paths of run
+fb. The kit's high-resistance contact values were not tried, because the
+sign-off takes the typical ones at every corner.

@@ -561,3 +561,81 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 60.6% placed
      - 3,030 x 2,173
      - ``022-close-6.rst``, ``release-2-signoff.txt``
+   * - xtr
+     - fd08e11 and scratch
+     - 4
+     - the close-6 layout extracted again at the max corner with the kit's contact values, by the router and by OpenROAD; per-net comparison with the sign-off's SPEF
+     - 88,417
+     - -0.071 (router), +0.071 (OpenROAD)
+     - -0.186, 0
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``023-extraction.rst``
+   * - a1 to e2, g1
+     - scratch, on the placement of 6f129fe's flow and of r1
+     - 4
+     - clock tree stage only: restructured clk_core trees for clock power, judged on the estimate (insertion, spread, report_power at tt with the workload's activity)
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``024-clock-power.rst``
+   * - r1
+     - cf887ec with 96/500 and the gate buffers trimmed
+     - 4
+     - GDS and signoff run --only power,clocks,slack,electrical: clock power 24.56 mW, clk_core insertion 4.621 ns, skew 0.933 ns, port registers 0.355 ns (three misses)
+     - 88,417
+     - +0.200
+     - 0
+     - +0.124
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``024-clock-power.rst``
+   * - r2
+     - cf887ec with the gate buffers trimmed
+     - 4
+     - as r1: clock power 25.48 mW, insertion 4.415 ns, skew 0.769 ns (miss)
+     - 88,417
+     - +0.219
+     - 0
+     - +0.071
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``024-clock-power.rst``
+   * - r3
+     - cf887ec
+     - 4
+     - as r1: clock power 25.84 mW, insertion 4.339 ns, skew 0.858 ns (miss)
+     - 88,417
+     - +0.451
+     - 0
+     - +0.088
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``024-clock-power.rst``
+   * - fb
+     - ea0802e
+     - 4
+     - GDS, hand-off views and signoff run --only power,clocks,slack,electrical: clock power 40.12 mW, insertion 4.118 ns, skew 0.566 ns; hand-off parasitics +0.165 ns (func) and +0.225 ns (shift) at ss, +0.110 ns hold at ff, slow model minimum period 9.525 ns
+     - 88,417
+     - +0.311
+     - 0
+     - +0.098
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``023-extraction.rst``
