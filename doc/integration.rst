@@ -5,10 +5,11 @@ The sky130 block keeps the ports, clocks, port budgets and latency of the IHP
 SG13G2 design, so it drops into the same place in the modem. It is one hard
 block with ten SRAM macros, delivered as the views listed at the end of this
 page. Figures below come from the routed layout of the closing run
-``close-6`` (commit ``fd08e11``) unless a table says otherwise. Release 1.1
-is that layout, with the designed ``clk_core`` tree; release 1.0 (commit
-``8994fd3``) is the layout of run ``close-3``, with the tree builder's tree.
-Neither is signed off (``README.md``, Status).
+``close-7`` (commit ``d68295b``) unless a table says otherwise. Release 1.2
+is that layout, with the designed ``clk_core`` tree and the routed repair on
+the kit's maximum-RC extraction; release 1.1 (commit ``fd08e11``) is the
+layout of run ``close-6`` and release 1.0 (commit ``8994fd3``) that of run
+``close-3``. None is signed off (``README.md``, Status).
 
 Port from IHP SG13G2
 --------------------
@@ -142,9 +143,9 @@ from x = 10.12 to 3,019.44 um, 3.2 um wide, at a pitch of 40.8 um for each net.
 VGND centres lie at y = 31.28 + 40.8 k um (k = 0 to 52) and VPWR centres at
 y = 51.68 + 40.8 k um (k = 0 to 51). The chip's met5 straps of the same nets must
 lie on these lines, which fixes the block's y position on the chip's strap grid.
-The block's static IR drop was measured by the sign-off of run ``close-6`` with
+The block's static IR drop was measured by the sign-off of run ``close-7`` with
 the supply fed at both ends of each met5 strap and each SRAM taken at 5 mW. It
-was 0.32% on VPWR and 0.31% on VGND, a ninth of the 3% limit per rail, and an
+was 0.32% (5.7 mV) on the worse rail, a ninth of the 3% limit per rail, and an
 estimate, since the SRAMs' power is the figure given for them. Drops add,
 so the chip's grid may lose at most 2.7% per rail up to the strap ends.
 
@@ -202,8 +203,8 @@ Measured figures
 ~~~~~~~~~~~~~~~~
 
 Clock figures are from the project's clock report (``make clock-report``) on
-the sign-off extraction of run ``close-6``, without derates. The setup and hold
-slacks are the sign-off's of the same run. The SRAMs have
+the sign-off extraction of run ``close-7`` (release 1.2), without derates. The
+setup and hold slacks are the sign-off's of the same run. The SRAMs have
 typical timing views only, so figures at ss and ff that include their paths are
 estimates. The ``clk_core`` tree is the designed tree of ``doc/plan.rst``
 (Designed tree): a trunk and H-tree of ``clkinv_16`` from the southwest port,
@@ -220,34 +221,34 @@ collectors, a copy of each clock gate per cluster of its registers, and
      - run
    * - ``clk_core`` insertion delay
      - 4.5 ns
-     - 4.064 ns (4.997 ns with the tree builder's tree in ``close-5``)
-     - 1.539 ns
-     - ``close-6``
+     - 4.118 ns
+     - 1.559 ns
+     - ``close-7``
    * - ``clk_core`` skew
      - 0.7 ns
-     - 0.486 ns
-     - 0.176 ns
-     - ``close-6``
+     - 0.566 ns
+     - 0.196 ns
+     - ``close-7``
    * - ``clk_core`` port registers, worst offset from the mean arrival
      - 0.3 ns
-     - 0.181 ns
-     - 0.063 ns
-     - ``close-6``
+     - 0.162 ns
+     - 0.067 ns
+     - ``close-7``
    * - ``clk_fe`` and ``pclk`` insertion delay
      -
-     - 1.332 ns and 0.990 ns
-     - 0.516 ns and 0.370 ns
-     - ``close-6``
+     - 1.273 ns and 0.988 ns
+     - 0.493 ns and 0.367 ns
+     - ``close-7``
    * - worst setup slack, functional and shift mode
      - 0
-     - +0.071 ns and +0.317 ns
-     - +3.845 ns and +6.358 ns
-     - ``close-6``
+     - +0.311 ns and +0.411 ns
+     - +3.864 ns and +6.386 ns
+     - ``close-7``
    * - worst hold slack, both modes
      - 0
-     - +0.399 ns
-     - +0.093 ns
-     - ``close-6``
+     - +0.444 ns
+     - +0.098 ns
+     - ``close-7``
 
 Hand-off views
 --------------
@@ -258,7 +259,7 @@ checks them, and ``make check-handoff-fault`` shows that each check refuses a
 bad input (a model with one setup arc 0.5 ns longer, an abstract with a pin on
 another side and one on another layer, an SDC that names a port the block does
 not have). The views below were written from the database of the closing run
-``close-6`` (commit ``fd08e11``), and the figures of their checks come from
+``close-7`` (commit ``d68295b``), and the figures of their checks come from
 ``make check-handoff`` in that run.
 
 .. list-table::
@@ -272,7 +273,7 @@ not have). The views below were written from the database of the closing run
    * - layout
      - ``final.gds``, with the cells' and SRAMs' drawn layouts
      - ``gds``
-     - The sign-off of run ``close-6`` found DRC clean (0 markers) and LVS
+     - The sign-off of run ``close-7`` found DRC clean (0 markers) and LVS
        clean. Its antenna check is open under a tool row, and
        ``make antenna-check`` finds no violation.
    * - abstract
@@ -296,7 +297,7 @@ not have). The views below were written from the database of the closing run
        them and with supply connections
      - ``handoff``
      - ``make equivalence`` proves the routed netlist (``9_detail_route.v``)
-       equal to the RTL (run ``close-6``, and every CI run). The
+       equal to the RTL (run ``close-7``, and every CI run). The
        hand-off files are written from the same database after fill and are
        not run through the equivalence checker themselves.
    * - parasitics
@@ -327,20 +328,20 @@ The sky130 files are in ``build/flow-rake_rx/``. The flow's own extraction,
 ``final.spef``, uses the platform's single set of rules and serves the flow's
 timing repair, not the hand-off.
 
-The hand-off parasitics are extracted by the router with the kit's rules, and
-the sign-off extracts with its own tool from the same rules. They do not agree
-on the worst path. On the layout of run ``close-6``, ``make worst-paths`` with
-``final_max.spef`` and ``final_min.spef`` in place of the sign-off's
-parasitics (run wp-handoff, ``runs/022-close-6.rst``) gives a worst
-``clk_core`` setup slack of -0.066 ns at ss_100C_1v60 (TNS -0.163 ns, at four
-endpoints ``metric_term[14:17]`` of finger 3, from ``tap[24]``), where the
-sign-off measured +0.071 ns on the same path; hold at ff is +0.097 ns against
-+0.093 ns. The slow model follows the hand-off parasitics, so it gives
-``clk_core`` a minimum period of 9.755 ns, 67 ps above the 9.688-ns period. A
-top that times the block with these views sees that miss. On close-3 the
-difference was -0.001 ns against +0.116 ns, and on full-2 -0.08 ns against
-+0.117 ns. Setup inside the block at ss rests on the sign-off's figure, and
-this difference is open (``README.md``, Status).
+The hand-off parasitics are extracted by the router with the kit's rules and
+the kit's contact resistances, and the sign-off extracts with OpenROAD from the
+same rules and resistances. The router reads about 10% more capacitance over
+the block (1,454.5 pF against 1,322.0 pF on close-6), more of it to ground and
+less as coupling, so a path reads slower on the hand-off parasitics. The flow
+repairs routed timing on the router's max-rule extraction, so the block closes
+on the worse of the two (``runs/023-extraction.rst``). On the release 1.2
+layout (run fb, which close-7 rebuilt byte for byte), ``make worst-paths`` with
+``final_max.spef`` and ``final_min.spef`` gives +0.165 ns of ``clk_core`` setup
+at ss_100C_1v60 in the functional mode and +0.225 ns in shift, TNS 0, and
++0.110 ns of hold at ff, against +0.311 ns, +0.411 ns and +0.098 ns on the
+sign-off's extraction. The slow model gives ``clk_core`` a minimum period of
+9.525 ns against the 9.688-ns period. On release 1.1 the hand-off parasitics
+gave -0.066 ns and a minimum period of 9.755 ns.
 
 The timing models are written without the port driving cells, which the top
 supplies. Their setup and hold arcs include the block's 5% OCV derates, while

@@ -639,3 +639,55 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``023-extraction.rst``
+   * - close-7
+     - d68295b
+     - 4
+     - make signoff from a clean clone, 181 min: SIGNOFF FAIL, 27 passed; record failed on the setup slack (0.311 against 0.071 recorded); antenna and rtl open under their tool rows; DRC 0, LVS clean; clock report PASS (4.118 ns, skew 0.566 ns); unit-mutants failed on S16 as listed; rebuilt the layout of fb byte for byte
+     - 88,417
+     - +0.311
+     - 0
+     - +0.098
+     - 0
+     - 0 / 0
+     - 62.7% routed
+     - 3,030 x 2,173
+     - ``025-close-7.rst``, ``close-7-signoff.txt``
+   * - rec-6
+     - d68295b
+     - 4
+     - signoff run --record on the close-7 layout beside close-7 and release-3; ended by the memory guard before it wrote anything
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``025-close-7.rst``
+   * - rec-7
+     - d68295b
+     - 4
+     - signoff run --record --only slack on the close-7 layout: wrote the setup and hold slack to runs/signoff.csv
+     - 88,417
+     - +0.311
+     - 0
+     - +0.098
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``025-close-7.rst``
+   * - release-3
+     - d68295b
+     - 4
+     - signoff run --release -j 5 on the close-7 layout in its own clone: antenna FAIL (a release allows no open item); 23 other checks passed to 9,079 s, DRC and LVS among them; mutants, gatesim, rtl, goals and record had not reported when the session ended, so there is no verdict line
+     - 88,417
+     - +0.311
+     - 0
+     - +0.098
+     - 0
+     - - / 0
+     - 62.7% routed
+     - 3,030 x 2,173
+     - ``025-close-7.rst``, ``release-3-signoff.txt``
