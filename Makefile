@@ -9,7 +9,7 @@ export NETLIST
 .PHONY: cases model-check all synth floorplan scan place stitch detail picture picture-routed timing flow counts views cts global-route route finish gds handoff check-route check-route-fault scan-shift scan-shift-fault reset-unknowns reset-unknowns-fault ihp-netlist ihp-bench ihp-beats \
     ihp-beats-fault ihp-endpoints ihp-endpoints-fault clock-report clock-report-placed clock-report-fault clock-stages \
     check ci-function ci-flow ci-bench check-floorplan check-floorplan-fault early early-ihp equivalence signoff \
-    trial-f3 ihp clean-flow worst-paths check-handoff check-handoff-fault check-handoff-ihp FORCE
+    trial-f3 ihp clean-flow worst-paths check-handoff check-handoff-fault check-handoff-ihp handoff-paths FORCE
 
 all: flow
 
@@ -379,6 +379,27 @@ worst-paths: $(VIEW_FILES)
 	    grep -q "^worst functional max path, scan ports left out: 16 inputs, 16 outputs" $(PATHS_DIR)/setup_slow.txt && \
 	    grep -q "^worst functional min path, scan ports left out: 16 inputs, 16 outputs" $(PATHS_DIR)/hold_fast.txt || \
 	    { echo "worst-paths: fewer than five paths, the SRAM arc and the worst functional path reported"; exit 1; }
+
+# worst paths of both modes at each corner on the hand-off parasitics (final_max, final_nom and final_min.spef,
+# each with the Liberty of the corner that the hand-off models pair with it), and a summary of TNS and worst
+# slack by mode, check and corner. It reports and does not judge; a session without its two figures fails.
+HANDOFF_PATHS_DIR := build/handoff-paths
+HANDOFF_CORNERS := slow:max typical:nom fast:min
+handoff-paths: $(VIEW_FILES) $(HANDOFF)
+	@mkdir -p $(HANDOFF_PATHS_DIR)
+	@rm -f $(HANDOFF_PATHS_DIR)/summary.txt
+	@for mode in func shift; do for pair in $(HANDOFF_CORNERS); do corner=$${pair%%:*}; rc=$${pair##*:}; \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    for check in max min; do out=$(HANDOFF_PATHS_DIR)/$${mode}_$${check}_$$corner.txt; \
+	        env TOP=$(TOP) DRIVER_CELL=$(DRIVER_CELL) TYPICAL_ONLY_MACROS='$(TYPICAL_ONLY_MACROS)' \
+	            PATHS_NETLIST=$(RESULTS)/final.v PATHS_SDC=constraints/$(TOP)_$$mode.sdc PATHS_COUNT=5 \
+	            PATHS_CHECK=$$check PATHS_LIBS="$$libs" PATHS_SPEF=$(RESULTS)/final_$$rc.spef \
+	            sta -no_init -exit scripts/worst_paths.tcl > $$out 2>&1; \
+	        tns=$$(sed -n "s/^tns $$check //p" $$out | head -1); wns=$$(sed -n "s/^worst slack $$check //p" $$out | head -1); \
+	        if [ -z "$$tns" ] || [ -z "$$wns" ]; then echo "handoff-paths: no slack in $$out"; exit 1; fi; \
+	        printf '%-6s %-4s %-8s final_%s.spef  worst slack %8s ns  TNS %8s ns\n' $$mode $$check $$corner $$rc $$wns $$tns \
+	            | tee -a $(HANDOFF_PATHS_DIR)/summary.txt; \
+	    done; done; done
 
 # the IHP reference against the sky130 netlist: testbench, beats cycle for cycle, timed endpoints
 IHP_NETLIST := build/flow-rake_rx_ihp/1_synth.v
