@@ -36,7 +36,11 @@ FLOW_COMMON := flow/flow.mk flow/load.tcl flow/timing.tcl flow/cuts.tcl $(ESTIMA
 # run-time copies of the SRAM views
 ifeq ($(KIT),sky130)
 VIEW_FILES := $(MACRO_LEFS) $(MACRO_LIBS)
-$(VIEW_FILES) &: flow/macro_views.py
+$(VIEWS)/views.inputs: flow/macro_views.py FORCE
+	@mkdir -p $(VIEWS)
+	@sha256sum flow/macro_views.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(VIEW_FILES) &: $(VIEWS)/views.inputs
 	$(PYTHON) flow/macro_views.py $(VIEWS)
 endif
 views: $(VIEW_FILES)
@@ -161,13 +165,15 @@ reset-unknowns-fault: $(CHECK_NETLIST)
 $(eval $(call inputs,10_finish,$(RESULTS)/9_detail_route.odb $(FLOW_COMMON) flow/finish.tcl))
 $(RESULTS)/final.odb: $(RESULTS)/10_finish.inputs
 	$(call run,10_finish,$(PLACE_AND_ROUTE) flow/finish.tcl)
-$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.sdc $(RESULTS)/final.spef: $(RESULTS)/final.odb
+$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final_power.v $(RESULTS)/final.sdc $(RESULTS)/final.spef: $(RESULTS)/final.odb
 	@:
 finish: $(RESULTS)/final.odb
 
-# the layout with the cells' and macros' drawn views
-$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py
-	$(call run,gds,$(PYTHON_EXE) flow/gds_merge.py $< $@ --top $(TOP) --tech $(KLAYOUT_TECH) \
+# the layout with the cells' and macros' drawn views; this step and the hand-off views below, like the
+# stages, run again when the content of their inputs changes
+$(eval $(call inputs,gds,$(RESULTS)/final.def flow/gds_merge.py $(VIEW_FILES)))
+$(RESULTS)/final.gds: $(RESULTS)/gds.inputs
+	$(call run,gds,$(PYTHON_EXE) flow/gds_merge.py $(RESULTS)/final.def $@ --top $(TOP) --tech $(KLAYOUT_TECH) \
 	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(abspath $(lef))) \
 	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)))
 gds: $(RESULTS)/final.gds
@@ -179,10 +185,12 @@ SDC_DESIGN := $(RESULTS)/final.odb
 else
 SDC_DESIGN := $(NETLIST)
 endif
-$(RESULTS)/$(TOP)_func.sdc: $(SDC_DESIGN) flow/write_sdc.tcl $(FLOW_COMMON)
+$(eval $(call inputs,sdc_func,$(SDC_DESIGN) flow/write_sdc.tcl $(FLOW_COMMON),$(SDC_FUNC)))
+$(RESULTS)/$(TOP)_func.sdc: $(RESULTS)/sdc_func.inputs
 	$(call run,sdc_func,env CORNER=slow MODE=func MODE_SDC=$(SDC_FUNC) SDC_DESIGN=$(SDC_DESIGN) \
 	    $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
-$(RESULTS)/$(TOP)_shift.sdc: $(SDC_DESIGN) flow/write_sdc.tcl $(FLOW_COMMON)
+$(eval $(call inputs,sdc_shift,$(SDC_DESIGN) flow/write_sdc.tcl $(FLOW_COMMON),$(SDC_SHIFT)))
+$(RESULTS)/$(TOP)_shift.sdc: $(RESULTS)/sdc_shift.inputs
 	$(call run,sdc_shift,env CORNER=slow MODE=shift MODE_SDC=$(SDC_SHIFT) SDC_DESIGN=$(SDC_DESIGN) \
 	    $(PLACE_AND_ROUTE) flow/write_sdc.tcl)
 
@@ -192,18 +200,25 @@ TYPICAL_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_LIBS)
 export TYPICAL_LIBS
 MODEL_CORNERS := slow:max typical:nom fast:min
 
-$(RESULTS)/final_%.spef: $(RESULTS)/final.odb flow/extract.tcl flow/cuts.tcl
-	$(call run,extract_$*,env RC_CORNER=$* RC_RULES=$(subst %,$*,$(RC_RULES)) $(PLACE_AND_ROUTE) flow/extract.tcl)
+define extraction
+$$(eval $$(call inputs,extract_$(1),$(RESULTS)/final.odb flow/extract.tcl flow/cuts.tcl $(subst %,$(1),$(RC_RULES))))
+$(RESULTS)/final_$(1).spef: $(RESULTS)/extract_$(1).inputs
+	$$(call run,extract_$(1),env RC_CORNER=$(1) RC_RULES=$(subst %,$(1),$(RC_RULES)) $$(PLACE_AND_ROUTE) flow/extract.tcl)
+endef
+$(foreach rc,max nom min,$(eval $(call extraction,$(rc))))
 
 define timing_model
-$(RESULTS)/$(TOP)_$(1).lib: $(RESULTS)/final.odb $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/final_$(2).spef flow/timing_model.tcl
+$$(eval $$(call inputs,timing_model_$(1),$(RESULTS)/final.odb $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/final_$(2).spef flow/timing_model.tcl flow/load.tcl $(VIEW_FILES)))
+$(RESULTS)/$(TOP)_$(1).lib: $(RESULTS)/timing_model_$(1).inputs
 	$$(call run,timing_model_$(1),env CORNER=$(1) MODEL_SPEF=$(RESULTS)/final_$(2).spef $$(PLACE_AND_ROUTE) flow/timing_model.tcl)
 endef
 $(foreach pair,$(MODEL_CORNERS),$(eval $(call timing_model,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
-$(RESULTS)/$(TOP).lef: $(RESULTS)/final.odb flow/abstract.tcl
+$(eval $(call inputs,abstract,$(RESULTS)/final.odb flow/abstract.tcl))
+$(RESULTS)/$(TOP).lef: $(RESULTS)/abstract.inputs
 	$(call run,abstract,$(PLACE_AND_ROUTE) flow/abstract.tcl)
-$(RESULTS)/$(TOP).v: $(RESULTS)/final.odb flow/write_netlist.tcl
+$(eval $(call inputs,netlist,$(RESULTS)/final.odb flow/write_netlist.tcl flow/load.tcl $(VIEW_FILES)))
+$(RESULTS)/$(TOP).v: $(RESULTS)/netlist.inputs
 	$(call run,netlist,env CORNER=slow $(PLACE_AND_ROUTE) flow/write_netlist.tcl)
 
 ifeq ($(KIT),sky130)
@@ -284,13 +299,15 @@ check-handoff-fault: $(HANDOFF)
 	@echo "check-handoff-fault: the changed arc, the moved pins and the unknown port are caught"
 
 # picture of the placed layout
-$(RESULTS)/placed.png: $(RESULTS)/6_detail_place.def flow/picture.tcl
-	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit flow/picture.tcl)
+$(eval $(call inputs,picture,$(RESULTS)/6_detail_place.def flow/picture.tcl,$(PICTURE_WIDTH)))
+$(RESULTS)/placed.png: $(RESULTS)/picture.inputs
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_detail_place.def PICTURE=$@ openroad -exit flow/picture.tcl)
 picture: $(RESULTS)/placed.png
 
 # picture of the routed layout
-$(RESULTS)/routed.png: $(RESULTS)/final.def flow/picture.tcl
-	$(call run,picture_routed,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit flow/picture.tcl)
+$(eval $(call inputs,picture_routed,$(RESULTS)/final.def flow/picture.tcl,$(PICTURE_WIDTH)))
+$(RESULTS)/routed.png: $(RESULTS)/picture_routed.inputs
+	$(call run,picture_routed,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ openroad -exit flow/picture.tcl)
 picture-routed: $(RESULTS)/routed.png
 
 # placed timing at each corner
