@@ -343,6 +343,31 @@ sign-off's extraction. The slow model gives ``clk_core`` a minimum period of
 9.525 ns against the 9.688-ns period. On release 1.1 the hand-off parasitics
 gave -0.066 ns and a minimum period of 9.755 ns.
 
+``make handoff-paths`` times both modes at every corner on the hand-off
+parasitics, each with the Liberty of the corner that the models pair with it
+(run hp-1 on the release 1.2 layout, ``runs/026-release-4.rst``), TNS 0
+everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ns)
+     - ss_100C_1v60, max RC
+     - tt_025C_1v80, nominal RC
+     - ff_n40C_1v95, min RC
+   * - setup, func
+     - +0.165
+     - +2.944
+     - +3.866
+   * - setup, shift
+     - +0.225
+     - +4.603
+     - +6.370
+   * - hold, both modes
+     - +0.477
+     - +0.218
+     - +0.110
+
 The timing models are written without the port driving cells, which the top
 supplies. Their setup and hold arcs include the block's 5% OCV derates, while
 their delay arcs are written without them, so that the top's own derates apply

@@ -316,7 +316,9 @@ sign-off's simulator, the run took 9.6 to 9.7 s before the tail and 11.0 to
 the twelve runs took 127 s at commit ``f48601d`` and 130 s at commit
 ``d26a52c``. In the closing run close-5 (commit ``2a8e238``) they took 159 s,
 beside the project's checks, and 181 s in CI run ci-7 beside that closing run;
-in the closing run close-6 (commit ``fd08e11``) 164 s. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+in the closing run close-6 (commit ``fd08e11``) 164 s. In the release run release-4 (sign-off 1.6d, layout of commit ``d68295b``),
+beside one other sign-off run, they took 83 s; in close-7, beside
+the release run and the project's checks, 152 s. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
 model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last

@@ -691,3 +691,55 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 62.7% routed
      - 3,030 x 2,173
      - ``025-close-7.rst``, ``release-3-signoff.txt``
+   * - hp-1
+     - 7b81b99
+     - 4
+     - make gds handoff and make handoff-paths in a clone, on the release 1.2 layout rebuilt at 6e782ed: both modes at each corner on the hand-off parasitics, setup ss +0.165 (func) and +0.225 (shift), hold ff +0.110, TNS 0 everywhere; the second make redid nothing
+     - 88,417
+     - +0.165
+     - 0
+     - +0.110
+     - -
+     - -
+     - 62.7% routed
+     - 3,030 x 2,173
+     - ``026-release-4.rst``
+   * - release-4
+     - 6e782ed
+     - 4
+     - signoff run --release -j 8 (sign-off 1.6d) on the release 1.2 layout rebuilt at 6e782ed (picture byte for byte close-7's): SIGNOFF FAIL, 28 passed, failed rtl (fell back to its flattening reading) and antenna (the two close-7 nets), both under tool rows; record 16 of 16; 72 minutes
+     - 88,417
+     - +0.311
+     - 0
+     - +0.098
+     - -
+     - 0 / 0
+     - 62.7% routed
+     - 3,030 x 2,173
+     - ``026-release-4.rst``, ``release-4-signoff.txt``
+   * - rec-8
+     - 6e782ed
+     - 4
+     - signoff run --record -j 7 with no check left out, on the release 1.2 layout rebuilt at 6e782ed: SIGNOFF OPEN, 27 passed, open rtl and antenna; wrote all 14 figures to runs/signoff.csv (its first start was ended by the memory guard beside scratch timing sessions); 81 minutes
+     - 88,417
+     - +0.311
+     - 0
+     - +0.098
+     - -
+     - 0 / 0
+     - 62.7% routed
+     - 3,030 x 2,173
+     - ``026-release-4.rst``, ``rec-8-signoff.txt``
+   * - ci-12
+     - 7b81b99
+     - 4
+     - .ci/run from a clean clone, empty home: make check passed in 875 s
+     - 88,417
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``026-release-4.rst``

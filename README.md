@@ -22,8 +22,11 @@ band, and the symbol channel between the energy RAMs kept free of logic.
 The block is at release 1.2: the layout of the closing run close-7 (`make
 signoff` from a clean checkout at commit d68295b, with the designed `clk_core`
 tree of close-6 and the routed repair on the kit's maximum-RC extraction). It
-is not signed off (see Status). The figures below come from close-7 unless the
-run column names another run. Timing is the sign-off's, on its own extraction,
+is not signed off (see Status): its release run release-4 (sign-off 1.6d, on
+the same layout rebuilt) ended SIGNOFF FAIL on the antenna and register
+checks, both under tool rows. The figures below come from close-7, which
+release-4 repeated to the last digit, unless the run column names another
+run. Timing is the sign-off's, on its own extraction,
 with 5% OCV and the specification's clock uncertainty (0.29 ns setup, 50 ps
 hold); the hand-off parasitics give the figures named as such. The SRAMs have
 typical timing views only, so slacks of paths through them at ss and ff are
@@ -32,9 +35,9 @@ estimates. Release 1.1 is commit fd08e11 (close-6) and release 1.0 commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core` 103.2192 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.311 ns, TNS 0 (+2.958 ns at tt, +3.864 ns at ff); on the hand-off parasitics +0.165 ns, TNS 0, and the slow Liberty model's minimum period 9.525 ns | close-7; hand-off: fb, the same layout |
-| scan shift at 25 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.411 ns, TNS 0 (+4.645 ns at tt, +6.386 ns at ff); +0.225 ns on the hand-off parasitics | close-7; hand-off: fb |
-| hold, both modes | slack >= 0 | +0.098 ns at ff_n40C_1v95, +0.195 ns at tt, +0.444 ns at ss; +0.110 ns at ff on the hand-off parasitics | close-7; hand-off: fb |
+| `clk_core` 103.2192 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.311 ns, TNS 0 (+2.958 ns at tt, +3.864 ns at ff); on the hand-off parasitics +0.165 ns, TNS 0 (+2.944 ns at tt, +3.866 ns at ff), and the slow Liberty model's minimum period 9.525 ns | close-7, release-4; hand-off: hp-1 (`make handoff-paths`), fb |
+| scan shift at 25 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.411 ns, TNS 0 (+4.645 ns at tt, +6.386 ns at ff); on the hand-off parasitics +0.225 ns, TNS 0 (+4.603 ns at tt, +6.370 ns at ff) | close-7, release-4; hand-off: hp-1 |
+| hold, both modes | slack >= 0 | +0.098 ns at ff_n40C_1v95, +0.195 ns at tt, +0.444 ns at ss; on the hand-off parasitics +0.110 ns at ff, +0.218 ns at tt, +0.477 ns at ss, in both modes | close-7, release-4; hand-off: hp-1 |
 | `clk_fe` 39.3216 MHz and `pclk` 50 MHz, asynchronous | slack >= 0, crossings bounded | met in every mode and corner; the sign-off's crossing check passes | close-7 |
 | port budgets: samples 11.4 ns in, symbols 3.9 ns out, ready 4.3 ns in, APB 10 ns | slack >= 0 | met in every mode and corner; the hand-off Liberty within 0.007 ns of the block's port timing | close-7, `make check-handoff` |
 | `clk_core` insertion delay | <= 4.5 ns | 4.118 ns at ss_100C_1v60, 1.559 ns at ff_n40C_1v95 | close-7, `make clock-report` |
@@ -52,9 +55,9 @@ estimates. Release 1.1 is commit fd08e11 (close-6) and release 1.0 commit
 | throughput | one soft symbol per carrier every 84 `clk_core` cycles | 84 | close-7 |
 | routing | no open, short or violation | 0 open nets, 0 violations | close-7 |
 | DRC and LVS | clean | DRC 0 markers, LVS clean | close-7 |
-| antenna | no violation | open: the sign-off reports two nets at energy RAM address pins (1,646.53 and 910.53 against 400), a tool row; the stand-in `make antenna-check` finds 0 nets | close-7 |
+| antenna | no violation | open: the sign-off reports two nets at energy RAM address pins (1,646.53 and 910.53 against 400), a tool row; the stand-in `make antenna-check` finds 0 nets | close-7, release-4 |
 | equivalence of the routed netlist to the RTL | proved | equivalent, scan held off | close-7 (`make equivalence`) |
-| register check against the RTL | every register matches | open under a tool row: 4 of 23,009 registers (the searcher's unpacked `ram_en[2]` and `ram_we[2]`) and the energy RAMs' `csb0` and `web0` reported as differing; `make equivalence` stands in | close-7 |
+| register check against the RTL | every register matches | open under a tool row: on close-7, 4 of 23,009 registers (the searcher's unpacked `ram_en[2]` and `ram_we[2]`) and the energy RAMs' `csb0` and `web0` reported as differing; on the same netlist in release-4 the check fell back to its flattening reading (8,299 of 20,289 registers, 18 RAM address inputs); `make equivalence` stands in | close-7, release-4 |
 | testbench on RTL and netlist | passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four start states each | close-7 |
 | RTL coverage | 90% lines and branches | 98.55% lines, 97.86% branches | close-7 |
 | mutants | 85% of all, 70% of control | 86.7% (26 of 30), 75.0% (15 of 20) | close-7 |
@@ -66,25 +69,32 @@ estimates. Release 1.1 is commit fd08e11 (close-6) and release 1.0 commit
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each, the
 check lines of the closing and release runs in
-[runs/close-7-signoff.txt](runs/close-7-signoff.txt) and
-[runs/release-3-signoff.txt](runs/release-3-signoff.txt), and their record in
-[runs/025-close-7.rst](runs/025-close-7.rst). The sign-off's main figures are
+[runs/close-7-signoff.txt](runs/close-7-signoff.txt),
+[runs/release-4-signoff.txt](runs/release-4-signoff.txt) and
+[runs/release-3-signoff.txt](runs/release-3-signoff.txt), and their records in
+[runs/025-close-7.rst](runs/025-close-7.rst) and
+[runs/026-release-4.rst](runs/026-release-4.rst). The sign-off's main figures are
 in [runs/signoff.csv](runs/signoff.csv), written by the sign-off command's
-`--record` (see Status for which runs wrote them).
+`--record`, all fourteen by run rec-8 on the release 1.2 layout.
 
 ## Status
 
 The block is not signed off. It is at release 1.2, the layout of the closing
-run close-7 (commit d68295b). Closing run close-7 gave SIGNOFF FAIL: 27 checks
-passed, among them DRC, LVS, timing in both modes at every corner, the clock,
-electrical, power and IR checks; the antenna and register checks stayed open
-under their tool rows, and the record check failed on the setup slack, which
-rose from +0.071 ns to +0.311 ns against a tolerance of 0.194 ns. The release
-run release-3 (`signoff run --release` on the same layout) is recorded in
-`runs/025-close-7.rst`: by 9,079 s it had failed the antenna check, since a
-release allows no open item, and passed 23 others, DRC and LVS among them. Its
-mutants, gatesim, rtl, goals and record checks had not reported when the
-session ended, so it has no verdict line.
+run close-7 (commit d68295b). Its release run release-4 (`signoff run
+--release` with sign-off 1.6d, on the same layout rebuilt at commit 6e782ed,
+whose flow is that of d68295b) ended:
+
+    SIGNOFF FAIL rake_rx (not signed off): 28 passed; failed: rtl, antenna; not applicable: frozen, rebuilt, levels, faults
+
+The antenna and register checks are open under tool rows, and a release
+allows no open item. The 28 checks that passed include DRC, LVS, timing in
+both modes at every corner, the clock, electrical, power and IR checks,
+gatesim, mutants and the record. The full record run rec-8 on the same layout
+ended SIGNOFF OPEN (27 passed; open: rtl, antenna) and wrote
+`runs/signoff.csv`. Closing run close-7 (`make signoff` from a clean
+checkout) had given SIGNOFF FAIL on its record check alone, since the record
+then held release 1.1's setup slack, with the same two checks open
+(`runs/025-close-7.rst`, `runs/026-release-4.rst`).
 
 Release 1.2 makes the block close on its hand-off views. The flow now takes
 the kit's contact resistances in every session and repairs routed timing on
@@ -123,14 +133,12 @@ weaknesses that no check fails on.
 - Register check (tool row): on close-7 the check kept its first reading of
   the RTL and paired 23,009 registers, but reported the searcher's unpacked
   `ram_en[2]` and `ram_we[2]` and the energy RAMs' `csb0` and `web0` as
-  differing, and left 2,710 registers undecided. On close-1, close-3 and
-  close-6 it fell back to a reading that flattens unpacked arrays. `make
-  equivalence` proves the routed netlist equivalent and stands in.
-- `runs/signoff.csv`: the full `--record` run on the release layout (rec-6)
-  was ended by a memory guard beside the closing and release runs. Run rec-7
-  recorded the slack check alone on the close-7 layout (setup +0.311 ns, hold
-  +0.098 ns); the other figures are still those of rec-4 and rec-5 on
-  close-6, each within 2% of close-7's (`runs/025-close-7.rst`).
+  differing, and left 2,710 registers undecided. On the same netlist in
+  release-4 and rec-8, and on close-1, close-3 and close-6, it fell back to a
+  reading that flattens unpacked arrays (8,299 registers and 18 RAM address
+  inputs reported). Its folder keeps no record of the first reading when it
+  falls back. `make equivalence` proves the routed netlist equivalent and
+  stands in.
 - `finger` and `sample_frontend` carry no mutant of the sign-off, because its
   mutant flow rewrites their variable part-select stores into selects that its
   simulator evaluates wrongly. `make unit-mutants` stands in and catches 33 of
@@ -143,8 +151,9 @@ weaknesses that no check fails on.
 - The searcher's PN load strobes and generators stay listed under `[[retimed]]`
   with a tool reason. The register check failed without the entry (run rtl-2:
   8,447 of 20,430 registers' next states differ).
-- The testbench's twelve runs took 152 s in the sign-off's bench check of
-  close-7, against an aim of 40 s (`doc/verification.rst`, Run time).
+- The testbench's twelve runs took 83 s in the sign-off's bench check of
+  release-4 (152 s in close-7, beside other runs), against an aim of 40 s
+  (`doc/verification.rst`, Run time).
 - Units are not fenced; the placer puts them in the plan's order from west to
   east (`doc/plan.rst`, Floorplan).
 
@@ -158,6 +167,7 @@ weaknesses that no check fails on.
 | `make clock-report` | insertion delay, skew, port registers and the latest branch of each clock, on the routed netlist with the sign-off run's parasitics |
 | `make clock-stages` | delay of each stage of the designed `clk_core` tree at the slow corner on the placement estimate, the basis of its budget in `doc/plan.rst` |
 | `make worst-paths` | the worst setup paths at ss and hold paths at ff, and an SRAM read arc with its derate |
+| `make handoff-paths` | worst paths, slack and TNS of both modes at each corner on the hand-off parasitics, with a summary |
 | `make unit-mutants` | hand-written mutants of `finger` and `sample_frontend` against the testbench, in the simulator |
 | `make antenna-check` | antenna ratios of the final layout by the place-and-route tool's checker, standing in for the sign-off's check |
 | `make equivalence` | the routed netlist against the RTL in the equivalence checker, standing in for the sign-off's register check |
@@ -165,8 +175,8 @@ weaknesses that no check fails on.
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
-checkout it took 1,364 s beside the closing run of release 1.1 (run ci-10 in
-`runs/runs.rst`). `make signoff` took 181 minutes in run close-7, beside the release run.
+checkout with an empty home it took 875 s at commit 7b81b99, beside the
+record run rec-8 (run ci-12 in `runs/runs.rst`). `make signoff` took 181 minutes in run close-7, beside the release run.
 
 Needed on the machine: the sign-off command `signoff`, which is the project's
 sign-off, the synthesis, place-and-route, simulation and equivalence tools
