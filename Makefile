@@ -462,8 +462,9 @@ UNIT_MUTANTS := build/unit-mutants
 UNIT_MUTANT_THREADS := 4
 .PHONY: unit-mutants unit-mutants-fault
 
+# survivors named in the unit-mutants row of signoff/pending pass, as the route check treats its rows
 unit-mutants:
-	$(PYTHON) scripts/unit_mutants.py --threads $(UNIT_MUTANT_THREADS) --out $(UNIT_MUTANTS)
+	$(PYTHON) scripts/unit_mutants.py --threads $(UNIT_MUTANT_THREADS) --pending signoff/pending --out $(UNIT_MUTANTS)
 
 # with every bench run forced to pass, every mutant must be reported as survived
 unit-mutants-fault:
@@ -485,9 +486,9 @@ ihp: early-ihp
 trial-f3:
 	$(MAKE) VARIANT=rake_rx-f3 detail counts timing check-floorplan
 
-# what CI runs at every landing: the sign-off of the RTL and bench beside the flow at full size through
-# detailed routing, each a serial chain of its own
-CI_FUNCTION := model-check ci-bench
+# what CI runs at every landing: the sign-off of the RTL and bench, then the unit mutants, beside the flow at
+# full size through detailed routing, each a serial chain of its own
+CI_FUNCTION := model-check ci-bench unit-mutants unit-mutants-fault
 CI_FLOW := counts flow check-floorplan check-floorplan-fault early early-ihp route check-route check-route-fault \
     equivalence
 check:

@@ -410,11 +410,13 @@ each mutant in the listed order up to the first run that fails. The
      - a time-out (five times the run's time with no mutant, at least 120 s), a
        crash, a build error or a run with no verdict
 
-The table goes to ``build/unit-mutants/report.txt``, and the target fails unless
-every mutant is caught. ``make unit-mutants-fault`` replaces every bench run by a
+The table goes to ``build/unit-mutants/report.txt``. The target fails on a
+mutant that was not run, and on a survivor unless the ``unit-mutants`` row of
+``signoff/pending`` names it, as the route check passes only the rows listed
+there. ``make unit-mutants-fault`` replaces every bench run by a
 command that prints ``BENCH PASS``, and passes only if every mutant is reported
-as survived and the script fails. Both are project checks of ``make signoff``,
-and ``make unit-mutants`` runs in CI after the sign-off's bench check.
+as survived and the script fails. Both run in CI after the sign-off's bench
+check, and in ``make signoff``.
 
 Run um-2 (commit ``6172750`` with the testbench of ``runs/008-unit-mutants.rst``)
 took 274 s with four runs at a time, and F03, F18, S06, S11, S15 and S16

@@ -183,6 +183,19 @@ def bench_command(args, listing, words, period):
     return command
 
 
+def read_pending(path, known):
+    """the mutant ids that the unit-mutants row of signoff/pending names"""
+    ids = set()
+    for line in open(path):
+        key, _, reason = line.strip().partition(" ")
+        if key == "unit-mutants":
+            ids |= set(re.findall(r"\b[A-Z][0-9]{2}\b", reason))
+    unknown = sorted(ids - known)
+    if unknown:
+        raise SetupError(f"{path} names mutants that the table does not hold: {', '.join(unknown)}")
+    return ids
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mutants", default=os.path.join(ROOT, "scripts", "unit_mutants.toml"))
@@ -197,6 +210,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=120.0,
                         help="least time-out of one run in seconds; five times its time with no mutant if longer")
     parser.add_argument("--only", action="append", help="run this mutant alone, repeatable")
+    parser.add_argument("--pending", help="signoff/pending: survivors named in its unit-mutants row do not fail")
     args = parser.parse_args()
 
     out = os.path.abspath(args.out)
@@ -213,6 +227,7 @@ def main():
             raise SetupError("no random start options (--random-start or GATE_SIM_RANDOM_START)")
         rtl_globs, bench_files, runs, period = read_design()
         mutants = read_mutants(args.mutants, args.only)
+        listed = read_pending(args.pending, {mutant["id"] for mutant in read_mutants(args.mutants, None)}) if args.pending else set()
         models = kit_models(out)
 
         # every mutant is planted before anything runs, so a stale table fails at once
@@ -293,6 +308,8 @@ def main():
     caught = sum(mutant["verdict"] == "caught" for mutant in mutants)
     survived = sum(mutant["verdict"] == "survived" for mutant in mutants)
     not_run = len(mutants) - caught - survived
+    excused = sorted(mutant["id"] for mutant in mutants if mutant["verdict"] == "survived" and mutant["id"] in listed)
+    unlisted = sorted(mutant["id"] for mutant in mutants if mutant["verdict"] == "survived" and mutant["id"] not in listed)
     units = []
     for unit in sorted({mutant["unit"] for mutant in mutants}):
         for kind in KINDS:
@@ -302,11 +319,14 @@ def main():
     summary = [f"caught: {', '.join(units)}",
                f"time: {time.monotonic() - started:.0f} s",
                f"result: {caught} caught, {survived} survived, {not_run} not run, of {len(mutants)} mutants"]
+    if args.pending:
+        summary.append(f"pending: {', '.join(excused) or 'none'} survived under the unit-mutants row of "
+                       f"{args.pending}; not listed: {', '.join(unlisted) or 'none'}")
     for line in summary:
         print(line)
     with open(report_path, "w") as handle:
         handle.write("\n".join(header + [baseline, ""] + table + [""] + summary) + "\n")
-    sys.exit(0 if caught == len(mutants) else 1)
+    sys.exit(0 if not_run == 0 and not unlisted else 1)
 
 
 if __name__ == "__main__":

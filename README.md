@@ -161,14 +161,14 @@ weaknesses that no check fails on.
 
 | command | what it does |
 |---|---|
-| `make check` | what CI runs: the sign-off of the RTL and bench (lock, design, bench, coverage, mutants) beside the flow at full size through detailed routing, the floorplan and route checks with their fault tests, early sign-off of the placed layout and of the IHP netlist, equivalence of the routed netlist with the RTL |
+| `make check` | what CI runs: the sign-off of the RTL and bench (lock, design, bench, coverage, mutants) and then the unit mutants with their fault test, beside the flow at full size through detailed routing, the floorplan and route checks with their fault tests, early sign-off of the placed layout and of the IHP netlist, equivalence of the routed netlist with the RTL |
 | `make gds handoff` | synthesis to GDS and the hand-off views, in `build/flow-rake_rx/` |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (clock report, scan shift, reset check, IHP comparisons, unit mutants, hand-off checks, antenna check, equivalence, each with its fault test); outside CI |
 | `make clock-report` | insertion delay, skew, port registers and the latest branch of each clock, on the routed netlist with the sign-off run's parasitics |
 | `make clock-stages` | delay of each stage of the designed `clk_core` tree at the slow corner on the placement estimate, the basis of its budget in `doc/plan.rst` |
 | `make worst-paths` | the worst setup paths at ss and hold paths at ff, and an SRAM read arc with its derate |
 | `make handoff-paths` | worst paths, slack and TNS of both modes at each corner on the hand-off parasitics, with a summary |
-| `make unit-mutants` | hand-written mutants of `finger` and `sample_frontend` against the testbench, in the simulator |
+| `make unit-mutants` | hand-written mutants of `finger` and `sample_frontend` against the testbench, in the simulator; a survivor passes only if the `unit-mutants` row of `signoff/pending` names it |
 | `make antenna-check` | antenna ratios of the final layout by the place-and-route tool's checker, standing in for the sign-off's check |
 | `make equivalence` | the routed netlist against the RTL in the equivalence checker, standing in for the sign-off's register check |
 | `make check-handoff` | the hand-off Liberty against the block's own timing at each corner, the LEF against the placed pins, each SDC in a clean timing session |
