@@ -150,8 +150,9 @@ estimate, since the SRAMs' power is the figure given for them. Drops add,
 so the chip's grid may lose at most 2.7% per rail up to the strap ends.
 
 Resets are asserted asynchronously and released through synchronizers inside
-the block, so the top may release them at any time. Each must be held low for
-its minimum length.
+the block, so the top may release them at any time. Each reset must be held low
+for its minimum length with the clocks of all its domains running, at power-up
+too.
 
 .. list-table::
    :header-rows: 1

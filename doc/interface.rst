@@ -91,7 +91,8 @@ Samples
 every ``clk_fe`` edge with ``samp_valid`` high. The stream has no ready. The
 front end sends the 12 samples of a chip in the order of ``plan.rst`` within 32
 ``clk_fe`` cycles. Samples sent while either ``rst_fe_n`` or ``rst_core_n``
-holds its side in reset are dropped.
+holds its side in reset are dropped. After ``rst_fe_n`` rises, samples are taken
+from the third ``clk_fe`` edge.
 
 Soft symbols
 ~~~~~~~~~~~~
@@ -107,9 +108,10 @@ APB
 
 APB3 with wait states. The first access phase of a transfer is held with
 ``pready`` low until the request has crossed into ``clk_core`` and back, about
-seven ``pclk`` cycles from the setup phase. For about five ``pclk`` cycles after
-``presetn`` is released an access waits rather than being refused. ``pslverr`` and ``prdata`` are valid with
-``pready``. Addresses are byte addresses of 32-bit registers, ``paddr[1:0]``
+seven ``pclk`` cycles from the setup phase. The bridge opens at the fifth
+``pclk`` edge after ``presetn`` is released. An access set up before then waits
+for it and is then answered, with ``pslverr`` if the core is in reset.
+``pslverr`` and ``prdata`` are valid with ``pready``. Addresses are byte addresses of 32-bit registers, ``paddr[1:0]``
 ignored.
 
 Registers
@@ -117,8 +119,10 @@ Registers
 
 Configuration registers are written at once but used only from the next apply
 frame (``plan.rst``, Apply frames and shadow registers). A read returns the last
-written value. Counters are 16 bits, stop at 65,535 and are cleared by a write of
-any value.
+written value. Bits above a register's field are ignored and read as 0, and the
+range rules apply to the field. Counters are 16 bits, stop at 65,535 and are
+cleared by a write of any value. ``rst_core_n`` returns every register to its
+reset value, and ``presetn`` changes none.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +260,12 @@ An access completes with ``pslverr`` high, and changes nothing, when it
 * writes a read-only register,
 * writes ``W0`` above 383, ``DWELL`` outside 1 to 8, ``SPACING`` of 0 or
   ``DROP_COUNT`` of 0,
-* or finds the core in reset (``rst_core_n`` low, or its release not yet seen in
-  ``pclk``); it then completes in the cycle after its setup phase.
+* or finds the core in reset (``rst_core_n`` low at the two ``pclk`` edges before
+  the one that ends its setup phase, or its release not yet seen in ``pclk``); it
+  then completes in the cycle after its setup phase.
+
+An access set up sooner after the fall of ``rst_core_n`` is refused as one that
+the reset met while it waited.
 
 A read with an error returns 0.
 
@@ -275,11 +283,12 @@ Concurrent requests
    * - counter clear and a counted event in the same cycle
      - the counter reads 1 afterwards
    * - APB access while ``rst_core_n`` is low
-     - completes at once with ``pslverr``; nothing is written
+     - completes at once with ``pslverr`` (``rst_core_n`` low at the two ``pclk``
+       edges before the one that ends its setup phase, or its release not yet
+       seen in ``pclk``); nothing is written
    * - ``rst_core_n`` falls while an access waits for the core
-     - the access completes with ``pslverr`` within four ``pclk`` cycles; whether
-       a write reached the register file is undefined, and its other registers are
-       unchanged
+     - the access completes with ``pslverr`` within four ``pclk`` cycles, and
+       every register is then at its reset value
    * - ``presetn`` falls while a request is in the core
      - the core finishes that request, and its register is written whole or not
        at all; a new request is taken only after ``presetn`` is released

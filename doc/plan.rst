@@ -515,6 +515,8 @@ Each reset is asserted asynchronously and released through a two-stage
 ``sync_cell`` there, which synchronizes its assertion as well as its release, and
 there it blocks that domain's half of each crossing before the sending half is
 cleared. Held address, data and response registers of a crossing have no reset.
+Each reset must be held low for its minimum length with the clocks of all its
+domains running, at power-up too.
 
 .. list-table::
    :header-rows: 1
