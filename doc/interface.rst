@@ -91,7 +91,8 @@ Samples
 every ``clk_fe`` edge with ``samp_valid`` high. The stream has no ready. The
 front end sends the 12 samples of a chip in the order of ``plan.rst`` within 32
 ``clk_fe`` cycles. Samples sent while either ``rst_fe_n`` or ``rst_core_n``
-holds its side in reset are dropped. After ``rst_fe_n`` rises, samples are taken
+holds its side in reset are dropped. A sample on the edge at which ``rst_fe_n``
+falls is taken whole or dropped. After ``rst_fe_n`` rises, samples are taken
 from the third ``clk_fe`` edge.
 
 Soft symbols
@@ -227,12 +228,12 @@ reset value, and ``presetn`` changes none.
      - ``MISSED_CHIP_COUNT``
      - read, clear
      - 0
-     - frames that found no chip
+     - frames that found a lost chip or no chip
    * - 0x058
      - ``SLIP_COUNT``
      - read, clear
      - 0
-     - chips dropped from a full queue
+     - chip queue entries dropped from a full queue
    * - 0x05C
      - ``OVERFLOW_COUNT``
      - read, clear
@@ -302,12 +303,14 @@ Concurrent requests
      - a search uses the registers applied at its apply frame until it ends
    * - staging buffer full when a period finishes
      - the period is discarded and counted, and so is every period up to the next
-       first period of a half-slot, which resumes the output
+       first period of a half-slot (the first whole period after an apply frame,
+       whatever its slew), which resumes the output
    * - sample FIFO full
      - the sample is dropped, and its chip is lost at assembly
-   * - chip queue full when a chip completes
-     - the oldest queued chip is dropped and counted in ``SLIP_COUNT``
+   * - chip queue full when an entry is queued
+     - the oldest queued entry is dropped and counted in ``SLIP_COUNT``
    * - ``clk_fe`` reset in the middle of a chip
-     - that chip is lost, and counted in ``MISSED_CHIP_COUNT`` when its frame
-       finds no chip; the samples of the chip that arrive after the reset may add to
-       ``BAD_TAG_COUNT``, by an amount that depends on the synchronizers
+     - that chip is lost, and its frame writes zeros and counts it in
+       ``MISSED_CHIP_COUNT``; the samples of the chip that arrive after the reset
+       may add to ``BAD_TAG_COUNT``, by an amount that depends on the
+       synchronizers

@@ -76,7 +76,11 @@ the sample half a chip later. The front end may place the 12 samples on any
 ``clk_fe`` cycles of the chip's 32.
 
 Samples cross into ``clk_core`` through an asynchronous FIFO of 16 samples with
-Gray-coded pointers. While it is full, further samples are dropped. In
+Gray-coded pointers. While it is full, further samples are dropped. A sample is
+registered at the port and written one ``clk_fe`` edge later, and the write
+enable takes the ``clk_fe`` reset through a register beside it, so that every
+flop of the word and of the pointers sees one settled enable even when
+``rst_fe_n`` falls next to an edge. In
 ``clk_core`` the chip assembler takes one sample a cycle and applies these rules:
 
 .. list-table::
@@ -97,12 +101,45 @@ Gray-coded pointers. While it is full, further samples are dropped. In
        and the expected index becomes the sample's index plus one
 
 When index 11 has been handled the chip is complete. A complete chip that is not
-broken enters the chip queue, which holds three chips. A broken chip is discarded,
-so a bad tag costs exactly one chip. A chip that completes while the queue is
-full pushes out the oldest queued chip, which is counted in ``SLIP_COUNT``.
+broken enters the chip queue, which holds three entries. A queued chip is six
+32-bit words, one per stream ``s = antenna*3 + carrier``, each
+``{Q1, I1, Q0, I0}`` (phase 1 in the upper half).
 
-A queued chip is six 32-bit words, one per stream ``s = antenna*3 + carrier``,
-each ``{Q1, I1, Q0, I0}`` (phase 1 in the upper half).
+While frames run, every chip period leaves exactly one entry in the queue, so a
+bad tag costs exactly one chip. A lost chip is queued as a lost mark, a flag
+without words. A chip is lost when it completes broken, when an index 0
+discards it while it holds a sample or is marked broken, and when a ``rst_fe_n``
+restart clears it. Chip periods without samples are found by a silence counter
+in ``clk_core``, which restarts at the end of every chip (index 11 handled,
+broken or not). At 126 cycles (48 ``clk_fe`` cycles) it queues a lost mark, and
+again every 84 cycles until the next chip end. Discards and restarts fall at
+other points of the chip period than chip ends, so these rules keep one entry
+per period:
+
+* A mark from a discard or a restart stands for the counter's next firing, which
+  then queues nothing. A chip that ends broken before that firing belongs to the
+  same period and queues nothing either.
+* A mark from the counter or from a restart stands for the chip that the
+  assembler holds at that time, and that chip queues no mark when it ends. A
+  complete chip that is not broken is queued all the same.
+* A frame that finds the queue empty writes its zeros (see Frame), and the next
+  mark is then not queued.
+
+The rules follow every placement in which a chip ends at most 16 ``clk_fe``
+cycles later in its period than the chip before it, and, across silent periods,
+at most 16 cycles earlier than the last chip before them. A chip that ends more
+than 48 cycles after the previous chip's end is queued behind the counter's mark
+for its own period, so later frames take their chips one period late until a
+take finds three entries and drops the oldest. Across silent periods, a chip that
+ends more than 16 cycles earlier leaves one mark too few, so its frame writes
+zeros if the chip completes after the take point and later frames are unchanged,
+or takes that chip if it completes before the take point, and later frames then
+take their chips one period early until a take finds the queue empty. Before
+frames start, discards leave no mark
+and the counter does not run.
+
+An entry queued while the queue is full pushes out the oldest entry, which is
+counted in ``SLIP_COUNT``.
 
 Frame
 -----
@@ -113,12 +150,13 @@ is its slot, 0 to 83. After a core reset the block first clears every RAM word
 discarding samples until it is empty, and resets the chip assembler and queue.
 Frames start in the first cycle in which the queue holds a chip and the
 assembler holds at least six samples of the next one (one and a half chips), so
-that a chip always completes about half a frame away from the take point and the
-latency after every reset is the same.
+that the latency after every reset is the same. Every frame then takes its entry
+at the same point of the chip period after that entry's own, which its chip has
+always completed by.
 
-At slot 0 of every frame the oldest queued chip is taken and written to the six
-chip buffers. If the queue is empty, a chip of zeros is written and
-``MISSED_CHIP_COUNT`` counts it. If the queue holds three chips at slot 0, the
+At slot 0 of every frame the oldest queued entry is taken and written to the six
+chip buffers. A lost mark, or an empty queue, writes a chip of zeros, and
+``MISSED_CHIP_COUNT`` counts it. If the queue holds three entries at slot 0, the
 oldest is dropped and counted in ``SLIP_COUNT``, and the next one is taken. The
 chip counter therefore follows air time whatever chips are lost.
 
@@ -281,10 +319,16 @@ half-chip indices ``2c + d + 4`` and ``2c + d + 5`` (word A at address
 the path.
 
 The window is refilled after the finger is assigned, moved or slewed: the fill
-count starts at 0 (-3 for an assignment) and counts the frames whose reads used the current delay, up
-to 5. The finger is *included* in a frame when its fill count, after the frame's
-reads, is 5. An excluded finger contributes zero to the combiner and makes no
-NLMS update.
+count starts at 0 (-3 for an assignment) and counts the frames whose reads used
+the current delay, up to 5. Every chip of a Walsh period must be combined from
+the same fingers, so inclusion changes only in the first frame of a period
+(``c mod 16 = 0``). The finger is *included* in every frame of a period when its
+fill count, after the reads of the period's first frame, is 5, and in none of
+them otherwise. A finger whose window refills is therefore left out of the whole
+period in which it refills, and joins at the first period that starts with a
+full window. An assignment, a slew and a drop take effect at an apply frame and
+exclude the finger from that frame on, until a period starts with a full window.
+An excluded finger contributes zero to the combiner and makes no NLMS update.
 
 For carrier ``k``, antenna ``a`` and tap ``t`` (0 to 7) the tap ``w[a][k][t]``
 is a 16-bit complex number (``2**14`` is 1.0) and ``x[a][k][t] = W[t]`` of
@@ -322,8 +366,11 @@ When ``TRACK_EN`` is set and ``late > early + TRACK_THRESH`` the finger moves on
 half-chip later (``d + 1``, taps shift down: ``w[t] = w[t+1]``, ``w[7] = 0``);
 when ``early > late + TRACK_THRESH`` it moves one half-chip earlier (``d - 1``,
 ``w[t] = w[t-1]``, ``w[0] = 0``). A move that would leave 4 to 1,018 is not made.
-A move takes effect in the next frame, whose reads use the new delay and restart
-the fill count.
+A move takes effect in the first frame of the next Walsh period
+(``c mod 1024 = 608``), whose reads use the new delay and restart the fill count,
+and the taps shift at that frame. The moved finger is then left out of the
+period from 608 to 623. With ``TRACK_THRESH`` at its reset value a finger on a
+still path can move in every half-slot, which costs it one period in 64.
 
 Searcher
 ~~~~~~~~
@@ -397,8 +444,8 @@ entries outside 4 to 1,018 are discarded. Then, in order:
    without one it takes the default taps.
 
 A newly assigned finger reads at its new delay from the apply frame on, and its
-fill count starts at -3 instead of 0, so that it is included in the eighth frame
-(the apply frame counts as the first). Saves read the frozen taps of dropped
+fill count starts at -3 instead of 0. It is included from the second period of
+the half-slot (``c mod 1024 = 16``). Saves read the frozen taps of dropped
 fingers and finish before any load, and all transfers end within the three extra
 frames. Saved
 sets keep their valid bits in flops, cleared by reset.
@@ -444,17 +491,25 @@ carrier 2. A beat is
    * - 33
      - clip flag of ``sym[2k+1]``
    * - 34
-     - first period of a half-slot (``c mod 1024`` of its first chip is 0)
+     - first period of a half-slot
    * - 37:35
      - ``k``
    * - 39:38
      - carrier
 
+The first period of a half-slot is the first whole period that the combiner
+finishes after an apply frame. Its first chip has ``c mod 1024 = 0``, or after a
+slew ``S``, ``S`` rounded up to a multiple of 16 (modulo 1,024). Every apply
+frame is followed by such a period, whatever its slew, and two apply frames less
+than 16 frames apart share it.
+
 ``sym_valid`` rises with the first beat and holds with stable data until
 ``sym_ready``. If the staging buffer still holds a beat when the next period is
 finished, that period is discarded whole and counted in ``OVERFLOW_COUNT``, and so
 is every later period up to the next one that is first of a half-slot, with which
-output resumes. The decoder then never sees a period out of its place.
+output resumes. Output therefore resumes at the latest in the half-slot after the
+one in which the buffer drains, and the decoder never sees a period out of its
+place.
 
 With ``sym_ready`` high the 24 beats leave in 24 cycles, and a period is finished
 every 1,344 cycles, one soft symbol per carrier every 84 cycles.
@@ -533,8 +588,9 @@ domains running, at power-up too.
      - 4 ``pclk`` cycles (80 ns)
    * - ``rst_fe_n``
      - ``clk_fe``, ``clk_core``
-     - the FIFO write side and the core's chip assembler restart; frames go on and
-       count missing chips
+     - the FIFO write side and the core's chip assembler restart, and the chip
+       being assembled is lost; queued entries stay, and frames go on and count
+       missing chips
      - 4 ``clk_fe`` cycles (102 ns)
    * - ``presetn``
      - ``pclk``, ``clk_core``
@@ -925,18 +981,21 @@ from the manager:
      - meaning
    * - ``cmd_valid``
      - 1
-     - a command, taking effect at the edge that ends the cycle; the manager
-       gives commands only in slot 83
+     - a command, taking effect at the edge that ends the cycle unless it is a
+       timing move; the manager gives commands only in slot 83
    * - ``cmd_op``
      - 1
-     - 0: set delay (active, new delay, fill count restarts), 1: drop (inactive)
+     - 0: set delay (active), 1: drop (inactive)
    * - ``cmd_delay``
      - 10
-     - new delay in half-chips
+     - new delay in half-chips, for a set delay with ``cmd_shift`` 0
    * - ``cmd_shift``
      - 2
-     - with set delay: 0 taps kept, 1 taps shift down (``w[t] = w[t+1]``),
-       2 taps shift up (``w[t] = w[t-1]``)
+     - with set delay: 0 the new delay and a restarted fill count at once, taps
+       kept; 1 or 2 a timing move, which waits for the edge that ends the Walsh
+       period and then moves the delay by +1 with taps shifted down
+       (``w[t] = w[t+1]``) or by -1 with taps shifted up (``w[t] = w[t-1]``),
+       and restarts the fill count
    * - ``cmd_assign``
      - 1
      - with set delay: the fill count starts at -3 instead of 0
@@ -951,7 +1010,8 @@ from the manager:
      - ``{a1.Q, a1.I, a0.Q, a0.I}``
 
 Outputs: ``fing_addr_a``, ``fing_addr_b``; ``tap_rdata`` (64 bits, the tap
-addressed in the previous cycle); ``active``, ``included`` (valid from slot 24),
+addressed in the previous cycle); ``active``, ``included`` (valid from slot 24,
+changed only by a command or in the first frame of a Walsh period),
 ``delay`` (10); ``early``, ``late`` (20 bits each, valid in slot 83, from the taps
 after that frame's update); ``est_i[3]``, ``est_q[3]`` (12 bits each, the chip
 estimate ``y`` per carrier, zero when excluded, valid from slot 64 to 83).

@@ -158,7 +158,7 @@ def config():
         Path(70, gains(rng, 0.6, 0.7)),
     ]
     fingers = [rm.REG_FINGER + 4 * f for f in range(4)]
-    slew = -40
+    slew = -52
     return Case("config", 104, 4750, paths,
                 settings={rm.REG_THRESH_LOW: 0x10000, rm.REG_THRESH_HIGH: 0x18000},
                 offsets=[[(-4096, 0)], [(-4096, 0), (4096, 7)], [(-4096, 0)]],
@@ -167,7 +167,7 @@ def config():
                 reads=[(1700, a) for a in fingers] + [(3630, a) for a in fingers]
                 + [(4100, rm.REG_SLEW)] + [(4630, rm.REG_SLEW)]
                 + [(4630, fingers[0])],
-                comment="W0 changes in mid-dwell, then a slew of -40 chips, then a PN "
+                comment="W0 changes in mid-dwell, then a slew of -52 chips, then a PN "
                         "offset change of carrier 1")
 
 
@@ -235,9 +235,11 @@ def build_signal(case, noise=NOISE, codes=None, held=True):
 def burst_lines(case, real, imag):
     """Lines of the periods that carry chips ahead of the frames, by period.
 
-    Each group of four periods queues three chips at the take of its second frame. The
-    old chip that the second burst line finds at the head is pushed out by that take, so
-    every frame still takes its own chip, and the idle period empties the queue again.
+    Each group queues three chips at the take of its second frame. The old chip that the
+    second burst line finds at the head is pushed out by that take, so every frame still
+    takes its own chip. The idle period after a group is marked lost, and the next group's
+    slip pushes that mark out. The last group has no idle period, so the stream stays one
+    chip ahead of its periods from there on.
     """
     lines = {}
     for first in case.bursts:
@@ -246,7 +248,8 @@ def burst_lines(case, real, imag):
         for period, words in ((first, chips[0] + old), (first + 1, chips[1] + chips[2])):
             lines[period] = "burst " + " ".join(f"{w:05x}" for w in words)
         lines[first + 2] = "chip " + " ".join(f"{w:05x}" for w in chips[3])
-        lines[first + 3] = "idle 1"
+        if first != case.bursts[-1]:
+            lines[first + 3] = "idle 1"
     if set(lines) & set(case.corrupt):
         raise SystemExit(f"{case.name}: a burst period is also corrupted")
     return lines
@@ -268,13 +271,18 @@ def stimulus_text(case, real, imag, read_values=None, held=True):
         value = "?" if read_values is None else f"{read_values[number]:08x}"
         apb.setdefault(period, []).append(f"read {addr:03x} {value}")
     bursts = burst_lines(case, real, imag)
+    ahead = case.bursts[-1] + 3 if case.bursts else len(real)
     for frame in range(len(real)):
         lines.extend(apb.get(frame, []))
         if frame in bursts:
             lines.append(bursts[frame])
             continue
-        words = [f"{w:05x}" for w in chip_samples(real, imag, frame)]
-        change = case.corrupt.get(frame)
+        chip = frame + 1 if frame >= ahead else frame
+        if chip == len(real):
+            lines.append("idle 1")
+            continue
+        words = [f"{w:05x}" for w in chip_samples(real, imag, chip)]
+        change = case.corrupt.get(chip)
         if change is not None:
             words = change(words, lines)
         lines.append("chip " + " ".join(words))

@@ -29,6 +29,12 @@ HISTORY_PAD = 1024
 TAKE_CYCLE = 11
 CHIP_CYCLES = [2 * j + 1 for j in range(12)]
 BURST_CYCLES = [8 + j for j in range(24)]
+# a chip period without an entry is marked lost this many clk_fe cycles after the last chip
+# end, and again every chip period after that
+SILENCE_FIRST = 48
+CHIP_FE_CYCLES = 32
+# a clk_fe reset after sample J clears the assembler about this many cycles after sample J
+CUT_DELAY = 2
 
 # x^15 term included
 POLY_I = (1 << 15) | (1 << 13) | (1 << 9) | (1 << 8) | (1 << 7) | (1 << 5) | 1
@@ -166,6 +172,7 @@ class Finger:
         self.fill = 0
         self.miss = 0
         self.included = False
+        self.pending = 0
         self.tap_i = np.zeros((2, 3, 8), dtype=np.int64)
         self.tap_q = np.zeros((2, 3, 8), dtype=np.int64)
 
@@ -287,6 +294,12 @@ class RakeModel:
 
         self.clear_assembler()
         self.queue = []
+        self.covered = False
+        self.start_time = None
+        self.deadline = None
+        self.skip = False
+        self.owed = False
+        self.early_time = None
 
         self.frame = -1
         self.n = 0
@@ -297,12 +310,14 @@ class RakeModel:
         self.round_robin = 0
 
         self.dwell_count = 0
+        self.dwell_length = 0
         self.dwell_searches = []
         self.search = None
         self.decision = None
 
         self.acc = np.zeros((3, 16, 2), dtype=np.int64)
         self.period_ok = False
+        self.half_slot_open = False
         self.period_first = self.c - self.c % 16
         self.period_min_included = 0
         self.periods = []
@@ -317,7 +332,55 @@ class RakeModel:
         self.trace.event(frame, self.n, self.c, f"count {COUNTER_NAMES[addr]} "
                          f"{self.counters[addr]}")
 
-    def assemble(self, sample, frame, cycle):
+    def running(self, time):
+        return self.start_time is not None and time > self.start_time
+
+    def partial(self):
+        return self.held > 0 or self.broken
+
+    def push(self, entry, frame):
+        if len(self.queue) == 3:
+            self.queue.pop(0)
+            self.count(REG_SLIP, frame)
+        self.queue.append(entry)
+
+    def mark(self, frame):
+        if self.owed:
+            self.owed = False
+        else:
+            self.push(None, frame)
+
+    def restart(self, time):
+        self.deadline = time + SILENCE_FIRST
+        self.skip = False
+
+    def lost_end(self, time, frame):
+        if not self.running(time) or self.covered:
+            return
+        if not self.skip:
+            self.mark(frame)
+        self.restart(time)
+
+    def lost_early(self, time, frame):
+        if not self.running(time) or self.covered:
+            return
+        if not self.skip:
+            self.mark(frame)
+        self.skip = True
+        self.early_time = time
+
+    def fire_until(self, time, frame, inclusive):
+        while self.deadline is not None and (self.deadline < time
+                                             or (inclusive and self.deadline == time)):
+            fired = self.deadline
+            self.deadline += CHIP_FE_CYCLES
+            if self.skip or self.early_time == fired:
+                self.skip = False
+                continue
+            self.covered = self.partial()
+            self.mark(frame)
+
+    def assemble(self, sample, frame, cycle, time):
         antenna = (sample >> 19) & 1
         carrier = (sample >> 17) & 3
         phase = (sample >> 16) & 1
@@ -332,7 +395,10 @@ class RakeModel:
         if index == 0:
             if self.held:
                 self.count(REG_BAD_TAG, frame)
+            if self.partial():
+                self.lost_early(time, frame)
             self.clear_assembler()
+            self.covered = False
         if index == self.expected:
             stream = antenna * 3 + carrier
             self.chip_i[stream, phase] = value_i
@@ -348,11 +414,22 @@ class RakeModel:
                 raise StimulusError("a chip completes before cycle 13 of a chip period, "
                                     "next to the frame's take point")
             if not self.broken:
-                if len(self.queue) == 3:
-                    self.queue.pop(0)
-                    self.count(REG_SLIP, frame)
-                self.queue.append((self.chip_i, self.chip_q))
+                self.push((self.chip_i, self.chip_q), frame)
+                self.owed = False
+                self.restart(time)
+            else:
+                self.lost_end(time, frame)
             self.clear_assembler()
+            self.covered = False
+
+    def cut(self, time, frame):
+        """rst_fe_n clears the assembler, and the samples of the cut chip that follow stay
+        covered by its mark."""
+        partial = self.partial()
+        if partial:
+            self.lost_early(time, frame)
+        self.covered = self.running(time) and (partial or self.covered)
+        self.clear_assembler()
 
     def clear_assembler(self):
         self.chip_i = np.zeros((6, 2), dtype=np.int64)
@@ -361,14 +438,21 @@ class RakeModel:
         self.held = 0
         self.expected = 0
 
-    def take_chip(self, frame):
+    def take_chip(self, frame, time):
+        if self.start_time is None:
+            self.start_time = time
+            self.deadline = time + SILENCE_FIRST
         if len(self.queue) == 3:
             self.queue.pop(0)
             self.count(REG_SLIP, frame)
         if self.queue:
-            return self.queue.pop(0)
-        self.count(REG_MISSED, frame)
-        return None
+            chip = self.queue.pop(0)
+        else:
+            chip = None
+            self.owed = True
+        if chip is None:
+            self.count(REG_MISSED, frame)
+        return chip
 
     # registers
     def apb_write(self, addr, value, period):
@@ -476,10 +560,16 @@ class RakeModel:
         self.trace.event(self.frame, self.n, self.c,
                          f"track finger {index} d={finger.delay} early={early} late={late}"
                          + (f" move {step:+d}" if moved else ""), keep=moved)
-        if not moved:
-            return
-        finger.delay = new_delay
+        if moved:
+            finger.pending = step
+
+    def land_move(self, index, finger):
+        """A timing move lands in the first frame of the next Walsh period."""
+        step, finger.pending = finger.pending, 0
+        finger.delay += step
         finger.fill = 0
+        finger.included = False
+        self.trace.event(self.frame, self.n, self.c, f"move finger {index} to d={finger.delay}")
         if step > 0:
             finger.tap_i[:, :, :7] = finger.tap_i[:, :, 1:].copy()
             finger.tap_q[:, :, :7] = finger.tap_q[:, :, 1:].copy()
@@ -607,6 +697,7 @@ class RakeModel:
             finger.active = True
             finger.delay = delay
             finger.fill = -3
+            finger.included = False
             finger.miss = 0
             source = None
             if "load_default" not in self.faults:
@@ -640,6 +731,7 @@ class RakeModel:
             self.c = (self.n - LATENCY) % PN_PERIOD
         if self.first_apply is None:
             self.first_apply = self.frame
+        self.half_slot_open = True
         self.trace.event(self.frame, self.n, self.c,
                          f"apply slew={slew} pn_change={int(pn_change)} w0_change={int(w0_change)} "
                          + " ".join(f"{REG_NAMES[a]}={v:#x}" for a, v in sorted(self.applied.items())
@@ -652,18 +744,19 @@ class RakeModel:
             else:
                 self.carry_out(decision)
 
-        if slew:
+        if slew and not pn_change:
             for f, finger in enumerate(self.fingers):
                 if not finger.active:
                     continue
-                finger.delay += 2 * slew
+                moved = finger.delay + 2 * slew
                 finger.fill = 0
-                if not DELAY_MIN <= finger.delay <= DELAY_MAX:
+                finger.included = False
+                if not DELAY_MIN <= moved <= DELAY_MAX:
                     finger.active = False
-                    finger.included = False
                     self.trace.event(self.frame, self.n, self.c,
                                      f"slew drops finger {f} d={finger.delay}", keep=True)
                 else:
+                    finger.delay = moved
                     self.trace.event(self.frame, self.n, self.c,
                                      f"slew moves finger {f} to d={finger.delay}", keep=True)
         if pn_change:
@@ -691,15 +784,16 @@ class RakeModel:
             return
         if self.dwell_count == 0:
             self.dwell_searches = []
+            self.dwell_length = self.applied[REG_DWELL]
             self.trace.event(self.frame, self.n, self.c, "dwell start")
         self.dwell_count += 1
-        last = self.dwell_count >= self.applied[REG_DWELL]
+        last = self.dwell_count >= self.dwell_length
         self.search = Search(self.frame, self.c, self.applied, last)
         self.dwell_searches.append(self.search)
         self.trace.event(self.frame, self.n, self.c,
                          f"search half-slot {self.c // HALF_SLOT} w0={self.search.w0} "
                          f"offsets={self.search.offsets} {self.dwell_count}/"
-                         f"{self.applied[REG_DWELL]}" + (" last" if last else ""))
+                         f"{self.dwell_length}" + (" last" if last else ""))
         if last:
             self.dwell_count = 0
 
@@ -730,18 +824,23 @@ class RakeModel:
         pilot = PILOT_FIRST <= phase <= PILOT_LAST
         z_i = np.zeros(3, dtype=np.int64)
         z_q = np.zeros(3, dtype=np.int64)
+        chip_in_period = c % 16
         included = 0
         for f, finger in enumerate(self.fingers):
-            finger.included = False
+            if finger.pending and chip_in_period == 0:
+                volatile = True
+                self.land_move(f, finger)
             if not finger.active:
+                finger.included = False
                 continue
             finger.fill = min(finger.fill + 1, 5)
-            if finger.fill < 5:
+            if chip_in_period == 0:
+                finger.included = finger.fill == 5
+            if not finger.included:
                 if self.trace.stream is not None:
                     self.trace.event(frame, self.n, c, f"finger {f} d={finger.delay} "
                                      f"fill={finger.fill} excluded")
                 continue
-            finger.included = True
             included += 1
             y_i, y_q = self.finger_frame(finger, pilot, pn_i, pn_q)
             z_i += y_i
@@ -754,7 +853,6 @@ class RakeModel:
         # combiner
         v_i = z_i * pn_i + z_q * pn_q
         v_q = z_q * pn_i - z_i * pn_q
-        chip_in_period = c % 16
         if chip_in_period == 0:
             self.acc[:] = 0
             self.period_ok = self.first_apply is not None
@@ -791,7 +889,8 @@ class RakeModel:
         rounded = rnd(self.acc, scale)
         symbols = sat(rounded, 8)
         clipped = (rounded != symbols).any(axis=2)
-        first = int(self.period_first % HALF_SLOT == 0)
+        first = int(self.half_slot_open)
+        self.half_slot_open = False
         beats = []
         for carrier in range(3):
             for k in range(8):
@@ -838,7 +937,32 @@ def run_segment(segment, num_fingers, trace, faults, result):
         return model
     snapshots = {addr & 0xFFC: [] for period in segment
                  for kind, addr, _, _ in period["apb"] if kind == "read"}
+    # samples and clk_fe resets in clk_fe cycles from the segment's start
+    items = []
+    for p, period in enumerate(segment):
+        samples = period["samples"]
+        reset = period["fereset"]
+        if reset is not None and not 8 <= reset <= 10:
+            raise StimulusError(f"line {period['line']}: fereset must follow sample 8, 9 "
+                                "or 10 of a chip line")
+        if samples is None:
+            continue
+        frame = max(p - first_chip, 0)
+        if reset is not None:
+            # which of the samples around the reset reach the assembler depends on the
+            # crossing, so the bad tag count is unknown from the reset on
+            time = CHIP_FE_CYCLES * p + period["cycles"][reset] + CUT_DELAY
+            items.append((time, None, frame, period["line"]))
+        for j, sample in enumerate(samples):
+            if reset is not None and j in (reset + 1, reset + 2):
+                continue
+            if sample is not None:
+                items.append((CHIP_FE_CYCLES * p + period["cycles"][j], sample, frame,
+                              period["line"]))
+    items.sort(key=lambda item: item[0])
+
     reads = []
+    position = 0
     for p, period in enumerate(segment):
         k = p - first_chip
         for kind, addr, data, number in period["apb"]:
@@ -848,35 +972,34 @@ def run_segment(segment, num_fingers, trace, faults, result):
                 model.writes.append((k, addr & 0xFFC, number))
             else:
                 reads.append((k, addr, data, number))
-        samples = period["samples"]
-        if period["fereset"] is not None and not 8 <= period["fereset"] <= 10:
-            raise StimulusError(f"line {period['line']}: fereset must follow sample 8, 9 "
-                                "or 10 of a chip line")
-        if samples is not None:
-            frame = max(k, 0)
-            for j, sample in enumerate(samples):
-                if period["fereset"] is not None and j == period["fereset"] + 1:
-                    # which of the samples around the reset reach the assembler depends on
-                    # the crossing, so the bad tag count is unknown from here on
-                    model.clear_assembler()
-                    model.counter_known[REG_BAD_TAG] = False
-                if period["fereset"] is not None and j in (period["fereset"] + 1,
-                                                          period["fereset"] + 2):
-                    continue
-                if sample is not None:
-                    try:
-                        model.assemble(sample, frame, period["cycles"][j])
-                    except StimulusError as error:
-                        raise StimulusError(f"line {period['line']}: {error}") from None
-        if k >= 0:
-            chip = model.take_chip(k)
-            if k == 0 and chip is None:
-                raise StimulusError(f"line {period['line']}: the first chip of a segment "
-                                    "must be complete")
-            model.run_frame(chip)
-            for addr in snapshots:
-                known = (model.counter_known[addr] if addr in COUNTER_REGS else True)
-                snapshots[addr].append((model.read_value(addr), known))
+        if k < 0:
+            continue
+        # frame k takes its chip just after sample 5 of the next chip period, and sees
+        # the queue as it stands before what that cycle queues
+        take_time = CHIP_FE_CYCLES * (p + 1) + TAKE_CYCLE
+        while position < len(items) and items[position][0] < take_time:
+            time, sample, frame, line = items[position]
+            position += 1
+            model.fire_until(time, frame, False)
+            if sample is None:
+                model.cut(time, frame)
+                model.counter_known[REG_BAD_TAG] = False
+                continue
+            try:
+                model.assemble(sample, frame, time % CHIP_FE_CYCLES, time)
+            except StimulusError as error:
+                raise StimulusError(f"line {line}: {error}") from None
+            model.fire_until(time, frame, True)
+        model.fire_until(take_time, k, False)
+        chip = model.take_chip(k, take_time)
+        if k == 0 and chip is None:
+            raise StimulusError(f"line {period['line']}: the first chip of a segment "
+                                "must be complete")
+        model.fire_until(take_time, k, True)
+        model.run_frame(chip)
+        for addr in snapshots:
+            known = (model.counter_known[addr] if addr in COUNTER_REGS else True)
+            snapshots[addr].append((model.read_value(addr), known))
     last_frame = model.frame
     for k, addr, data, number in reads:
         addr &= 0xFFC

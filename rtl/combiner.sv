@@ -192,7 +192,6 @@ module combiner #(
     logic [4:0] read_beat;
 
     assign finish             = finish_slot && comb_chip[3:0] == 4'd15 && whole;
-    assign first_of_half_slot = comb_chip[9:0] == 10'd15;
     assign staging_busy       = sym_valid || read_beat != 5'd24;
     assign accept             = finish && !staging_busy && !(resync && !first_of_half_slot);
 
@@ -212,6 +211,16 @@ module combiner #(
                 resync <= 1'b1;
             end
         end
+    end
+
+    // the first whole period finished after an apply frame is first of its half-slot, whatever the slew
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            first_of_half_slot <= 1'b0;
+        else if (frame_start && apply)
+            first_of_half_slot <= 1'b1;
+        else if (finish)
+            first_of_half_slot <= 1'b0;
     end
 
     // walsh pass, one beat (two codes of a carrier) a cycle from FINISH_SLOT on

@@ -107,6 +107,7 @@ module finger #(
     logic       filter_slot;
     logic       update_slot;
     logic       metric_slot;
+    logic       period_end_slot;
     logic [4:0] slot_index;
 
     assign next_slot     = slot == 7'd83 ? 7'd0 : slot + 7'd1;
@@ -123,6 +124,7 @@ module finger #(
             filter_slot <= 1'b0;
             update_slot <= 1'b0;
             metric_slot <= 1'b0;
+            period_end_slot <= 1'b0;
             slot_index  <= '0;
         end else begin
             read_a_slot <= frame_run && next_slot == READ_A_SLOT;
@@ -132,6 +134,7 @@ module finger #(
             filter_slot <= frame_run && next_slot >= FILTER_SLOT && filter_offset < 7'd24;
             update_slot <= frame_run && next_slot >= UPDATE_SLOT && update_offset < 7'd24;
             metric_slot <= frame_run && next_slot >= METRIC_SLOT && metric_offset < 7'd6;
+            period_end_slot <= frame_run && next_slot == 7'd83 && comb_chip[3:0] == 4'd15;
             if (next_slot >= METRIC_SLOT && metric_offset >= 7'd3)
                 slot_index <= {metric_offset[1:0] - 2'd3, 3'd5};
             else if (next_slot >= METRIC_SLOT)
@@ -143,8 +146,29 @@ module finger #(
         end
     end
 
-    // delay, fill count and inclusion
+    // a timing move waits for the edge that ends a walsh period, so that every chip of a period
+    // is combined from the same fingers
+    logic [1:0] pending_shift;
+    logic       shift_down;
+    logic       shift_up;
+
+    assign shift_down = period_end_slot && pending_shift == 2'd1;
+    assign shift_up   = period_end_slot && pending_shift == 2'd2;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_shift <= '0;
+        else if (cmd_valid)
+            pending_shift <= cmd_op ? 2'd0 : cmd_shift;
+        else if (period_end_slot)
+            pending_shift <= '0;
+    end
+
+    // delay, fill count and inclusion, which changes only in a period's first frame
     logic signed [3:0] fill;
+    logic              period_start;
+
+    assign period_start = comb_chip[3:0] == 4'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -152,7 +176,7 @@ module finger #(
             delay    <= '0;
             fill     <= '0;
             included <= 1'b0;
-        end else if (cmd_valid) begin
+        end else if (cmd_valid && (cmd_op || cmd_shift == 2'd0)) begin
             if (cmd_op) begin
                 active <= 1'b0;
             end else begin
@@ -161,20 +185,20 @@ module finger #(
                 fill   <= cmd_assign ? -4'sd3 : 4'sd0;
             end
             included <= 1'b0;
+        end else if (shift_down || shift_up) begin
+            delay    <= shift_down ? delay + 10'd1 : delay - 10'd1;
+            fill     <= 4'sd0;
+            included <= 1'b0;
         end else if (active && fill_slot) begin
             if (fill != 4'sd5)
                 fill <= fill + 4'sd1;
-            included <= fill >= 4'sd4;
+            if (period_start)
+                included <= fill >= 4'sd4;
         end
     end
 
     // a move rotates the taps instead of shifting them, and tap t of carrier k sits in word 8*k + (t + rotation) mod 8
     logic [2:0] rotation;
-    logic       shift_down;
-    logic       shift_up;
-
-    assign shift_down = cmd_valid && !cmd_op && cmd_shift == 2'd1;
-    assign shift_up   = cmd_valid && !cmd_op && cmd_shift == 2'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)

@@ -413,7 +413,7 @@ module finger_manager #(
                         plan_miss[finger] <= '0;
                         unused            <= unused & ~near;
                     end else if (this_miss + 4'd1 >= cfg_drop_count) begin
-                        plan_miss[finger] <= '0;
+                        plan_miss[finger] <= this_miss + 4'd1;
                         dropped[finger]   <= 1'b1;
                     end else begin
                         plan_miss[finger] <= this_miss + 4'd1;
@@ -617,15 +617,8 @@ module finger_manager #(
             for (int f = 0; f < F; f++)
                 miss_count[f] <= '0;
         end else if (apply_next) begin
-            if (pn_change_next) begin
+            if (pn_change_next || slew_nonzero) begin
                 set_valid <= '0;
-                for (int f = 0; f < F; f++)
-                    miss_count[f] <= '0;
-            end else if (slew_nonzero) begin
-                set_valid <= '0;
-                for (int f = 0; f < F; f++)
-                    if (active[f] && !slew_keeps[f])
-                        miss_count[f] <= '0;
             end else if (plan_ready) begin
                 set_valid   <= work_valid;
                 set_tag     <= work_tag;

@@ -27,6 +27,9 @@ module sample_fifo (
     logic       wr_clear_n;
     logic       wr_clear;
     logic       wr_full;
+    logic       wr_open;
+    logic       in_valid;
+    logic [19:0] in_data;
     logic       write;
     logic       read;
     logic [4:0] wr_bin_next;
@@ -44,7 +47,7 @@ module sample_fifo (
     for (genvar b = 0; b < 5; b++) begin : g_sync
         sync_cell u_sync_rd (
             .clk   (wr_clk),
-            .rst_n (wr_rst_n),
+            .rst_n (1'b1),
             .d     (rd_gray[b]),
             .q     (rd_gray_sync[b])
         );
@@ -57,9 +60,19 @@ module sample_fifo (
         );
     end
 
+    // Samples are registered at the port and written one edge later, with the
+    // reset taken through a register beside them, so that a reset falling next
+    // to an edge cannot split a word or its pointer, and a sample on any edge
+    // after the fall is still dropped.
+    always_ff @(posedge wr_clk) begin
+        in_valid <= wr_valid;
+        in_data  <= wr_data;
+        wr_open  <= wr_rst_n;
+    end
+
     // write side
     assign wr_full = wr_gray == {~rd_gray_sync[4:3], rd_gray_sync[2:0]};
-    assign write = wr_valid && !wr_full && wr_rst_n;
+    assign write = in_valid && !wr_full && wr_open;
     assign wr_bin_next = wr_bin + 5'd1;
 
     // The write pointer has no asynchronous reset. It holds for the first two
@@ -79,7 +92,7 @@ module sample_fifo (
 
     always_ff @(posedge wr_clk) begin
         if (write)
-            mem[wr_bin[3:0]] <= wr_data;
+            mem[wr_bin[3:0]] <= in_data;
     end
 
     // read side

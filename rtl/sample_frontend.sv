@@ -138,6 +138,12 @@ module sample_frontend (
     logic [3:0]        advance_to;
     logic              complete;
     logic              push;
+    logic              restart_fe;
+    logic              partial;
+    logic              covered;
+    logic              lost_end;
+    logic              lost_early;
+    logic              fire_entry;
 
     assign handle      = sample_valid;
     assign bad_carrier = sample_carrier == 2'd3;
@@ -158,12 +164,35 @@ module sample_frontend (
 
     assign complete = handle && !bad_carrier && (sample_index == 4'd11);
 
+    assign restart_fe = !fe_open || read_state != READ_RUN;
+    assign partial    = broken || (stored != 4'd0);
+
     // a complete chip is queued in the next cycle, from the assembly register
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n)
             push <= 1'b0;
         else
             push <= complete && !broken && in_order;
+    end
+
+    // A chip that ends lost leaves a mark in the queue, unless a mark already
+    // stands for it (covered). Marks are made only while frames run.
+    logic mark_allowed;
+    logic ends_lost;
+    logic cut_or_discard;
+
+    assign mark_allowed   = frame_run && !covered && !fire_entry;
+    assign ends_lost      = complete && (broken || !in_order);
+    assign cut_or_discard = restart_fe ? partial && !complete : handle && start_chip && partial;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            lost_end   <= 1'b0;
+            lost_early <= 1'b0;
+        end else begin
+            lost_end   <= mark_allowed && ends_lost;
+            lost_early <= mark_allowed && cut_or_discard;
+        end
     end
 
     always_comb begin
@@ -181,7 +210,7 @@ module sample_frontend (
             expected <= '0;
             broken   <= 1'b0;
             stored   <= '0;
-        end else if (!fe_open || read_state != READ_RUN) begin
+        end else if (restart_fe) begin
             expected <= '0;
             broken   <= 1'b0;
             stored   <= '0;
@@ -204,8 +233,22 @@ module sample_frontend (
         end
     end
 
+    // The samples of a chip cut by a clk_fe reset may still follow the reset,
+    // so the cut chip stays covered until the next index 0 or index 11.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n)
+            covered <= 1'b0;
+        else if (restart_fe)
+            covered <= frame_run && !complete && (partial || (covered && !fire_entry));
+        else if (handle && (complete || start_chip))
+            covered <= 1'b0;
+        else if (fire_entry)
+            covered <= partial;
+    end
+
     // chip queue
     logic [2:0][191:0] queue;
+    logic [2:0]        queue_lost;
     logic [1:0]        queue_head;
     logic [1:0]        queue_count;
     logic              take;
@@ -217,6 +260,8 @@ module sample_frontend (
     logic [1:0]        head_after;
     logic [1:0]        count_after;
     logic [2:0]        tail_sum;
+    logic              mark_push;
+    logic              queue_push;
 
     function automatic logic [1:0] next_entry(input logic [1:0] entry);
         return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
@@ -243,11 +288,13 @@ module sample_frontend (
     assign tail_sum  = {1'b0, queue_head} + {1'b0, queue_count};
     assign push_slot = (tail_sum >= 3'd3) ? 2'(tail_sum - 3'd3) : tail_sum[1:0];
 
+    assign queue_push = push || mark_push;
+
     always_comb begin
         push_slip   = 1'b0;
         head_after  = taken_head;
         count_after = taken_count;
-        if (push) begin
+        if (queue_push) begin
             if (taken_count == 2'd3) begin
                 push_slip  = 1'b1;
                 head_after = next_entry(taken_head);
@@ -257,10 +304,14 @@ module sample_frontend (
         end
     end
 
+    // a lost chip keeps only its mark
     always_ff @(posedge clk_core) begin
-        for (int e = 0; e < 3; e++)
+        for (int e = 0; e < 3; e++) begin
             if (push && push_slot == 2'(e))
                 queue[e] <= assembly;
+            if (queue_push && push_slot == 2'(e))
+                queue_lost[e] <= !push;
+        end
     end
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -281,20 +332,82 @@ module sample_frontend (
 
     logic [1:0]   take_entry;
     logic [191:0] oldest;
+    logic         oldest_lost;
 
     assign take_entry = (queue_count == 2'd3) ? next_entry(queue_head) : queue_head;
 
     always_comb begin
         case (take_entry)
-            2'd1:    oldest = queue[1];
-            2'd2:    oldest = queue[2];
-            default: oldest = queue[0];
+            2'd1: begin
+                oldest      = queue[1];
+                oldest_lost = queue_lost[1];
+            end
+            2'd2: begin
+                oldest      = queue[2];
+                oldest_lost = queue_lost[2];
+            end
+            default: begin
+                oldest      = queue[0];
+                oldest_lost = queue_lost[0];
+            end
         endcase
     end
 
     always_ff @(posedge clk_core) begin
         if (take)
-            chip_word <= (queue_count == 2'd0) ? '0 : oldest;
+            chip_word <= (queue_count == 2'd0) || oldest_lost ? '0 : oldest;
+    end
+
+    // lost chip periods
+    localparam logic [6:0] SILENCE_FIRST = 7'd125;
+    localparam logic [6:0] SILENCE_AGAIN = 7'd42;
+
+    logic [6:0] silence;
+    logic       restart;
+    logic       fire_due;
+    logic       skip;
+    logic       owed;
+    logic       take_empty;
+    logic       mark_entry;
+
+    // Ends of chips restart the count. After a discard or a cut, which come at
+    // other points of the chip period, the next firing is skipped instead.
+    assign restart    = push || lost_end;
+    assign fire_due   = frame_run && (silence == SILENCE_FIRST) && !restart;
+    assign fire_entry = fire_due && !skip && !lost_early;
+    assign mark_entry = ((lost_end || lost_early) && !skip) || fire_entry;
+    assign take_empty = take && (queue_count == 2'd0);
+    assign mark_push  = mark_entry && !owed && !take_empty;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n)
+            silence <= '0;
+        else if (!frame_run || restart)
+            silence <= '0;
+        else if (fire_due)
+            silence <= SILENCE_AGAIN;
+        else
+            silence <= silence + 7'd1;
+    end
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n)
+            skip <= 1'b0;
+        else if (restart || fire_due)
+            skip <= 1'b0;
+        else if (lost_early)
+            skip <= 1'b1;
+    end
+
+    // A frame that found the queue empty has written its zeros already, so the
+    // mark of its chip period, when it comes, is not queued.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n)
+            owed <= 1'b0;
+        else if (push || mark_entry)
+            owed <= 1'b0;
+        else if (take_empty)
+            owed <= 1'b1;
     end
 
     // frame counters
@@ -348,7 +461,7 @@ module sample_frontend (
             evt_slip        <= 1'b0;
         end else begin
             evt_bad_tag     <= bad_tag;
-            evt_missed_chip <= take && (queue_count == 2'd0);
+            evt_missed_chip <= take && ((queue_count == 2'd0) || oldest_lost);
             evt_slip        <= take_slip || push_slip;
         end
     end

@@ -84,17 +84,22 @@ module searcher #(
     logic       in_dwell;
     logic [3:0] dwell_count;
     logic [3:0] dwell_count_next;
+    logic [3:0] dwell_length;
+    logic [3:0] dwell_length_next;
     logic       dwell_continues;
     logic       first_half_slot;
     logic       last_half_slot;
 
-    assign dwell_continues  = in_dwell && !dwell_restart;
-    assign dwell_count_next = dwell_continues ? dwell_count + 4'd1 : 4'd1;
+    // a DWELL applied in mid-dwell waits for the next dwell
+    assign dwell_continues   = in_dwell && !dwell_restart;
+    assign dwell_count_next  = dwell_continues ? dwell_count + 4'd1 : 4'd1;
+    assign dwell_length_next = dwell_continues ? dwell_length : cfg_dwell;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_dwell        <= 1'b0;
             dwell_count     <= '0;
+            dwell_length    <= '0;
             first_half_slot <= 1'b0;
             last_half_slot  <= 1'b0;
             dwell_start     <= 1'b0;
@@ -103,9 +108,10 @@ module searcher #(
             dwell_start <= 1'b0;
             if (search_go) begin
                 dwell_count     <= dwell_count_next;
+                dwell_length    <= dwell_length_next;
                 first_half_slot <= !dwell_continues;
-                last_half_slot  <= (dwell_count_next >= cfg_dwell);
-                in_dwell        <= (dwell_count_next < cfg_dwell);
+                last_half_slot  <= (dwell_count_next >= dwell_length_next);
+                in_dwell        <= (dwell_count_next < dwell_length_next);
                 if (!dwell_continues) begin
                     dwell_start <= 1'b1;
                     dwell_w0    <= cfg_w0;
