@@ -90,7 +90,8 @@ flop of the word and of the pointers sees one settled enable even when
      - action
    * - carrier code 3
      - dropped, counted in ``BAD_TAG_COUNT``, the chip being assembled is marked
-       broken and the expected index advances by one
+       broken and the expected index advances by one, and the sample completes
+       no chip
    * - index 0
      - starts a new chip (a partial chip is discarded, and counted in
        ``BAD_TAG_COUNT`` if it held any sample)
@@ -212,16 +213,19 @@ slew of 0 changes nothing. The effects of a change are:
    * - slew ``S`` (chips, -512 to 511)
      - ``n`` and ``c`` move by ``S``; every active finger's delay ``d`` becomes
        ``d + 2*S`` half-chips and its window is refilled; a finger whose delay
-       leaves 4 to 1,018 is dropped without saving; saved tap sets are
+       leaves 4 to 1,018 is dropped without saving and keeps the delay it had
+       before the slew; saved tap sets are
        invalidated; the dwell restarts; no search starts in this frame; the
        combiner discards a partial Walsh period
    * - any PN offset
-     - every finger is dropped without saving, saved tap sets are invalidated,
-       the dwell restarts
+     - every finger is dropped without saving and keeps its delay from before
+       the apply frame, also with a slew in the same frame; saved tap sets are
+       invalidated; the dwell restarts
    * - ``W0``
      - the dwell restarts; fingers are unchanged
    * - other registers
-     - used from this frame on; a new ``DWELL`` takes effect when the
+     - used from this frame on; an assignment carried out at this frame uses the
+       values with which it was decided; a new ``DWELL`` takes effect when the
        current dwell ends
 
 Searches start at apply frames, so a slew, which moves the chip counter, is
@@ -431,17 +435,18 @@ entries outside 4 to 1,018 are discarded. Then, in order:
 1. Each active finger, in ascending index, whose delay lies within ``SPACING`` of
    one or more unused entries (``|d_e - d| < SPACING``) is confirmed: its miss
    count is cleared and those entries are used. Any other active finger counts a
-   miss, and is dropped when its miss count reaches ``DROP_COUNT``.
+   miss, and is dropped when its miss count reaches ``DROP_COUNT`` or more.
 2. Unused entries with ``E >= THRESH_HIGH`` in descending energy (lower ``h``
-   first among equals) go to free fingers in ascending index, including fingers
-   dropped in step 1.
-3. Each dropped finger saves its taps, in ascending finger index: into a valid set
-   whose delay tag is within ``SPACING`` of its delay, else into the lowest
-   invalid set, else into the set that a round-robin pointer (0 to 9) names, which
-   then advances. The set's tag becomes the finger's delay.
-4. Each newly assigned finger loads the first valid set (ascending index) whose tag
-   is within ``SPACING`` of its new delay, and that set becomes invalid;
-   without one it takes the default taps.
+   first among equals) go to free fingers in ascending index, with a miss count
+   of 0, including fingers dropped in step 1.
+3. Each dropped finger saves its taps, in ascending finger index: into the lowest
+   valid set whose delay tag is within ``SPACING`` of its delay, else into the
+   lowest invalid set, else into the set that a round-robin pointer (0 to 9)
+   names, which then advances. Invalidating the sets leaves the pointer as it
+   is. The set's tag becomes the finger's delay.
+4. Each newly assigned finger, in ascending index, loads the first valid set
+   (ascending index) whose tag is within ``SPACING`` of its new delay, and that
+   set becomes invalid; without one it takes the default taps.
 
 A newly assigned finger reads at its new delay from the apply frame on, and its
 fill count starts at -3 instead of 0. It is included from the second period of
@@ -505,7 +510,8 @@ than 16 frames apart share it.
 
 ``sym_valid`` rises with the first beat and holds with stable data until
 ``sym_ready``. If the staging buffer still holds a beat when the next period is
-finished, that period is discarded whole and counted in ``OVERFLOW_COUNT``, and so
+finished (in slot 66 of the frame that combines its last chip; its first beat is
+offered in slot 72), that period is discarded whole and counted in ``OVERFLOW_COUNT``, and so
 is every later period up to the next one that is first of a half-slot, with which
 output resumes. Output therefore resumes at the latest in the half-slot after the
 one in which the buffer drains, and the decoder never sees a period out of its
@@ -589,7 +595,8 @@ domains running, at power-up too.
    * - ``rst_fe_n``
      - ``clk_fe``, ``clk_core``
      - the FIFO write side and the core's chip assembler restart, and the chip
-       being assembled is lost; queued entries stay, and frames go on and count
+       being assembled is lost without a count in ``BAD_TAG_COUNT``; queued
+       entries stay, and frames go on and count
        missing chips
      - 4 ``clk_fe`` cycles (102 ns)
    * - ``presetn``
