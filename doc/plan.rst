@@ -824,13 +824,14 @@ must run north and south under the met5 straps).
        0, 1, 2, tap RAM 1
      - pin face north
    * - east edge, between the rows
-     - energy RAM 0 above energy RAM 1, 120-um cell channels between each tap
+     - energy RAM 0 above energy RAM 1, 120-um channels between each tap
        RAM's pin face and the energy RAM next to it
      - pin faces towards each other
 
 The channel between the energy RAMs carries their pins' wires and those of the
-symbol ports, so global placement keeps logic out of it, and only the RAMs'
-read registers are placed there. The logic fills the central band. Units are
+symbol ports, and each tap channel the wires of its tap RAM's pins and those of
+the energy RAM's pins on that side. Global placement keeps logic out of all three
+channels, and only the RAMs' read registers are placed there. The logic fills the central band. Units are
 not fenced, and the placer arranges them by their connections at a target
 density of 0.62. The table gives where each unit's registers lie in the routed
 layout of run full-2 (the middle 80% in each direction, in um from the die's

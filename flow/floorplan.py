@@ -149,9 +149,14 @@ def plan(inventory, settings):
     for place in (upper, lower):
         blockages.append([place["x"] + place["width"], place["y"], x1, place["y"] + place["height"]])
 
-    # the energy rams' pins and the symbol ports share the channel between them, so global placement keeps
-    # logic out of it, and only the registers moved to the ram pins are legalized there
-    channel = [min(upper["x"], lower["x"]), lower["y"] + lower["height"], x1, upper["y"]]
+    # the energy rams' pins and the symbol ports share the channel between them, and each tap ram's pins the
+    # channel to its energy ram, so global placement keeps logic out of all three, and only the registers
+    # moved to the ram pins are legalized there
+    channels = [
+        [min(upper["x"], lower["x"]), lower["y"] + lower["height"], x1, upper["y"]],
+        [min(tap_north["x"], upper["x"]), upper["y"] + upper["height"], x1, tap_north["y"]],
+        [min(tap_south["x"], lower["x"]), tap_south["y"] + tap_south["height"], x1, lower["y"]],
+    ]
 
     return {
         "die": [0.0, 0.0, round(x1 + x0, 3), round(y1 + y0, 3)],
@@ -161,7 +166,7 @@ def plan(inventory, settings):
         "macros": places,
         "regions": regions,
         "blockages": [[round(v, 3) for v in box] for box in blockages],
-        "soft_blockages": [[round(v, 3) for v in channel]],
+        "soft_blockages": [[round(v, 3) for v in box] for box in channels],
         "symbol_channel": round(symbol_channel, 3),
         "site": inventory["site"],
     }
