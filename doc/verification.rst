@@ -144,13 +144,31 @@ by a pseudo-random generator that is the same in every simulator.
      - case ``workload`` with ``sym_ready`` high; prints ``FIGURE symbol_cycles``,
        the ``clk_core`` cycles between the first and last period starts divided by
        16 per period; after the case, a slew applied at frame 3583 takes finger 0
-       to a delay of 2 or 3, which drops it, moves fingers 1 and 2 by twice
-       the slew, and moves ``CHIP_COUNT`` by the slew
+       to a delay of 2 or 3, which drops it with its miss count kept, moves
+       fingers 1 and 2 by twice the slew, and moves ``CHIP_COUNT`` by the slew
      - R3
    * - ``offsets``, ``reassign``, ``config``, ``tagerr``
      - the cases of those names, every beat and every ``read`` line checked;
-       ``reassign`` and ``tagerr`` toggle ``sym_ready``
+       ``reassign`` and ``tagerr`` toggle ``sym_ready``; ``offsets`` and
+       ``config`` go on after their case (below)
      - R4, S1; R2; R3, S1, S3; R1, R7
+   * - ``offsets``, after the case
+     - ``sym_ready`` low for 3,000 cycles from period 3,530 and a slew of 416
+       chips at frame 3583, which drops finger 2 with its miss count kept while
+       fingers 0 and 1 move by 832 half-chips; the first period after the stall
+       is the first of the slewed half-slot, tagged first and on the period
+       grid, and ``OVERFLOW_COUNT`` equals the periods discarded
+     -
+   * - ``config``, after the case
+     - a core reset and a clean channel built by the testbench: one path at 120
+       half-chips with fixed gains and no noise, pilot bursts, and all 16 Walsh
+       codes of every carrier at equal amplitude with data bits from a hash;
+       ``DWELL`` 2 applies at frame 511 and 3 at frame 1535, in mid-dwell, so
+       the first dwell still ends after two half-slots (``FINGER0`` reads 0 at
+       period 1,600 and finger 0 is active at 120 by period 2,620); with
+       ``TRACK_THRESH`` 0, every data symbol of a period that a finger reaches
+       has the sign sent (2,976 symbol halves), up to period 3,180
+     -
    * - ``backpressure``
      - case ``short`` with ``sym_ready`` high half the time; then ``sym_ready``
        stays low for 1,600 cycles after six beats of a period, which then
@@ -181,7 +199,11 @@ by a pseudo-random generator that is the same in every simulator.
        21 chips ``CHIP_COUNT`` reads 19 with no missed chip, slip or bad tag; a bad
        tag and a ``clk_fe`` reset in mid-chip each cost one chip; a core reset in
        traffic leaves at most one bad tag after the flush; a queued chip and five
-       samples of the next start no frame, and a sixth sample starts them
+       samples of the next start no frame, and a sixth sample starts them;
+       with the first two chips at cycles 20 to 31 of their periods and later
+       ones at 0 to 11, so that the queue holds two chips at every take, a bad
+       tag, then two and then four silent periods give ``MISSED_CHIP_COUNT`` 1,
+       3 and 7, with ``CHIP_COUNT`` following and no slip
      - R1
    * - ``random_start``
      - case ``short`` from a random start state
@@ -189,7 +211,9 @@ by a pseudo-random generator that is the same in every simulator.
    * - ``manager``
      - the finger manager at its registers, on a stream that the testbench
        builds (below); the ``FINGER`` and ``SAVED_VALID`` reads of the table
-       below
+       below; a bad tag at period 100 and three silent periods from 300, with
+       the chip placement of ``phase``, give ``MISSED_CHIP_COUNT`` 1 and then 4,
+       and the first assignment still finds every path at its delay
      -
 
 The ``manager`` run needs no model case. Its stream, built by the testbench,
@@ -247,22 +271,25 @@ Stream period ``k`` is taken by frame ``k``. The accesses in traffic are:
        written to 2 for the decisions from frame 3583 on
    * - 2,200
      - finger 1 at 141, moved later by its early-late metric at ``c = 1624``,
-       then ``CTRL`` written to 0x3 (tracking off from frame 2559)
+       and the delays of fingers 0 and 2, which may have moved there too, then
+       ``CTRL`` written to 0x3 (tracking off from frame 2559)
    * - 2,620
-     - fingers 0 and 2 dropped, finger 1 active with no miss, ``SAVED_VALID``
-       0x3 (the two saves take sets 0 and 1)
+     - fingers 0 and 2 dropped, each keeping its delay and the miss count 1 that
+       dropped it, finger 1 active with no miss, ``SAVED_VALID`` 0x3 (the two
+       saves take sets 0 and 1)
    * - 2,700
      - ``PN_OFFSET1`` written to 1 and both thresholds to 0x20000, because
        carrier 1 then shows path 2 at 128 half-chips less with a third of its
        energy
    * - 3,640
      - the offset change dropped every finger and discarded the decision in
-       which finger 1 missed, so fingers 0 to 2 are inactive with no miss and
-       ``SAVED_VALID`` is 0, then ``CTRL`` written to 0x5 (tracking on and NLMS
-       off from frame 4607)
-   * - 4,625
-     - finger 0 active at 180, finger 1 inactive at 141, both with no miss,
-       ``SAVED_VALID`` 0
+       which finger 1 missed, so fingers 0 to 2 are inactive with their delays
+       and miss counts kept (1, 0 and 1) and ``SAVED_VALID`` is 0, then ``CTRL``
+       written to 0x5 (tracking on and NLMS off from frame 4607)
+   * - 4,630
+     - finger 0 active at 180 with no miss (it joins at the Walsh period from
+       ``c = 4112``), finger 1 inactive at 141 with no miss, finger 2 inactive
+       with miss count 1, ``SAVED_VALID`` 0
    * - 5,230
      - finger 0 still at 180 after the metric at ``c = 4696``, because without
        NLMS its taps keep their defaults, whose early and late metrics are 0
@@ -275,8 +302,12 @@ The scan inputs are held at 0, and ``test_mode`` is raised only in the last
 check of the ``crossing`` run. Tap contents are seen only through the symbols of
 the model cases, in which one finger at a time saves or loads a set, so an
 assignment with two saves, a save and a load, or two loads is checked at the
-registers only. No model case has a fourth finger, and no dwell longer than one
-half-slot reaches an assignment (the one in ``config`` is discarded by the slew).
+registers only. No model case has a fourth finger, and no model case has a dwell
+longer than one half-slot that reaches an assignment (the one in ``config`` is
+discarded by the slew); the clean channel after that case has one of two
+half-slots. That a sample on the ``clk_fe`` edge at which ``rst_fe_n`` falls is
+written whole or dropped cannot be shown in a simulation without delays, and no
+test covers it.
 
 The ``random_start`` run passes in the sign-off's simulator, but fails in the
 team's simulator with a two-state random start of the block at seeds 1 and 11
