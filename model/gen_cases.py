@@ -158,7 +158,7 @@ def config():
         Path(70, gains(rng, 0.6, 0.7)),
     ]
     fingers = [rm.REG_FINGER + 4 * f for f in range(4)]
-    slew = -52
+    slew = -67
     return Case("config", 104, 4750, paths,
                 settings={rm.REG_THRESH_LOW: 0x10000, rm.REG_THRESH_HIGH: 0x18000},
                 offsets=[[(-4096, 0)], [(-4096, 0), (4096, 7)], [(-4096, 0)]],
@@ -166,8 +166,8 @@ def config():
                         (4000, rm.REG_SLEW, slew & 0x3FF), (4626, rm.REG_PN_OFFSET[1], 7)],
                 reads=[(1700, a) for a in fingers] + [(3630, a) for a in fingers]
                 + [(4100, rm.REG_SLEW)] + [(4630, rm.REG_SLEW)]
-                + [(4630, fingers[0])],
-                comment="W0 changes in mid-dwell, then a slew of -52 chips, then a PN "
+                + [(4650, fingers[0])],
+                comment="W0 changes in mid-dwell, then a slew of -67 chips, then a PN "
                         "offset change of carrier 1")
 
 
