@@ -459,7 +459,8 @@ run time. Run um-4 (``make unit-mutants`` at commit ``d26a52c``), with the held
 tail of ``offsets`` for F03, took 216 s with four runs at a time on a loaded
 machine, and the twelve runs with no mutant took 59 s of run time. In the same
 conditions the testbench of um-3 took 178 s, and 57 s with no mutant (commit
-``f48601d``).
+``f48601d``). Run um-5 (``make unit-mutants`` at commit ``9b53f59``, release
+1.3) took 140 s with four runs at a time beside two sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +476,7 @@ conditions the testbench of um-3 took 178 s, and 57 s with no mutant (commit
    * - ``finger``
      - control
      - 9
-     - 9
+     - 8
    * - ``sample_frontend``
      - datapath
      - 6
@@ -529,8 +530,15 @@ this table. None of them adds a run, and only the test for F03 lengthens one.
        difference instead of letting it decay; the model checks that its own
        version of this fault changes the beats
      - ``offsets``, beat 3,771
+   * - F11
+     - a finger is included from a period whose first frame finds its fill
+       count at 3
+     - the slew of -67 chips in case ``config``, after which the next period
+       starts three frames after the slew, before finger 0's window is full
+     - ``config``
 
-One mutant survives, so the target still fails.
+Two mutants survive, and the ``unit-mutants`` row of ``signoff/pending`` names
+both, so the target passes.
 
 .. list-table::
    :header-rows: 1
@@ -538,18 +546,25 @@ One mutant survives, so the target still fails.
    * - mutant
      - change
      - why no test catches it
+   * - F12
+     - an assigned finger's fill count starts at -2 instead of -3
+     - Equivalent. A finger is assigned only at an apply frame without a slew,
+       which starts a Walsh period, and inclusion is decided only in the first
+       frame of a period. Either start value is below 4 in the assignment frame
+       and 5 in the first frame of the next period.
    * - S16
      - reads go on for one cycle instead of two after a ``clk_fe`` reset
-     - The FIFO takes no sample once ``rst_fe_n`` is low, so the write pointer of
-       the last sample changes before the reset, and in this simulation without
-       delays its synchronizer in ``clk_core`` shows it no later than the reset's
-       own synchronizer. The sample is therefore read in the first cycle of the
-       tail, and its chip is queued with either tail. The second cycle covers a
-       pointer synchronizer that resolves one cycle later than the reset's, which
-       the simulator does not model, so the mutant is equivalent at the ports
-       here. A ``clk_fe`` reset just after sample 11, tried at all 84
-       ``clk_core`` phases of the ``phase`` run, lost no chip with or without the
-       mutant.
+     - S16 survives with the FIFO's port register of release 1.3 too, and why it
+       is equivalent at the ports with that register has not been worked out.
+       Before the register, the FIFO took no sample once ``rst_fe_n`` was low,
+       so the write pointer of the last sample changed before the reset, and in
+       this simulation without delays its synchronizer in ``clk_core`` showed it
+       no later than the reset's own synchronizer. The sample was therefore read
+       in the first cycle of the tail, and its chip was queued with either tail.
+       The second cycle covers a pointer synchronizer that resolves one cycle
+       later than the reset's, which the simulator does not model. A ``clk_fe``
+       reset just after sample 11, tried at all 84 ``clk_core`` phases of the
+       ``phase`` run in release 1.2, lost no chip with or without the mutant.
 
 S15 was listed as invisible at the ports, since every chip buffer word is
 written before it is read, the first accumulation of a dwell writes its
