@@ -113,10 +113,11 @@ CLOCK_H_LEVELS := 5
 CLOCK_COLLECTOR_LOADS := 12
 CLOCK_COLLECTOR_SPAN := 400
 # cells whose registers arrive this much before the latest (ns, slow corner, estimate) take the next slower
-# cell of their ladder, in up to this many rounds
+# cell of their ladder, in up to this many rounds; a collector of a few gate copies can need five steps
 CLOCK_TRIM_GAP := 0.15
-CLOCK_TRIM_ROUNDS := 3
-CLOCK_COLLECTOR_LADDER := sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+CLOCK_TRIM_ROUNDS := 5
+CLOCK_COLLECTOR_LADDER := sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 \
+    sky130_fd_sc_hd__clkdlybuf4s15_2
 CLOCK_PAD_LADDER := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
     sky130_fd_sc_hd__clkdlybuf4s25_2
 CLOCK_LEAF_SINKS := 24
