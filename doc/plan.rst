@@ -694,9 +694,11 @@ the positions of the sinks, so a placement always gives the same tree.
      - one beside each gate or pad, driving its cluster
 
 Once the tree is built, a collector whose registers arrive more than 0.15 ns
-before the latest register on the estimate takes the next smaller cell
-(``clkbuf_8``, ``clkbuf_4``, ``clkbuf_2``), and then a pad the next slower one
-(``clkdlybuf4s15``, ``18``, ``25``), a step a round for three rounds. The aim
+before the latest register on the estimate takes the next slower cell
+(``clkbuf_8``, ``clkbuf_4``, ``clkbuf_2``, ``clkdlybuf4s15``), and then a pad
+the next slower one (``clkdlybuf4s15``, ``18``, ``25``), a step a round for up
+to five rounds. A collector of a few gate copies with small leaves needs all
+four steps. The aim
 stays the latest register of the untrimmed tree, and a step that takes a cell
 past it is taken back. Without this the regions that the H-tree reaches with
 light loads, near the SRAM rows, arrived up to 0.8 ns early once routed.
