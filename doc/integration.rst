@@ -5,11 +5,11 @@ The sky130 block keeps the ports, clocks, port budgets and latency of the IHP
 SG13G2 design, so it drops into the same place in the modem. It is one hard
 block with ten SRAM macros, delivered as the views listed at the end of this
 page. Figures below come from the routed layout of the closing run
-``close-7`` (commit ``d68295b``) unless a table says otherwise. Release 1.2
-is that layout, with the designed ``clk_core`` tree and the routed repair on
-the kit's maximum-RC extraction; release 1.1 (commit ``fd08e11``) is the
-layout of run ``close-6`` and release 1.0 (commit ``8994fd3``) that of run
-``close-3``. None is signed off (``README.md``, Status).
+``close-9`` (commit ``817490b``) unless a table says otherwise. Release 1.3
+is that layout, with the six RTL mends of commit ``4e9355b``; release 1.2
+(commit ``d68295b``) is the layout of run ``close-7``, release 1.1 (commit
+``fd08e11``) that of run ``close-6`` and release 1.0 (commit ``8994fd3``)
+that of run ``close-3``. None is signed off (``README.md``, Status).
 
 Port from IHP SG13G2
 --------------------
@@ -143,7 +143,7 @@ from x = 10.12 to 3,019.44 um, 3.2 um wide, at a pitch of 40.8 um for each net.
 VGND centres lie at y = 31.28 + 40.8 k um (k = 0 to 52) and VPWR centres at
 y = 51.68 + 40.8 k um (k = 0 to 51). The chip's met5 straps of the same nets must
 lie on these lines, which fixes the block's y position on the chip's strap grid.
-The block's static IR drop was measured by the sign-off of run ``close-7`` with
+The block's static IR drop was measured by the sign-off of run ``close-9`` with
 the supply fed at both ends of each met5 strap and each SRAM taken at 5 mW. It
 was 0.32% (5.7 mV) on the worse rail, a ninth of the 3% limit per rail, and an
 estimate, since the SRAMs' power is the figure given for them. Drops add,
@@ -204,7 +204,7 @@ Measured figures
 ~~~~~~~~~~~~~~~~
 
 Clock figures are from the project's clock report (``make clock-report``) on
-the sign-off extraction of run ``close-7`` (release 1.2), without derates. The
+the sign-off extraction of run ``close-9`` (release 1.3), without derates. The
 setup and hold slacks are the sign-off's of the same run. The SRAMs have
 typical timing views only, so figures at ss and ff that include their paths are
 estimates. The ``clk_core`` tree is the designed tree of ``doc/plan.rst``
@@ -222,34 +222,34 @@ collectors, a copy of each clock gate per cluster of its registers, and
      - run
    * - ``clk_core`` insertion delay
      - 4.5 ns
-     - 4.118 ns
-     - 1.559 ns
-     - ``close-7``
+     - 4.110 ns
+     - 1.588 ns
+     - ``close-9``
    * - ``clk_core`` skew
      - 0.7 ns
-     - 0.566 ns
-     - 0.196 ns
-     - ``close-7``
+     - 0.610 ns
+     - 0.244 ns
+     - ``close-9``
    * - ``clk_core`` port registers, worst offset from the mean arrival
      - 0.3 ns
-     - 0.162 ns
-     - 0.067 ns
-     - ``close-7``
+     - 0.242 ns
+     - 0.110 ns
+     - ``close-9``
    * - ``clk_fe`` and ``pclk`` insertion delay
      -
-     - 1.273 ns and 0.988 ns
-     - 0.493 ns and 0.367 ns
-     - ``close-7``
+     - 1.242 ns and 1.028 ns
+     - 0.477 ns and 0.378 ns
+     - ``close-9``
    * - worst setup slack, functional and shift mode
      - 0
-     - +0.311 ns and +0.411 ns
-     - +3.864 ns and +6.386 ns
-     - ``close-7``
+     - +0.349 ns and +1.354 ns
+     - +3.900 ns and +6.692 ns
+     - ``close-9``
    * - worst hold slack, both modes
      - 0
-     - +0.444 ns
-     - +0.098 ns
-     - ``close-7``
+     - +0.464 ns
+     - +0.110 ns
+     - ``close-9``
 
 Hand-off views
 --------------
@@ -260,7 +260,7 @@ checks them, and ``make check-handoff-fault`` shows that each check refuses a
 bad input (a model with one setup arc 0.5 ns longer, an abstract with a pin on
 another side and one on another layer, an SDC that names a port the block does
 not have). The views below were written from the database of the closing run
-``close-7`` (commit ``d68295b``), and the figures of their checks come from
+``close-9`` (commit ``817490b``), and the figures of their checks come from
 ``make check-handoff`` in that run.
 
 .. list-table::
@@ -274,9 +274,8 @@ not have). The views below were written from the database of the closing run
    * - layout
      - ``final.gds``, with the cells' and SRAMs' drawn layouts
      - ``gds``
-     - The sign-off of run ``close-7`` found DRC clean (0 markers) and LVS
-       clean. Its antenna check is open under a tool row, and
-       ``make antenna-check`` finds no violation.
+     - The sign-off of run ``close-9`` found DRC clean (0 markers), LVS clean
+       and no antenna violation, and ``make antenna-check`` finds none either.
    * - abstract
      - ``rake_rx.lef``
      - ``handoff``
@@ -291,14 +290,14 @@ not have). The views below were written from the database of the closing run
      - ``scripts/check_liberty.py`` times each APB, sample and symbol port at
        zero delay from its clock, in the model and in the routed database at
        the same corner. The 282 setup and hold slacks of 144 ports agree within
-       0.007, 0.004 and 0.003 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
+       0.007, 0.004 and 0.002 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
        reach no register.
    * - netlist
      - ``rake_rx.v`` without fill, decap and tap cells, ``final_power.v`` with
        them and with supply connections
      - ``handoff``
      - ``make equivalence`` proves the routed netlist (``9_detail_route.v``)
-       equal to the RTL (run ``close-7``, and every CI run). The
+       equal to the RTL (run ``close-9``, and every CI run). The
        hand-off files are written from the same database after fill and are
        not run through the equivalence checker themselves.
    * - parasitics
@@ -314,8 +313,8 @@ not have). The views below were written from the database of the closing run
        with ``rake_rx.v`` and the kit's Liberty alone, with no warning, and
        finds plain SDC commands only.
    * - IHP netlist
-     - ``build/flow-rake_rx_ihp/1_synth.v``, from the RTL frozen at commit
-       ``ae03a62``
+     - ``build/flow-rake_rx_ihp/1_synth.v``, from the same RTL as the
+       sky130 views
      - ``VARIANT=rake_rx_ihp synth``
      - The testbench, the beats and the endpoints are compared with the
        sky130 netlist (``make ihp-bench ihp-beats ihp-endpoints``).
@@ -335,18 +334,17 @@ same rules and resistances. The router reads about 10% more capacitance over
 the block (1,454.5 pF against 1,322.0 pF on close-6), more of it to ground and
 less as coupling, so a path reads slower on the hand-off parasitics. The flow
 repairs routed timing on the router's max-rule extraction, so the block closes
-on the worse of the two (``runs/023-extraction.rst``). On the release 1.2
-layout (run fb, which close-7 rebuilt byte for byte), ``make worst-paths`` with
-``final_max.spef`` and ``final_min.spef`` gives +0.165 ns of ``clk_core`` setup
-at ss_100C_1v60 in the functional mode and +0.225 ns in shift, TNS 0, and
-+0.110 ns of hold at ff, against +0.311 ns, +0.411 ns and +0.098 ns on the
+on the worse of the two (``runs/023-extraction.rst``). On the release 1.3
+layout the hand-off parasitics give +0.149 ns of ``clk_core`` setup at
+ss_100C_1v60 in the functional mode and +1.207 ns in shift, TNS 0, and
++0.112 ns of hold at ff, against +0.349 ns, +1.354 ns and +0.110 ns on the
 sign-off's extraction. The slow model gives ``clk_core`` a minimum period of
-9.525 ns against the 9.688-ns period. On release 1.1 the hand-off parasitics
+9.540 ns against the 9.688-ns period. On release 1.1 the hand-off parasitics
 gave -0.066 ns and a minimum period of 9.755 ns.
 
 ``make handoff-paths`` times both modes at every corner on the hand-off
 parasitics, each with the Liberty of the corner that the models pair with it
-(run hp-1 on the release 1.2 layout, ``runs/026-release-4.rst``), TNS 0
+(run hp-3 on the release 1.3 layout, ``runs/027-release-1-3.rst``), TNS 0
 everywhere:
 
 .. list-table::
@@ -357,17 +355,17 @@ everywhere:
      - tt_025C_1v80, nominal RC
      - ff_n40C_1v95, min RC
    * - setup, func
-     - +0.165
-     - +2.944
-     - +3.866
+     - +0.149
+     - +3.012
+     - +3.892
    * - setup, shift
-     - +0.225
-     - +4.603
-     - +6.370
+     - +1.207
+     - +5.127
+     - +6.690
    * - hold, both modes
-     - +0.477
-     - +0.218
-     - +0.110
+     - +0.466
+     - +0.209
+     - +0.112
 
 The timing models are written without the port driving cells, which the top
 supplies. Their setup and hold arcs include the block's 5% OCV derates, while

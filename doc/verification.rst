@@ -349,7 +349,11 @@ the twelve runs took 127 s at commit ``f48601d`` and 130 s at commit
 beside the project's checks, and 181 s in CI run ci-7 beside that closing run;
 in the closing run close-6 (commit ``fd08e11``) 164 s. In the release run release-4 (sign-off 1.6d, layout of commit ``d68295b``),
 beside one other sign-off run, they took 83 s; in close-7, beside
-the release run and the project's checks, 152 s. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
+the release run and the project's checks, 152 s. The tests of release 1.3
+add 3,073 us of simulated time (26,624 to 29,697 us), 2,595 us of it in the
+clean channel of ``config``; in the closing runs close-8 and close-9 (commits
+``1d45a40`` and ``817490b``), beside other runs, the twelve runs took 86 s and
+83 s. The RTL simulates at about 20,000 ``clk_core`` cycles a second there, and every
 model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last

@@ -3,9 +3,12 @@ Runs
 
 The RTL was frozen at commit ``ae03a62``. A later change to ``rtl/`` names the
 report, review finding or failing test that calls for it, and CI runs the
-coverage check from the freeze on. The one change since, commit ``287577f``,
-qualifies six assertions with reset after a failing random-start run
-(``012-random-start.rst``), and changes no synthesized logic.
+coverage check from the freeze on. Commit ``287577f`` qualifies six assertions
+with reset after a failing random-start run (``012-random-start.rst``), and
+changes no synthesized logic. Commit ``4e9355b`` (release 1.3) mends six faults
+reported from directed simulations at the ports and from a reading of the
+sample FIFO's crossing, with a failing test for each of the five that a
+simulation without delays can show (``027-release-1-3.rst``).
 
 One line a run that decided something. Slacks are at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold) in the functional mode. Up to ci-1 the parasitics are
@@ -743,3 +746,133 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``026-release-4.rst``
+   * - t2
+     - none kept (the mended RTL with its first FIFO mend)
+     - 4
+     - make gds handoff: stopped at global routing with GRT-0116, up to 302% of capacity in the north tap channel, into which global placement had put 2,194 cells
+     - 88,198
+     - -
+     - -
+     - -
+     - 302% near (2456, 1753) um
+     - -
+     - 60.9% placed
+     - 3,030 x 2,173
+     - ``027-release-1-3.rst``
+   * - t3
+     - none kept (as t2, with the floorplan of dfca8cd)
+     - 4
+     - make gds handoff with the tap channels as soft blockages (394 s), then signoff run --only slack,clocks,electrical: all passed
+     - 88,198
+     - +0.176
+     - 0
+     - +0.135
+     - 0
+     - 0 / -
+     - -
+     - 3,030 x 2,173
+     - ``027-release-1-3.rst``
+   * - close-8
+     - 1d45a40
+     - 4
+     - make signoff from a clean clone (69 minutes): SIGNOFF FAIL, 28 passed, failed record (release 1.2's figures in runs/signoff.csv), open rtl; antenna passed; clock-report failed on the skew (0.715 ns at ss) and unit-mutants on F11 and F12
+     - 89,341
+     - +0.332
+     - 0
+     - +0.104
+     - 0
+     - 0 / 0
+     - 62.8% routed
+     - 3,032 x 2,173
+     - ``027-release-1-3.rst``, ``close-8-signoff.txt``
+   * - um-5
+     - 9b53f59
+     - 4
+     - make unit-mutants with the config case's slew of -67: 32 of 34 caught in 140 s, F12 and S16 survived; with F12 named in the pending row, um-5b passed (118 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``027-release-1-3.rst``
+   * - ci-13
+     - 21952bf
+     - 4
+     - .ci/run from a clean clone, empty home, with the unit mutants in CI: make check passed in 700 s, beside the sign-off of close-8
+     - 89,341
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,032 x 2,173
+     - ``027-release-1-3.rst``
+   * - skew1
+     - 817490b
+     - 4
+     - make gds handoff with the collector ladder ending in clkdlybuf4s15_2 and five trim rounds (298 s), signoff run --only parasitics,slack,clocks,electrical, make clock-report: skew 0.610 ns at ss, all passed
+     - 89,341
+     - +0.349
+     - 0
+     - +0.110
+     - 0
+     - 0 / -
+     - -
+     - 3,032 x 2,173
+     - ``027-release-1-3.rst``
+   * - close-9
+     - 817490b
+     - 4
+     - make signoff from a clean clone, beside other runs: SIGNOFF FAIL, 28 passed, failed record (release 1.2's figures in runs/signoff.csv), open rtl; every project check passed, clock report with a skew of 0.610 ns at ss; release 1.3
+     - 89,341
+     - +0.349
+     - 0
+     - +0.110
+     - 0
+     - 0 / 0
+     - 62.8% routed
+     - 3,032 x 2,173
+     - ``027-release-1-3.rst``, ``close-9-signoff.txt``
+   * - rec-12
+     - 817490b
+     - 4
+     - signoff run --record -j 6 on the release 1.3 layout: ended by the memory guard beside close-9 and a layout build, before it wrote anything
+     - 89,341
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,032 x 2,173
+     - ``027-release-1-3.rst``
+   * - rec-13
+     - 817490b
+     - 4
+     - signoff run --record --only bench,size,placement,parasitics,slack,constrained,exceptions,routing,power -j 4 on the release 1.3 layout (22 minutes): 9 passed, wrote all 14 figures to runs/signoff.csv
+     - 89,341
+     - +0.349
+     - 0
+     - +0.110
+     - -
+     - 0 / -
+     - 62.8% routed
+     - 3,032 x 2,173
+     - ``027-release-1-3.rst``, ``rec-13-signoff.txt``
+   * - hp-3
+     - 817490b
+     - 4
+     - make handoff-paths on the release 1.3 layout: both modes at every corner on the hand-off parasitics, TNS 0; func setup +0.149 ns at ss
+     - 89,341
+     - +0.149
+     - 0
+     - +0.112
+     - -
+     - -
+     - -
+     - 3,032 x 2,173
+     - ``027-release-1-3.rst``
