@@ -170,7 +170,7 @@ Closing run close-9
 -------------------
 
 ``make signoff`` from a clean clone at commit ``817490b`` with an empty
-``build/``, beside other runs. Its layout is the one of trial skew1 (the same
+``build/``, beside other runs: 82 minutes, exit 2. Its layout is the one of trial skew1 (the same
 ``final.def``, md5 ``0079dc0bfe6abb0f18edc63792d5e4b0``; ``final.v``
 ``6565706712f57900968f80c28d24e99c``; ``1_synth.v``
 ``518e8ccf3c45f45db3c00f883918646f``). Its check lines are in

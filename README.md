@@ -189,7 +189,7 @@ row `unit-mutants`, and the rest are weaknesses that no check fails on.
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
 checkout with an empty home it took 700 s at commit 21952bf, with the unit
 mutants and their fault test in it, beside the sign-off of closing run close-8
-(run ci-13 in `runs/runs.rst`). `make signoff` took CLOSE9MIN minutes in run
+(run ci-13 in `runs/runs.rst`). `make signoff` took 82 minutes in run
 close-9, beside other runs.
 
 Needed on the machine: the sign-off command `signoff`, which is the project's
