@@ -321,7 +321,8 @@ CI
 
 ``.ci/run`` from a clean clone with an empty home, with the unit mutants and
 their fault test now in ``make check``: 700 s at commit ``21952bf`` (ci-13),
-beside the sign-off of close-8.
+beside the sign-off of close-8, and 796 s at commit ``4b91520`` (ci-14), beside
+release run release-5 and the end of close-9.
 
 Not run or not checked
 ----------------------

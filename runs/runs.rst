@@ -876,3 +876,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,032 x 2,173
      - ``027-release-1-3.rst``
+   * - ci-14
+     - 4b91520
+     - 4
+     - .ci/run from a clean clone, empty home: make check passed in 796 s, beside release run release-5
+     - 89,341
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,032 x 2,173
+     - ``027-release-1-3.rst``

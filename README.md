@@ -187,9 +187,9 @@ row `unit-mutants`, and the rest are weaknesses that no check fails on.
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
-checkout with an empty home it took 700 s at commit 21952bf, with the unit
-mutants and their fault test in it, beside the sign-off of closing run close-8
-(run ci-13 in `runs/runs.rst`). `make signoff` took 82 minutes in run
+checkout with an empty home it took 796 s at commit 4b91520, with the unit
+mutants and their fault test in it, beside a release run of the sign-off (run
+ci-14 in `runs/runs.rst`; 700 s at commit 21952bf in run ci-13). `make signoff` took 82 minutes in run
 close-9, beside other runs.
 
 Needed on the machine: the sign-off command `signoff`, which is the project's
