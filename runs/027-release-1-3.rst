@@ -288,6 +288,20 @@ bench,size,placement,parasitics,slack,constrained,exceptions,routing,power -j
 4``, 22 minutes) renewed all fourteen figures of ``runs/signoff.csv`` (commit
 ``4b91520``, ``rec-13-signoff.txt``).
 
+Release run release-5
+---------------------
+
+``signoff run signoff/rake_rx.toml --release -j 8`` on the same layout in the
+working tree, with ``runs/signoff.csv`` of commit ``4b91520``, 77 minutes,
+beside close-9's end and CI run ci-14 (``release-5-signoff.txt``)::
+
+    SIGNOFF FAIL rake_rx (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
+
+record passed 16 of 16. rtl fell back as in close-9 (8,301 of 20,343
+registers and the 18 address inputs of energy RAM 1 reported as differing),
+and a release allows no open item, so its tool row fails it. Every other check passed, DRC, LVS and
+antenna among them.
+
 Hand-off timing hp-3
 --------------------
 

@@ -73,7 +73,8 @@ signed off.
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each, the
 check lines of the closing runs of this release in
 [runs/close-9-signoff.txt](runs/close-9-signoff.txt) and
-[runs/close-8-signoff.txt](runs/close-8-signoff.txt), and their record in
+[runs/close-8-signoff.txt](runs/close-8-signoff.txt) and of the release run in
+[runs/release-5-signoff.txt](runs/release-5-signoff.txt), and their record in
 [runs/027-release-1-3.rst](runs/027-release-1-3.rst). The sign-off's main
 figures are in [runs/signoff.csv](runs/signoff.csv), written by the sign-off
 command's `--record`, all fourteen by run rec-13 on the release 1.3 layout
@@ -91,8 +92,13 @@ The record check failed because the checkout's `runs/signoff.csv` still
 held release 1.2's figures: the excepted endpoints (13,458 against 14,058)
 and the wire length (6,578,739 um against 6,790,716 um) moved by more than 2%.
 Record run rec-13 then wrote the release 1.3 figures into `runs/signoff.csv`
-(commit 4b91520). The register check stays open under its tool row, and a
-release allows no open item. The 28 checks that passed include DRC, LVS,
+(commit 4b91520), and the release run release-5 (`signoff run --release`) on
+the same layout with that file ended:
+
+    SIGNOFF FAIL rake_rx (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed 16 of 16. The register check stays open under its tool
+row, and a release allows no open item. The 28 checks that passed include DRC, LVS,
 antenna, timing in both modes at every corner, the clock, electrical,
 crossing, power and IR checks, gatesim and mutants. Every project check of
 `make signoff` passed: clock report, scan shift, reset check, IHP comparisons,
