@@ -292,7 +292,7 @@ Release run release-5
 ---------------------
 
 ``signoff run signoff/rake_rx.toml --release -j 8`` on the same layout in the
-working tree, with ``runs/signoff.csv`` of commit ``4b91520``, 77 minutes,
+working tree, with ``runs/signoff.csv`` of commit ``4b91520``, 75 minutes,
 beside close-9's end and CI run ci-14 (``release-5-signoff.txt``)::
 
     SIGNOFF FAIL rake_rx (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults

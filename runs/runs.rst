@@ -892,7 +892,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
    * - release-5
      - 4b91520
      - 4
-     - signoff run --release -j 8 on the release 1.3 layout of 817490b with runs/signoff.csv of rec-13: SIGNOFF FAIL, 29 passed, failed rtl (fell back, 8,301 of 20,343 registers) under its tool row; record 16 of 16; 77 minutes
+     - signoff run --release -j 8 on the release 1.3 layout of 817490b with runs/signoff.csv of rec-13: SIGNOFF FAIL, 29 passed, failed rtl (fell back, 8,301 of 20,343 registers) under its tool row; record 16 of 16; 75 minutes
      - 89,341
      - +0.349
      - 0
