@@ -79,11 +79,9 @@ The flow is the one of release 1.2, with two changes that the first layouts of
 the mended RTL called for.
 
 **Tap channels.** Trial run t2 (all six mends, ``make gds handoff``) stopped at
-global routing with GRT-0116::
-
-    [WARNING GRT-9012] 2% of the die asks for more than detailed routing can fill, up to 302% near (2456.4, 1752.6) um.
-    [WARNING GRT-1285] 777 nets must cross the edge of the area from (2477.1, 1207.5) to (2684.1, 1745.7) um,
-        but at these settings the router counts 463 tracks across it, so the route can't finish.
+global routing with GRT-0116. The router reported up to 302% of capacity near
+(2456, 1753) um, and 777 nets that had to cross the edge of the area from
+(2477, 1208) to (2684, 1746) um over 463 tracks.
 
 The congested gcells lie in the 120-um channel between tap RAM 0 and energy
 RAM 0, full of the combiner's Walsh pair nets. Global placement had put 818
