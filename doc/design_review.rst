@@ -28,9 +28,10 @@ First review
        same way.
      - serious
      - RAM clear and FIFO flush after a core reset, frames start at one and a
-       half queued chips, the oldest complete chip is taken, a missing chip is
-       written as zeros and counted, a full queue drops and counts its oldest
-       chip. All counts in ``clk_core``.
+       half queued chips, every chip is placed in its chip period by the cycles of
+       its samples and taken by that period's frame, a period without a chip is
+       written as zeros and counted, and a chip left without a period is dropped
+       and counted. All counts in ``clk_core``.
      - ``phase`` (84 stream phases, bad tag, ``clk_fe`` reset in mid-chip),
        ``tagerr``
    * - R2

@@ -89,11 +89,24 @@ Samples
 
 ``samp_data`` is ``{antenna, carrier[1:0], phase, Q[7:0], I[7:0]}``, taken on
 every ``clk_fe`` edge with ``samp_valid`` high. The stream has no ready. The
-front end sends the 12 samples of a chip in the order of ``plan.rst`` within 32
-``clk_fe`` cycles. Samples sent while either ``rst_fe_n`` or ``rst_core_n``
+front end sends the 12 samples of a chip in the order of ``plan.rst`` on any of
+the chip's 32 ``clk_fe`` cycles. Samples sent while either ``rst_fe_n`` or ``rst_core_n``
 holds its side in reset are dropped. A sample on the edge at which ``rst_fe_n``
 falls is taken whole or dropped. After ``rst_fe_n`` rises, samples are taken
 from the third ``clk_fe`` edge.
+
+The block places every chip in its own chip period, whatever cycles the front end
+uses, as long as no sample is lost or added (``plan.rst``, Chip queue). A chip
+period in which the block stores no sample, because its samples were lost or
+carried bad tags, is seen only from where the next chip falls. Across such a
+period the front end must not move the next chip 12 or more cycles earlier in
+its period. This is measured by the anchor (cycle less index) of the chip's first
+stored sample against the anchors of the last complete chip and of the chips
+since. If the chip moves so and its first stored sample comes before the take of
+the period before its own, the frame of that period takes the chip, provided it
+completes before that take, and later frames take their chips one period early
+in the same way. The first frame whose chip completes after its take, or starts
+after it, writes zeros, and later frames take their own chips again.
 
 Soft symbols
 ~~~~~~~~~~~~
@@ -228,12 +241,12 @@ reset value, and ``presetn`` changes none.
      - ``MISSED_CHIP_COUNT``
      - read, clear
      - 0
-     - frames that found a lost chip or no chip
+     - frames that found no chip in their period
    * - 0x058
      - ``SLIP_COUNT``
      - read, clear
      - 0
-     - chip queue entries dropped from a full queue
+     - complete chips dropped because no chip period was left for them
    * - 0x05C
      - ``OVERFLOW_COUNT``
      - read, clear
@@ -307,8 +320,9 @@ Concurrent requests
        whatever its slew), which resumes the output
    * - sample FIFO full
      - the sample is dropped, and its chip is lost at assembly
-   * - chip queue full when an entry is queued
-     - the oldest queued entry is dropped and counted in ``SLIP_COUNT``
+   * - a chip whose first sample is stored before the take that precedes the
+       previous complete chip's take
+     - the chip is dropped and counted in ``SLIP_COUNT``
    * - ``clk_fe`` reset in the middle of a chip
      - that chip is lost, and its frame writes zeros and counts it in
        ``MISSED_CHIP_COUNT``; the samples of the chip that arrive after the reset

@@ -101,46 +101,65 @@ flop of the word and of the pointers sees one settled enable even when
      - stored in no chip, counted in ``BAD_TAG_COUNT``, the chip is marked broken
        and the expected index becomes the sample's index plus one
 
-When index 11 has been handled the chip is complete. A complete chip that is not
-broken enters the chip queue, which holds three entries. A queued chip is six
-32-bit words, one per stream ``s = antenna*3 + carrier``, each
-``{Q1, I1, Q0, I0}`` (phase 1 in the upper half).
+When index 11 has been handled the chip is complete. A chip is six 32-bit words,
+one per stream ``s = antenna*3 + carrier``, each ``{Q1, I1, Q0, I0}`` (phase 1
+in the upper half).
 
-While frames run, every chip period leaves exactly one entry in the queue, so a
-bad tag costs exactly one chip. A lost chip is queued as a lost mark, a flag
-without words. A chip is lost when it completes broken, when an index 0
-discards it while it holds a sample or is marked broken, and when a ``rst_fe_n``
-restart clears it. Chip periods without samples are found by a silence counter
-in ``clk_core``, which restarts at the end of every chip (index 11 handled,
-broken or not). At 126 cycles (48 ``clk_fe`` cycles) it queues a lost mark, and
-again every 84 cycles until the next chip end. Discards and restarts fall at
-other points of the chip period than chip ends, so these rules keep one entry
-per period:
+Chip queue
+~~~~~~~~~~
 
-* A mark from a discard or a restart stands for the counter's next firing, which
-  then queues nothing. A chip that ends broken before that firing belongs to the
-  same period and queues nothing either.
-* A mark from the counter or from a restart stands for the chip that the
-  assembler holds at that time, and that chip queues no mark when it ends. A
-  complete chip that is not broken is queued all the same.
-* A frame that finds the queue empty writes its zeros (see Frame), and the next
-  mark is then not queued.
+The chip queue holds one entry for each of the next two takes (see Frame). While
+frames run, every chip is placed in a chip period by the cycles on which its
+samples arrive, and a complete chip that is not broken is written to the entry of
+its period. A period without such a chip leaves its entry empty, whatever
+happened to its samples, and its frame writes zeros.
 
-The rules follow every placement in which a chip ends at most 16 ``clk_fe``
-cycles later in its period than the chip before it, and, across silent periods,
-at most 16 cycles earlier than the last chip before them. A chip that ends more
-than 48 cycles after the previous chip's end is queued behind the counter's mark
-for its own period, so later frames take their chips one period late until a
-take finds three entries and drops the oldest. Across silent periods, a chip that
-ends more than 16 cycles earlier leaves one mark too few, so its frame writes
-zeros if the chip completes after the take point and later frames are unchanged,
-or takes that chip if it completes before the take point, and later frames then
-take their chips one period early until a take finds the queue empty. Before
-frames start, discards leave no mark
-and the counter does not run.
+The anchor of a sample is its ``clk_fe`` cycle less its index, the cycle of
+index 0 had the samples been sent back to back. The anchors of a chip lie in the
+first 21 cycles of its period, so two anchors of one period are at most 20 cycles
+apart. Anchors of different chips are compared each within its own period, that
+is less 32 cycles for every period between them. The reference is the set of
+anchors of the stored samples of the last complete chip that was not broken and
+of every chip placed since.
 
-An entry queued while the queue is full pushes out the oldest entry, which is
-counted in ``SLIP_COUNT``.
+A chip is placed when the assembler stores its first sample, in the earliest
+chip period that meets these rules:
+
+* It is not before the period of the previous placed chip, and comes after it if
+  that chip was complete (index 11 handled, broken or not).
+* Its take is the next one or the one after.
+* The sample's anchor lies within 20 cycles of every anchor of the reference.
+
+A chip that meets the first two rules in some period but the third in none is
+placed in the earliest period that meets the first two, and its anchor alone
+starts the reference again. A chip that meets the first two in no period is
+placed in none, and if it completes unbroken it is dropped and counted in
+``SLIP_COUNT``. Every later stored sample of a placed chip whose anchor lies
+within 20 cycles of every anchor of the reference joins the reference. When a
+chip completes unbroken, its own joined anchors become the reference. A chip that
+is still being assembled when its period is taken moves to the next period, and
+the reference starts again from its next stored sample.
+
+When the front end loses and adds no sample, the anchors of every chip lie within
+20 cycles of those of the chip before, so every chip is placed in its own period
+whatever cycles the front end uses. A broken, cut or discarded chip is placed by
+its stored samples like any other and costs only its own period. A chip period
+in which the assembler stores no sample is seen only from where the next chip
+falls. That chip is placed in the period after the previous chip's if its first
+stored sample comes before that period's take and its anchor lies 12 or more
+cycles earlier in its period than every anchor of the reference
+(``interface.rst``, Samples). Before frames start, chips are not placed, and a
+complete chip that is not broken replaces the one held in the first entry.
+
+The block measures anchors in eighths of a ``clk_core`` cycle from the slot in
+which the assembler takes the sample (a ``clk_fe`` cycle is 21 eighths), relative
+to the take of the sample's period. A sample reaches the assembler on the first
+``clk_core`` edge after its write pointer has passed the synchronizer, so a
+measured anchor is 21 eighths per ``clk_fe`` cycle plus a rounding of 0 to 7. Two
+anchors 20 cycles apart therefore measure at most 427 eighths apart and two 21
+cycles apart at least 434, and the block takes "within 20 cycles" as at most 430
+eighths. A synchronizer that resolves a cycle late adds 8 eighths to one anchor,
+so in that case a distance of exactly 20 or 21 cycles can be read either way.
 
 Frame
 -----
@@ -155,11 +174,12 @@ that the latency after every reset is the same. Every frame then takes its entry
 at the same point of the chip period after that entry's own, which its chip has
 always completed by.
 
-At slot 0 of every frame the oldest queued entry is taken and written to the six
-chip buffers. A lost mark, or an empty queue, writes a chip of zeros, and
-``MISSED_CHIP_COUNT`` counts it. If the queue holds three entries at slot 0, the
-oldest is dropped and counted in ``SLIP_COUNT``, and the next one is taken. The
-chip counter therefore follows air time whatever chips are lost.
+At slot 0 of every frame the entry of the frame's period is taken and written to
+the six chip buffers, and the entry of the next period takes its place. An empty
+entry writes a chip of zeros, and ``MISSED_CHIP_COUNT`` counts it. The chip that
+holds the sample which starts frames is placed in the period of the second take,
+and that sample's anchor is the first reference (Chip queue). The chip counter
+therefore follows air time whatever chips are lost.
 
 Counters and time base
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -139,11 +139,6 @@ module sample_frontend (
     logic              complete;
     logic              push;
     logic              restart_fe;
-    logic              partial;
-    logic              covered;
-    logic              lost_end;
-    logic              lost_early;
-    logic              fire_entry;
 
     assign handle      = sample_valid;
     assign bad_carrier = sample_carrier == 2'd3;
@@ -165,7 +160,6 @@ module sample_frontend (
     assign complete = handle && !bad_carrier && (sample_index == 4'd11);
 
     assign restart_fe = !fe_open || read_state != READ_RUN;
-    assign partial    = broken || (stored != 4'd0);
 
     // a complete chip is queued in the next cycle, from the assembly register
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -173,26 +167,6 @@ module sample_frontend (
             push <= 1'b0;
         else
             push <= complete && !broken && in_order;
-    end
-
-    // A chip that ends lost leaves a mark in the queue, unless a mark already
-    // stands for it (covered). Marks are made only while frames run.
-    logic mark_allowed;
-    logic ends_lost;
-    logic cut_or_discard;
-
-    assign mark_allowed   = frame_run && !covered && !fire_entry;
-    assign ends_lost      = complete && (broken || !in_order);
-    assign cut_or_discard = restart_fe ? partial && !complete : handle && start_chip && partial;
-
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            lost_end   <= 1'b0;
-            lost_early <= 1'b0;
-        end else begin
-            lost_end   <= mark_allowed && ends_lost;
-            lost_early <= mark_allowed && cut_or_discard;
-        end
     end
 
     always_comb begin
@@ -233,182 +207,309 @@ module sample_frontend (
         end
     end
 
-    // The samples of a chip cut by a clk_fe reset may still follow the reset,
-    // so the cut chip stays covered until the next index 0 or index 11.
+    // sample anchors
+    // An anchor is kept in eighths of a clk_core cycle before the take of its chip period
+    // (a clk_fe cycle is 21 eighths). It is formed as the sample is handled and used a cycle
+    // later, so it counts to the take that is next in that cycle, 85 cycles away after slot 83.
+    // Before frames start it counts to the second take, which will take the chip of the
+    // sample that starts frames.
+    localparam logic [10:0] WITHIN  = 11'd430;
+    localparam logic [10:0] PERIOD  = 11'd672;
+
+    logic [6:0]  take_distance;
+    logic [10:0] index_eighths;
+    logic [10:0] anchor_base;
+    logic [10:0] anchor_now;
+    logic [10:0] anchor_now_limit;
+    logic [10:0] anchor_later;
+    logic [10:0] anchor_later_limit;
+
+    always_comb begin
+        if (!frame_run)
+            take_distance = 7'd86;
+        else if (slot == LAST_SLOT)
+            take_distance = 7'd85;
+        else
+            take_distance = 7'd84 - slot;
+    end
+
+    always_comb begin
+        case (sample_index)
+            4'd1:    index_eighths = 11'd21;
+            4'd2:    index_eighths = 11'd42;
+            4'd3:    index_eighths = 11'd63;
+            4'd4:    index_eighths = 11'd84;
+            4'd5:    index_eighths = 11'd105;
+            4'd6:    index_eighths = 11'd126;
+            4'd7:    index_eighths = 11'd147;
+            4'd8:    index_eighths = 11'd168;
+            4'd9:    index_eighths = 11'd189;
+            4'd10:   index_eighths = 11'd210;
+            4'd11:   index_eighths = 11'd231;
+            default: index_eighths = 11'd0;
+        endcase
+    end
+
+    assign anchor_base = {1'b0, take_distance, 3'b000};
+
+    // the stage after the assembler
+    logic sample_late;
+    logic start_late;
+    logic store_late;
+    logic complete_late;
+    logic cut_late;
+
     always_ff @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n)
-            covered <= 1'b0;
-        else if (restart_fe)
-            covered <= frame_run && !complete && (partial || (covered && !fire_entry));
-        else if (handle && (complete || start_chip))
-            covered <= 1'b0;
-        else if (fire_entry)
-            covered <= partial;
-    end
-
-    // chip queue
-    logic [2:0][191:0] queue;
-    logic [2:0]        queue_lost;
-    logic [1:0]        queue_head;
-    logic [1:0]        queue_count;
-    logic              take;
-    logic              take_slip;
-    logic              push_slip;
-    logic [1:0]        taken_head;
-    logic [1:0]        taken_count;
-    logic [1:0]        push_slot;
-    logic [1:0]        head_after;
-    logic [1:0]        count_after;
-    logic [2:0]        tail_sum;
-    logic              mark_push;
-    logic              queue_push;
-
-    function automatic logic [1:0] next_entry(input logic [1:0] entry);
-        return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
-    endfunction
-
-    // the take sees the queue as it stands before a chip that completes at the same edge
-    always_comb begin
-        take_slip   = 1'b0;
-        taken_head  = queue_head;
-        taken_count = queue_count;
-        if (take) begin
-            if (queue_count == 2'd3) begin
-                take_slip   = 1'b1;
-                taken_head  = next_entry(next_entry(queue_head));
-                taken_count = 2'd1;
-            end else if (queue_count != 2'd0) begin
-                taken_head  = next_entry(queue_head);
-                taken_count = queue_count - 2'd1;
-            end
+        if (!core_rst_n) begin
+            sample_late   <= 1'b0;
+            start_late    <= 1'b0;
+            store_late    <= 1'b0;
+            complete_late <= 1'b0;
+            cut_late      <= 1'b0;
+        end else begin
+            sample_late   <= handle;
+            start_late    <= handle && start_chip;
+            store_late    <= store;
+            complete_late <= complete;
+            cut_late      <= restart_fe;
         end
     end
 
-    // a take never moves the entry that a push at the same edge fills
-    assign tail_sum  = {1'b0, queue_head} + {1'b0, queue_count};
-    assign push_slot = (tail_sum >= 3'd3) ? 2'(tail_sum - 3'd3) : tail_sum[1:0];
-
-    assign queue_push = push || mark_push;
-
-    always_comb begin
-        push_slip   = 1'b0;
-        head_after  = taken_head;
-        count_after = taken_count;
-        if (queue_push) begin
-            if (taken_count == 2'd3) begin
-                push_slip  = 1'b1;
-                head_after = next_entry(taken_head);
-            end else begin
-                count_after = taken_count + 2'd1;
-            end
-        end
-    end
-
-    // a lost chip keeps only its mark
     always_ff @(posedge clk_core) begin
-        for (int e = 0; e < 3; e++) begin
-            if (push && push_slot == 2'(e))
-                queue[e] <= assembly;
-            if (queue_push && push_slot == 2'(e))
-                queue_lost[e] <= !push;
+        if (handle) begin
+            anchor_now         <= anchor_base + index_eighths;
+            anchor_now_limit   <= anchor_base + (index_eighths + WITHIN);
+            anchor_later       <= anchor_base + (index_eighths + PERIOD);
+            anchor_later_limit <= anchor_base + (index_eighths + PERIOD + WITHIN);
+        end
+    end
+
+    // chip placement
+    // A chip is placed at its first stored sample in the first period, of the next two
+    // takes, that is not before the previous chip's (after it once that chip completed)
+    // and whose anchor lies within 20 clk_fe cycles of the reference. The reference is
+    // kept as its latest anchor and its earliest anchor plus 430 eighths.
+    logic        begun;
+    logic        placed;
+    logic        chip_later;
+    logic [1:0]  floor_take;
+    logic [10:0] reference_high;
+    logic [10:0] reference_limit;
+    logic        reference_empty;
+    logic [10:0] chip_high;
+    logic [10:0] chip_limit;
+    logic        chip_empty;
+
+    logic        begun_next;
+    logic        placed_next;
+    logic        chip_later_next;
+    logic [1:0]  floor_next;
+    logic [10:0] reference_high_next;
+    logic [10:0] reference_limit_next;
+    logic        reference_empty_next;
+    logic [10:0] chip_high_next;
+    logic [10:0] chip_limit_next;
+    logic        chip_empty_next;
+
+    logic        fits_now;
+    logic        fits_later;
+    logic        allow_now;
+    logic        allow_later;
+    logic [10:0] joined;
+    logic [10:0] joined_limit;
+    logic        joined_fits;
+    logic        first_store;
+    logic        placed_at_push;
+    logic        later_at_push;
+
+    assign fits_now   = reference_empty || (anchor_now <= reference_limit && anchor_now_limit >= reference_high);
+    assign fits_later = reference_empty || (anchor_later <= reference_limit && anchor_later_limit >= reference_high);
+
+    assign joined       = chip_later ? anchor_later : anchor_now;
+    assign joined_limit = chip_later ? anchor_later_limit : anchor_now_limit;
+    assign joined_fits  = reference_empty || (joined <= reference_limit && joined_limit >= reference_high);
+
+    assign placed_at_push = placed;
+    assign later_at_push  = chip_later;
+
+    always_comb begin
+        begun_next           = begun;
+        placed_next          = placed;
+        chip_later_next      = chip_later;
+        floor_next           = floor_take;
+        reference_high_next  = reference_high;
+        reference_limit_next = reference_limit;
+        reference_empty_next = reference_empty;
+        chip_high_next       = chip_high;
+        chip_limit_next      = chip_limit;
+        chip_empty_next      = chip_empty;
+        first_store          = 1'b0;
+        allow_now            = 1'b0;
+        allow_later          = 1'b0;
+
+        if (frame_run && sample_late) begin
+            // an index 0 discards the chip begun before it
+            if (start_late && begun_next) begin
+                if (placed_next)
+                    floor_next = {1'b0, chip_later_next};
+                begun_next  = 1'b0;
+                placed_next = 1'b0;
+            end
+
+            first_store = store_late && !begun_next;
+            allow_now   = floor_next == 2'd0;
+            allow_later = floor_next != 2'd2;
+
+            if (first_store) begin
+                begun_next = 1'b1;
+                if (allow_now || allow_later) begin
+                    placed_next     = 1'b1;
+                    chip_later_next = !(allow_now && (fits_now || !(allow_later && fits_later)));
+                    chip_high_next  = chip_later_next ? anchor_later : anchor_now;
+                    chip_limit_next = chip_later_next ? anchor_later_limit : anchor_now_limit;
+                    chip_empty_next = 1'b0;
+                    if ((chip_later_next ? fits_later : fits_now) && !reference_empty) begin
+                        if (chip_high_next > reference_high)
+                            reference_high_next = chip_high_next;
+                        if (chip_limit_next < reference_limit)
+                            reference_limit_next = chip_limit_next;
+                    end else begin
+                        reference_high_next  = chip_high_next;
+                        reference_limit_next = chip_limit_next;
+                        reference_empty_next = 1'b0;
+                    end
+                end
+            end else if (store_late && placed_next && joined_fits) begin
+                if (chip_empty || joined > chip_high)
+                    chip_high_next = joined;
+                if (chip_empty || joined_limit < chip_limit)
+                    chip_limit_next = joined_limit;
+                chip_empty_next = 1'b0;
+                if (reference_empty || joined > reference_high)
+                    reference_high_next = joined;
+                if (reference_empty || joined_limit < reference_limit)
+                    reference_limit_next = joined_limit;
+                reference_empty_next = 1'b0;
+            end
+
+            // index 11 ends the chip, and an unbroken one becomes the reference
+            if (complete_late && begun_next) begin
+                if (placed_next)
+                    floor_next = {1'b0, chip_later_next} + 2'd1;
+                if (push && placed_next) begin
+                    reference_high_next  = chip_high_next;
+                    reference_limit_next = chip_limit_next;
+                    reference_empty_next = chip_empty_next;
+                end
+                begun_next  = 1'b0;
+                placed_next = 1'b0;
+            end
+        end
+
+        // a clk_fe restart cuts the chip
+        if (frame_run && cut_late && begun_next) begin
+            if (placed_next)
+                floor_next = {1'b0, chip_later_next};
+            begun_next  = 1'b0;
+            placed_next = 1'b0;
+        end
+
+        // a chip still assembled at its take moves to the next period
+        if (take) begin
+            if (floor_next != 2'd0)
+                floor_next = floor_next - 2'd1;
+            if (placed_next && !chip_later_next) begin
+                chip_empty_next      = 1'b1;
+                reference_empty_next = 1'b1;
+            end
+            chip_later_next = 1'b0;
+        end
+
+        // the chip that starts frames belongs to the second take
+        if (frame_start) begin
+            begun_next           = 1'b1;
+            placed_next          = 1'b1;
+            chip_later_next      = 1'b0;
+            floor_next           = 2'd0;
+            chip_high_next       = anchor_now;
+            chip_limit_next      = anchor_now_limit;
+            chip_empty_next      = 1'b0;
+            reference_high_next  = anchor_now;
+            reference_limit_next = anchor_now_limit;
+            reference_empty_next = 1'b0;
         end
     end
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            queue_head  <= '0;
-            queue_count <= '0;
+            begun           <= 1'b0;
+            placed          <= 1'b0;
+            chip_later      <= 1'b0;
+            floor_take      <= '0;
+            reference_empty <= 1'b1;
+            chip_empty      <= 1'b1;
         end else begin
-            queue_head  <= head_after;
-            queue_count <= count_after;
+            begun           <= begun_next;
+            placed          <= placed_next;
+            chip_later      <= chip_later_next;
+            floor_take      <= floor_next;
+            reference_empty <= reference_empty_next;
+            chip_empty      <= chip_empty_next;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        reference_high  <= reference_high_next;
+        reference_limit <= reference_limit_next;
+        chip_high       <= chip_high_next;
+        chip_limit      <= chip_limit_next;
+    end
+
+    // chip queue
+    // Entry 0 belongs to the next take and entry 1 to the one after. A chip that completes
+    // at the edge of its own take is too late for it and moves on with the queue.
+    logic [1:0][191:0] entry;
+    logic [1:0]        entry_valid;
+    logic              take;
+    logic              push_slip;
+
+    assign push_slip = frame_run && push && !placed_at_push;
+
+    always_ff @(posedge clk_core) begin
+        if (take)
+            entry[0] <= entry[1];
+        if (push && (!frame_run || (placed_at_push && (take || !later_at_push))))
+            entry[0] <= assembly;
+        if (push && frame_run && placed_at_push && !take && later_at_push)
+            entry[1] <= assembly;
+    end
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            entry_valid <= '0;
+        end else begin
+            if (take) begin
+                entry_valid[0] <= entry_valid[1];
+                entry_valid[1] <= 1'b0;
+            end
+            if (push && (!frame_run || (placed_at_push && (take || !later_at_push))))
+                entry_valid[0] <= 1'b1;
+            if (push && frame_run && placed_at_push && !take && later_at_push)
+                entry_valid[1] <= 1'b1;
         end
     end
 
     // frame start and take
     logic frame_start;
 
-    assign frame_start = !frame_run && (read_state == READ_RUN) && (queue_count != 2'd0) && (stored >= 4'd6);
+    assign frame_start = !frame_run && (read_state == READ_RUN) && entry_valid[0] && (stored >= 4'd6);
     assign take = frame_start || (frame_run && slot == LAST_SLOT);
-
-    logic [1:0]   take_entry;
-    logic [191:0] oldest;
-    logic         oldest_lost;
-
-    assign take_entry = (queue_count == 2'd3) ? next_entry(queue_head) : queue_head;
-
-    always_comb begin
-        case (take_entry)
-            2'd1: begin
-                oldest      = queue[1];
-                oldest_lost = queue_lost[1];
-            end
-            2'd2: begin
-                oldest      = queue[2];
-                oldest_lost = queue_lost[2];
-            end
-            default: begin
-                oldest      = queue[0];
-                oldest_lost = queue_lost[0];
-            end
-        endcase
-    end
 
     always_ff @(posedge clk_core) begin
         if (take)
-            chip_word <= (queue_count == 2'd0) || oldest_lost ? '0 : oldest;
+            chip_word <= entry_valid[0] ? entry[0] : '0;
     end
 
-    // lost chip periods
-    localparam logic [6:0] SILENCE_FIRST = 7'd125;
-    localparam logic [6:0] SILENCE_AGAIN = 7'd42;
-
-    logic [6:0] silence;
-    logic       restart;
-    logic       fire_due;
-    logic       skip;
-    logic       owed;
-    logic       take_empty;
-    logic       mark_entry;
-
-    // Ends of chips restart the count. After a discard or a cut, which come at
-    // other points of the chip period, the next firing is skipped instead.
-    assign restart    = push || lost_end;
-    assign fire_due   = frame_run && (silence == SILENCE_FIRST) && !restart;
-    assign fire_entry = fire_due && !skip && !lost_early;
-    assign mark_entry = ((lost_end || lost_early) && !skip) || fire_entry;
-    assign take_empty = take && (queue_count == 2'd0);
-    assign mark_push  = mark_entry && !owed && !take_empty;
-
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n)
-            silence <= '0;
-        else if (!frame_run || restart)
-            silence <= '0;
-        else if (fire_due)
-            silence <= SILENCE_AGAIN;
-        else
-            silence <= silence + 7'd1;
-    end
-
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n)
-            skip <= 1'b0;
-        else if (restart || fire_due)
-            skip <= 1'b0;
-        else if (lost_early)
-            skip <= 1'b1;
-    end
-
-    // A frame that found the queue empty has written its zeros already, so the
-    // mark of its chip period, when it comes, is not queued.
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n)
-            owed <= 1'b0;
-        else if (push || mark_entry)
-            owed <= 1'b0;
-        else if (take_empty)
-            owed <= 1'b1;
-    end
 
     // frame counters
     logic [14:0] slew;
@@ -461,8 +562,8 @@ module sample_frontend (
             evt_slip        <= 1'b0;
         end else begin
             evt_bad_tag     <= bad_tag;
-            evt_missed_chip <= take && ((queue_count == 2'd0) || oldest_lost);
-            evt_slip        <= take_slip || push_slip;
+            evt_missed_chip <= take && !entry_valid[0];
+            evt_slip        <= push_slip;
         end
     end
 
