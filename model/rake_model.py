@@ -24,15 +24,14 @@ PEAK_ENTRIES = 8
 HISTORY_PAD = 1024
 
 # clk_fe cycles of a chip period that carry samples
-# frames take their chip just after sample 5 of a chip line, in cycle 11 of a period, so a
-# chip must complete at least two cycles after that for the frame order below to hold
+# frames take their chip just after sample 5 of a chip line, in cycle 11 of a period; the block
+# can see a sample of cycle 11 or 12 on either side of the take
 TAKE_CYCLE = 11
 CHIP_CYCLES = [2 * j + 1 for j in range(12)]
 BURST_CYCLES = [8 + j for j in range(24)]
-# a chip period without an entry is marked lost this many clk_fe cycles after the last chip
-# end, and again every chip period after that
-SILENCE_FIRST = 48
 CHIP_FE_CYCLES = 32
+# largest distance of two anchors of one chip period, in clk_fe cycles
+ANCHOR_SPAN = 20
 # a clk_fe reset after sample J clears the assembler about this many cycles after sample J
 CUT_DELAY = 2
 
@@ -153,6 +152,12 @@ APB_MARGIN = 16
 
 class StimulusError(Exception):
     pass
+
+
+def widen(span, value):
+    if span is None:
+        return (value, value)
+    return (min(span[0], value), max(span[1], value))
 
 
 def write_error(addr, value):
@@ -293,13 +298,13 @@ class RakeModel:
         self.pending_writes = []
 
         self.clear_assembler()
-        self.queue = []
-        self.covered = False
-        self.start_time = None
-        self.deadline = None
-        self.skip = False
-        self.owed = False
-        self.early_time = None
+        self.started = False
+        self.first_entry = None
+        self.entries = {}
+        self.next_take = 0
+        self.reference = None
+        self.last_period = None
+        self.last_complete = False
 
         self.frame = -1
         self.n = 0
@@ -332,53 +337,57 @@ class RakeModel:
         self.trace.event(frame, self.n, self.c, f"count {COUNTER_NAMES[addr]} "
                          f"{self.counters[addr]}")
 
-    def running(self, time):
-        return self.start_time is not None and time > self.start_time
+    def within(self, anchor):
+        if self.reference is None:
+            return True
+        low, high = self.reference
+        return max(high, anchor) - min(low, anchor) <= ANCHOR_SPAN
 
-    def partial(self):
-        return self.held > 0 or self.broken
+    def join(self, anchor):
+        if self.within(anchor):
+            self.reference = widen(self.reference, anchor)
+            self.own = widen(self.own, anchor)
 
-    def push(self, entry, frame):
-        if len(self.queue) == 3:
-            self.queue.pop(0)
-            self.count(REG_SLIP, frame)
-        self.queue.append(entry)
-
-    def mark(self, frame):
-        if self.owed:
-            self.owed = False
+    def place(self, anchor):
+        first = max(self.next_take, self.last_period + int(self.last_complete))
+        periods = range(first, self.next_take + 2)
+        if not periods:
+            return
+        fits = [p for p in periods if self.within(anchor - CHIP_FE_CYCLES * p)]
+        if fits:
+            self.chip_period = fits[0]
         else:
-            self.push(None, frame)
+            self.chip_period = periods[0]
+            self.reference = None
+        self.last_period = self.chip_period
+        self.last_complete = False
+        self.join(anchor - CHIP_FE_CYCLES * self.chip_period)
 
-    def restart(self, time):
-        self.deadline = time + SILENCE_FIRST
-        self.skip = False
-
-    def lost_end(self, time, frame):
-        if not self.running(time) or self.covered:
+    def store(self, index, time, cycle):
+        if not self.started:
             return
-        if not self.skip:
-            self.mark(frame)
-        self.restart(time)
+        if self.held == 1 and cycle in (TAKE_CYCLE, TAKE_CYCLE + 1):
+            raise StimulusError("a chip starts in cycle 11 or 12 of a chip period, next to "
+                                "the frame's take point")
+        anchor = time - index
+        if self.chip_period is None and self.held == 1:
+            self.place(anchor)
+        elif self.chip_period is not None:
+            self.join(anchor - CHIP_FE_CYCLES * self.chip_period)
 
-    def lost_early(self, time, frame):
-        if not self.running(time) or self.covered:
-            return
-        if not self.skip:
-            self.mark(frame)
-        self.skip = True
-        self.early_time = time
-
-    def fire_until(self, time, frame, inclusive):
-        while self.deadline is not None and (self.deadline < time
-                                             or (inclusive and self.deadline == time)):
-            fired = self.deadline
-            self.deadline += CHIP_FE_CYCLES
-            if self.skip or self.early_time == fired:
-                self.skip = False
-                continue
-            self.covered = self.partial()
-            self.mark(frame)
+    def complete(self, frame):
+        chip = (self.chip_i, self.chip_q)
+        if not self.started:
+            if not self.broken:
+                self.first_entry = chip
+        elif self.chip_period is not None:
+            self.last_complete = True
+            if not self.broken:
+                self.entries[self.chip_period] = chip
+                self.reference = self.own
+        elif not self.broken:
+            self.count(REG_SLIP, frame)
+            self.trace.event(frame, self.n, self.c, "complete chip placed in no period")
 
     def assemble(self, sample, frame, cycle, time):
         antenna = (sample >> 19) & 1
@@ -392,44 +401,27 @@ class RakeModel:
             self.expected += 1
             return
         index = phase * 6 + antenna * 3 + carrier
+        if self.moved_time is not None and time - self.moved_time <= 1:
+            raise StimulusError("a chip that a take moves gets a sample in cycle 11 or 12 of "
+                                "a chip period, next to the frame's take point")
         if index == 0:
             if self.held:
                 self.count(REG_BAD_TAG, frame)
-            if self.partial():
-                self.lost_early(time, frame)
             self.clear_assembler()
-            self.covered = False
         if index == self.expected:
             stream = antenna * 3 + carrier
             self.chip_i[stream, phase] = value_i
             self.chip_q[stream, phase] = value_q
             self.held += 1
             self.expected += 1
+            self.store(index, time, cycle)
         else:
             self.count(REG_BAD_TAG, frame)
             self.broken = True
             self.expected = index + 1
         if index == 11:
-            if cycle < TAKE_CYCLE + 2:
-                raise StimulusError("a chip completes before cycle 13 of a chip period, "
-                                    "next to the frame's take point")
-            if not self.broken:
-                self.push((self.chip_i, self.chip_q), frame)
-                self.owed = False
-                self.restart(time)
-            else:
-                self.lost_end(time, frame)
+            self.complete(frame)
             self.clear_assembler()
-            self.covered = False
-
-    def cut(self, time, frame):
-        """rst_fe_n clears the assembler, and the samples of the cut chip that follow stay
-        covered by its mark."""
-        partial = self.partial()
-        if partial:
-            self.lost_early(time, frame)
-        self.covered = self.running(time) and (partial or self.covered)
-        self.clear_assembler()
 
     def clear_assembler(self):
         self.chip_i = np.zeros((6, 2), dtype=np.int64)
@@ -437,19 +429,32 @@ class RakeModel:
         self.broken = False
         self.held = 0
         self.expected = 0
+        self.chip_period = None
+        self.own = None
+        self.moved_time = None
 
     def take_chip(self, frame, time):
-        if self.start_time is None:
-            self.start_time = time
-            self.deadline = time + SILENCE_FIRST
-        if len(self.queue) == 3:
-            self.queue.pop(0)
-            self.count(REG_SLIP, frame)
-        if self.queue:
-            chip = self.queue.pop(0)
+        if self.started:
+            chip = self.entries.pop(frame, None)
         else:
-            chip = None
-            self.owed = True
+            # frames start with the sixth sample of the chip after the first entry's, which
+            # places that chip in the second take's period and alone starts the reference
+            self.started = True
+            chip = self.first_entry
+            self.chip_period = 1
+            self.last_period = 1
+            self.reference = None
+            self.own = None
+        self.next_take = frame + 1
+        if self.chip_period == frame:
+            self.chip_period = frame + 1
+            self.last_period = frame + 1
+            self.reference = None
+            self.own = None
+            self.moved_time = time
+            self.trace.event(frame, self.n, self.c, "chip in assembly moves to the next period")
+        if set(self.entries) - {frame + 1, frame + 2}:
+            raise AssertionError(f"frame {frame}: entries for periods {sorted(self.entries)}")
         if chip is None:
             self.count(REG_MISSED, frame)
         return chip
@@ -937,7 +942,8 @@ def run_segment(segment, num_fingers, trace, faults, result):
         return model
     snapshots = {addr & 0xFFC: [] for period in segment
                  for kind, addr, _, _ in period["apb"] if kind == "read"}
-    # samples and clk_fe resets in clk_fe cycles from the segment's start
+    # samples and clk_fe resets in clk_fe cycles from the start of the first chip's period,
+    # which is taken by frame 0
     items = []
     for p, period in enumerate(segment):
         samples = period["samples"]
@@ -951,14 +957,14 @@ def run_segment(segment, num_fingers, trace, faults, result):
         if reset is not None:
             # which of the samples around the reset reach the assembler depends on the
             # crossing, so the bad tag count is unknown from the reset on
-            time = CHIP_FE_CYCLES * p + period["cycles"][reset] + CUT_DELAY
+            time = CHIP_FE_CYCLES * (p - first_chip) + period["cycles"][reset] + CUT_DELAY
             items.append((time, None, frame, period["line"]))
         for j, sample in enumerate(samples):
             if reset is not None and j in (reset + 1, reset + 2):
                 continue
             if sample is not None:
-                items.append((CHIP_FE_CYCLES * p + period["cycles"][j], sample, frame,
-                              period["line"]))
+                items.append((CHIP_FE_CYCLES * (p - first_chip) + period["cycles"][j], sample,
+                              frame, period["line"]))
     items.sort(key=lambda item: item[0])
 
     reads = []
@@ -975,27 +981,23 @@ def run_segment(segment, num_fingers, trace, faults, result):
         if k < 0:
             continue
         # frame k takes its chip just after sample 5 of the next chip period, and sees
-        # the queue as it stands before what that cycle queues
-        take_time = CHIP_FE_CYCLES * (p + 1) + TAKE_CYCLE
+        # the queue as it stands before what that cycle completes
+        take_time = CHIP_FE_CYCLES * (k + 1) + TAKE_CYCLE
         while position < len(items) and items[position][0] < take_time:
             time, sample, frame, line = items[position]
             position += 1
-            model.fire_until(time, frame, False)
             if sample is None:
-                model.cut(time, frame)
+                model.clear_assembler()
                 model.counter_known[REG_BAD_TAG] = False
                 continue
             try:
                 model.assemble(sample, frame, time % CHIP_FE_CYCLES, time)
             except StimulusError as error:
                 raise StimulusError(f"line {line}: {error}") from None
-            model.fire_until(time, frame, True)
-        model.fire_until(take_time, k, False)
         chip = model.take_chip(k, take_time)
         if k == 0 and chip is None:
             raise StimulusError(f"line {period['line']}: the first chip of a segment "
                                 "must be complete")
-        model.fire_until(take_time, k, True)
         model.run_frame(chip)
         for addr in snapshots:
             known = (model.counter_known[addr] if addr in COUNTER_REGS else True)
