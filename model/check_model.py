@@ -159,6 +159,141 @@ def check_core_reset():
     return None
 
 
+def tagged_sample(index, tag):
+    if index is None:
+        return 3 << 17 | (tag & 0x7F) << 8
+    phase, rest = divmod(index, 6)
+    antenna, carrier = divmod(rest, 3)
+    return antenna << 19 | carrier << 17 | phase << 16 | (tag & 0x7F) << 8 | index
+
+
+def run_queue(chips, frames, cuts=()):
+    """Chip taken by each frame, MISSED_CHIP_COUNT and SLIP_COUNT for a stream given as
+    {chip: [(cycle, index), ...]}, with cycles counted from the start of the chip's own period
+    and index None for carrier code 3. Each sample's Q carries its chip modulo 128, so a taken
+    chip shows where it came from."""
+    events = [(rm.CHIP_FE_CYCLES * chip + cycle, tagged_sample(index, chip))
+              for chip, samples in chips.items() for cycle, index in samples]
+    events += [(time, None) for time in cuts]
+    events.sort(key=lambda event: event[0])
+    model = rm.RakeModel()
+    model.reset(frames)
+    taken = []
+    position = 0
+    for frame in range(frames):
+        take = rm.CHIP_FE_CYCLES * (frame + 1) + rm.TAKE_CYCLE
+        while position < len(events) and events[position][0] < take:
+            time, sample = events[position]
+            position += 1
+            if sample is None:
+                model.clear_assembler()
+            else:
+                model.assemble(sample, frame, time % rm.CHIP_FE_CYCLES, time)
+        chip = model.take_chip(frame, take)
+        taken.append(None if chip is None else int(chip[1][0, 0]))
+    return taken, model.counters[rm.REG_MISSED], model.counters[rm.REG_SLIP]
+
+
+def on_cycles(first, count=12):
+    return [(first + j, j) for j in range(count)]
+
+
+def queue_stream(placement, frames):
+    # the first two chips on the cycles of chip lines, so that frames start as in the cases
+    chips = {chip: [(2 * j + 1, j) for j in range(12)] for chip in (0, 1)}
+    for chip in range(2, frames + 2):
+        samples = placement(chip)
+        if samples is not None:
+            chips[chip] = samples
+    return chips
+
+
+def check_queue():
+    frames = 200
+    rng = random.Random(30)
+
+    def random_cycles(period):
+        while True:
+            cycles = sorted(rng.sample(range(rm.CHIP_FE_CYCLES), 12))
+            if cycles[0] not in (rm.TAKE_CYCLE, rm.TAKE_CYCLE + 1):
+                return list(zip(cycles, range(12)))
+
+    def extra(period, sample):
+        samples = on_cycles(0)
+        if period == 100:
+            samples = samples + [(20, sample)]
+        return samples
+
+    def cut_chip(period):
+        if period == 99:
+            return on_cycles(2)
+        if period == 100:
+            return on_cycles(0, 6) + [(23 + j, 6 + j) for j in range(6)]
+        return on_cycles(20 if period == 101 else 0)
+
+    def lost_end(period):
+        if period == 99:
+            return on_cycles(20)
+        if period == 100:
+            return on_cycles(0, 8)
+        if period == 101:
+            return [(j, 9 if j == 5 else j) for j in range(12)]
+        return on_cycles(0)
+
+    def silent(before, later):
+        def placement(chip):
+            if chip == 100:
+                return None
+            return on_cycles(before) if chip < 100 else later
+        return placement
+
+    def ahead(chip):
+        # two chips in period 100, and from chip 102 on every chip a period early
+        if chip < 100:
+            return on_cycles(0)
+        if chip == 100:
+            return on_cycles(8)
+        return on_cycles(-12 if chip == 101 else -32)
+
+    def expect(missed, shift_from=None):
+        taken = [None if k in missed else k for k in range(frames)]
+        if shift_from is not None:
+            taken[shift_from:] = [k + 1 for k in range(shift_from, frames)]
+        return [None if k is None else k % 128 for k in taken], len(missed)
+
+    runs = [
+        ("chips from 100 on cycles 20 to 31",
+         lambda p: on_cycles(20 if p >= 100 else 0), (), expect(())),
+        ("every other chip from 100 on cycles 20 to 31",
+         lambda p: on_cycles(20 if p >= 100 and p % 2 else 0), (), expect(())),
+        ("every chip on random cycles", random_cycles, (), expect(())),
+        ("carrier code 3 between two chips", lambda p: extra(p, None), (), expect(())),
+        ("second index 0 between two chips", lambda p: extra(p, 0), (), expect(())),
+        ("clk_fe reset in a chip", cut_chip, (32 * 100 + 11,), expect((100,))),
+        ("broken chip after a discarded one", lost_end, (), expect((100, 101))),
+        ("silent period, next chip 11 cycles earlier",
+         silent(20, on_cycles(9)), (), expect((100,))),
+        ("silent period, next chip 20 cycles earlier and moved",
+         silent(20, on_cycles(0, 11) + [(13, 11)]), (), expect((100,))),
+        ("silent period, then chips sent 11 cycles early",
+         silent(0, on_cycles(-11)), (), expect((100,))),
+        ("silent period, then chips sent 12 cycles early",
+         silent(0, on_cycles(-12)), (), expect((), 100)),
+    ]
+    runs.append(("chips ahead of their periods", ahead, (), expect((), 102)))
+    for title, placement, cuts, (want, missed) in runs:
+        slipped = int(placement is ahead)
+        try:
+            taken, got_missed, slips = run_queue(queue_stream(placement, frames), frames, cuts)
+        except rm.StimulusError as error:
+            return f"{title}: {error}"
+        if (taken, got_missed, slips) != (want, missed, slipped):
+            wrong = next(k for k in range(frames) if taken[k] != want[k])
+            return (f"{title}: frame {wrong} takes {taken[wrong]}, MISSED_CHIP_COUNT "
+                    f"{got_missed}, SLIP_COUNT {slips}")
+    return None
+
+
 def check_fault(name, fault):
     # the case must tell the model from one with a known fault
     with open(os.path.join(CASE_DIR, name, "stimulus.txt")) as handle:
@@ -176,6 +311,7 @@ def main():
               (f"workload symbol error rate below {SER_BOUND}", check_workload_ser),
               ("corrupted expected file detected", check_corrupted),
               ("core reset restarts the model", check_core_reset),
+              ("chip queue follows every placement of the stream", check_queue),
               ("reassign detects default taps on a load",
                lambda: check_fault("reassign", "load_default")),
               ("reassign detects a late metric without carrier 2",
