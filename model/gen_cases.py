@@ -235,11 +235,10 @@ def build_signal(case, noise=NOISE, codes=None, held=True):
 def burst_lines(case, real, imag):
     """Lines of the periods that carry chips ahead of the frames, by period.
 
-    Each group queues three chips at the take of its second frame. The old chip that the
-    second burst line finds at the head is pushed out by that take, so every frame still
-    takes its own chip. The idle period after a group is marked lost, and the next group's
-    slip pushes that mark out. The last group has no idle period, so the stream stays one
-    chip ahead of its periods from there on.
+    The old chip of each group lies 20 cycles before the group's first chip in the next
+    period, so it takes the second chip's period, and the second and fourth chips are dropped.
+    The idle period after a group leaves its frame without a chip. The last group has no idle
+    period, so the stream stays one chip ahead of its periods from there on.
     """
     lines = {}
     for first in case.bursts:
