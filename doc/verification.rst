@@ -87,9 +87,10 @@ Model cases
    * - ``config``
      - ``W0`` in mid-dwell, a PN offset and a slew written in traffic
    * - ``tagerr``
-     - chips ahead of the frames, so that the chip queue fills and slips, bad
-       carrier codes, out-of-order and missing samples, a ``clk_fe`` reset in
-       the middle of a chip, and the counters read back
+     - two chips in one chip period and a stream one period ahead, so that
+       chips are placed ahead of their periods and dropped, bad carrier codes,
+       out-of-order and missing samples, a ``clk_fe`` reset in the middle of a
+       chip, and the counters read back
    * - ``short``
      - a short acquisition, used by the back-pressure, reset and random-start runs
 
