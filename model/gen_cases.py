@@ -235,8 +235,9 @@ def build_signal(case, noise=NOISE, codes=None, held=True):
 def burst_lines(case, real, imag):
     """Lines of the periods that carry chips ahead of the frames, by period.
 
-    The old chip of each group lies 20 cycles before the group's first chip in the next
-    period, so it takes the second chip's period, and the second and fourth chips are dropped.
+    The old chip of each group starts after the group's first chip has completed and before
+    that chip's period is taken, so it takes the second chip's period, and the second and
+    fourth chips are dropped.
     The idle period after a group leaves its frame without a chip. The last group has no idle
     period, so the stream stays one chip ahead of its periods from there on.
     """
