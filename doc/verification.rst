@@ -87,8 +87,8 @@ Model cases
    * - ``config``
      - ``W0`` in mid-dwell, a PN offset and a slew written in traffic
    * - ``tagerr``
-     - two chips in one chip period and a stream one period ahead, so that
-       chips are placed ahead of their periods and dropped, bad carrier codes,
+     - two chips in one chip period and chips sent a period ahead, so that
+       chips are placed ahead of their periods or dropped, bad carrier codes,
        out-of-order and missing samples, a ``clk_fe`` reset in the middle of a
        chip, and the counters read back
    * - ``short``

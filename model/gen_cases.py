@@ -238,8 +238,8 @@ def burst_lines(case, real, imag):
     The old chip of each group starts after the group's first chip has completed and before
     that chip's period is taken, so it takes the second chip's period, and the second and
     fourth chips are dropped.
-    The idle period after a group leaves its frame without a chip. The last group has no idle
-    period, so the stream stays one chip ahead of its periods from there on.
+    The idle period after each group leaves its frame without a chip, and the stream is back
+    on its own periods after it.
     """
     lines = {}
     for first in case.bursts:
@@ -248,8 +248,7 @@ def burst_lines(case, real, imag):
         for period, words in ((first, chips[0] + old), (first + 1, chips[1] + chips[2])):
             lines[period] = "burst " + " ".join(f"{w:05x}" for w in words)
         lines[first + 2] = "chip " + " ".join(f"{w:05x}" for w in chips[3])
-        if first != case.bursts[-1]:
-            lines[first + 3] = "idle 1"
+        lines[first + 3] = "idle 1"
     if set(lines) & set(case.corrupt):
         raise SystemExit(f"{case.name}: a burst period is also corrupted")
     return lines
@@ -271,16 +270,12 @@ def stimulus_text(case, real, imag, read_values=None, held=True):
         value = "?" if read_values is None else f"{read_values[number]:08x}"
         apb.setdefault(period, []).append(f"read {addr:03x} {value}")
     bursts = burst_lines(case, real, imag)
-    ahead = case.bursts[-1] + 3 if case.bursts else len(real)
     for frame in range(len(real)):
         lines.extend(apb.get(frame, []))
         if frame in bursts:
             lines.append(bursts[frame])
             continue
-        chip = frame + 1 if frame >= ahead else frame
-        if chip == len(real):
-            lines.append("idle 1")
-            continue
+        chip = frame
         words = [f"{w:05x}" for w in chip_samples(real, imag, chip)]
         change = case.corrupt.get(chip)
         if change is not None:
