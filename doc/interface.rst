@@ -95,18 +95,18 @@ holds its side in reset are dropped. A sample on the edge at which ``rst_fe_n``
 falls is taken whole or dropped. After ``rst_fe_n`` rises, samples are taken
 from the third ``clk_fe`` edge.
 
-The block places every chip in its own chip period, whatever cycles the front end
-uses, as long as no sample is lost or added (``plan.rst``, Chip queue). A chip
-period in which the block stores no sample, because its samples were lost or
-carried bad tags, is seen only from where the next chip falls. Across such a
-period the front end must not move the next chip 12 or more cycles earlier in
-its period. This is measured by the anchor (cycle less index) of the chip's first
-stored sample against the anchors of the last complete chip and of the chips
-since. If the chip moves so and its first stored sample comes before the take of
-the period before its own, the frame of that period takes the chip, provided it
-completes before that take, and later frames take their chips one period early
-in the same way. The first frame whose chip completes after its take, or starts
-after it, writes zeros, and later frames take their own chips again.
+The block places every chip in its own chip period, whatever cycles the front
+end uses, as long as no sample is lost or added (``plan.rst``, Chip queue). A
+chip period in which the block stores no sample, because its samples were lost
+or carried bad tags, is seen only from where the next chip falls. Across such a
+period the anchor (cycle less index) of the next chip's first stored sample must
+not lie 12 or more cycles earlier in its period than the earliest anchor of the
+last complete chip and of the chips since. If it does and that sample comes
+before the take of the period before its own, the frame of that period takes the
+chip, provided it completes before that take, and later frames take their chips
+one period early in the same way. The first frame whose chip completes after its
+take, or starts after it, writes zeros, and later frames take their own chips
+again.
 
 Soft symbols
 ~~~~~~~~~~~~

@@ -119,8 +119,8 @@ index 0 had the samples been sent back to back. The anchors of a chip lie in the
 first 21 cycles of its period, so two anchors of one period are at most 20 cycles
 apart. Anchors of different chips are compared each within its own period, that
 is less 32 cycles for every period between them. The reference is the set of
-anchors of the stored samples of the last complete chip that was not broken and
-of every chip placed since.
+anchors of the stored samples of the last placed chip that completed unbroken
+and of every chip placed since.
 
 A chip is placed when the assembler stores its first sample, in the earliest
 chip period that meets these rules:
@@ -136,9 +136,10 @@ starts the reference again. A chip that meets the first two in no period is
 placed in none, and if it completes unbroken it is dropped and counted in
 ``SLIP_COUNT``. Every later stored sample of a placed chip whose anchor lies
 within 20 cycles of every anchor of the reference joins the reference. When a
-chip completes unbroken, its own joined anchors become the reference. A chip that
-is still being assembled when its period is taken moves to the next period, and
-the reference starts again from its next stored sample.
+placed chip completes unbroken, its own joined anchors become the reference. A
+chip that is still being assembled when its period is taken moves to the next
+period, its anchors so far are dropped, and the reference starts again from its
+next stored sample.
 
 When the front end loses and adds no sample, the anchors of every chip lie within
 20 cycles of those of the chip before, so every chip is placed in its own period
