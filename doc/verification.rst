@@ -213,8 +213,9 @@ by a pseudo-random generator that is the same in every simulator.
        builds (below); the ``FINGER`` and ``SAVED_VALID`` reads of the table
        below; a bad tag at period 100 and three silent periods from 300, with
        the chip placement of ``phase``, give ``MISSED_CHIP_COUNT`` 1 and then 4,
-       and the first assignment still finds every path at its delay
-     -
+       the chip queue trials below lose exactly their own chips, and the first
+       assignment still finds every path at its delay
+     - R1
 
 The ``manager`` run needs no model case. Its stream, built by the testbench,
 holds up to three paths without noise. A path sends only its PN chips times its
@@ -258,7 +259,50 @@ to 1, ``DROP_COUNT`` to 1, ``TRACK_THRESH`` to 0x1000 and ``MU_SHIFT`` to 3.
      - absent
      - 181
 
-Stream period ``k`` is taken by frame ``k``. The accesses in traffic are:
+Stream period ``k`` is taken by frame ``k``, in period ``k + 1``, so a counter
+read at the start of period ``k + 2`` counts frame ``k`` and not frame ``k + 1``.
+The chips are sent in consecutive cycles, on cycles 20 to 31 in periods 0 and 1
+and on cycles 0 to 11 otherwise, except in the chip queue trials:
+
+.. list-table::
+   :header-rows: 1
+
+   * - periods
+     - stream
+     - expected
+   * - 400 to 459
+     - even periods on cycles 20 to 31, odd ones on 0 to 11
+     - no chip lost and no slip
+   * - 500 to 539
+     - cycles 20 to 31
+     - no chip lost and no slip
+   * - 560
+     - one more sample in cycle 20, with carrier code 3
+     - ``BAD_TAG_COUNT`` 2, no chip lost
+   * - 580
+     - one more sample in cycle 20, a second index 0
+     - ``BAD_TAG_COUNT`` 3, no chip lost
+   * - 619 to 679
+     - 619 on cycles 2 to 13; 620 sends samples 0 to 5 in cycles 0 to 5,
+       ``rst_fe_n`` is low from just before edge 11 of the period to just before
+       edge 15, and samples 6 to 11 follow in cycles 23 to 28; 621 to 679 on
+       cycles 20 to 31
+     - only frame 620 writes zeros (``MISSED_CHIP_COUNT`` 5), no slip
+   * - 680 and 681
+     - 680 sends samples 0 to 7 in cycles 0 to 7, and 681 carries index 9 in
+       cycle 5
+     - frames 680 and 681 write zeros (6 and 7), frame 682 takes its chip,
+       ``BAD_TAG_COUNT`` 3 more
+   * - 719 to 721
+     - 719 on cycles 20 to 31 after chips on 0 to 11, then 720 and 721 as 680
+       and 681
+     - frames 720 and 721 write zeros (8 and 9), ``BAD_TAG_COUNT`` 3 more, no
+       slip
+
+Every frame from 975 to 1070 writes a chip of the first search, so a frame that
+takes the chip before or after its own after any of these trials moves every path
+by two half-chips, and one that writes zeros leaves the weakest path below its
+threshold. The accesses in traffic are:
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +401,8 @@ clean channel of ``config``; in the closing runs close-8 and close-9 (commits
 model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last
-and its NLMS check waits for the metric frame after that.
+and its NLMS check waits for the metric frame after that. Its chip queue trials
+lie within that stream and add no simulated time.
 
 Netlist checks
 --------------
