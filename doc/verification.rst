@@ -203,7 +203,11 @@ by a pseudo-random generator that is the same in every simulator.
        with the first two chips at cycles 20 to 31 of their periods and later
        ones at 0 to 11, so that the queue holds two chips at every take, a bad
        tag, then two and then four silent periods give ``MISSED_CHIP_COUNT`` 1,
-       3 and 7, with ``CHIP_COUNT`` following and no slip
+       3 and 7, with ``CHIP_COUNT`` following and no slip; with frames started
+       on chips at cycles 0 to 11, so that the take falls before cycle 20, every
+       other chip and then every chip moved to cycles 20 to 31 lose no chip, and
+       after them a chip that ends after sample 7, followed by one whose sample 5
+       carries index 9, costs the frames of these two chips alone
      - R1
    * - ``random_start``
      - case ``short`` from a random start state
@@ -402,7 +406,8 @@ model case needs at least 1,535 frames before its first finger assignment, so
 the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last
 and its NLMS check waits for the metric frame after that. Its chip queue trials
-lie within that stream and add no simulated time.
+lie within that stream and add no simulated time, and the moved placements of
+``phase`` add 43 us to that run.
 
 Netlist checks
 --------------
