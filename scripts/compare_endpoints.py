@@ -191,7 +191,14 @@ def compare(mode, first, second, out, set_aside_scan):
             differences.append((key, own, gate_side) if kit == first_kit else (key, gate_side, own))
     alone = collections.Counter()
     scan = collections.Counter()
+    diodes = collections.Counter()
     for key in sorted(set(first_map) | set(second_map)):
+        cell = first_cells.get(key) or second_cells.get(key) or ""
+        if "__diode_" in cell:
+            # an antenna diode's pin carries no timing check, only the exception of the port that drives it
+            kit = first_kit if key in first_map else second_kit
+            diodes[(kit, bool(first_map.get(key) or second_map.get(key)))] += 1
+            continue
         if set_aside_scan and SCAN_KEYS.search(key):
             for kit, constraints in ((first_kit, first_map), (second_kit, second_map)):
                 if constraints.get(key):
@@ -216,6 +223,9 @@ def compare(mode, first, second, out, set_aside_scan):
     if set_aside_scan:
         print(f"  scan pins and scan_out ports set aside, constrained ones: "
               f"{scan[first_kit]} in {first_kit}, {scan[second_kit]} in {second_kit}")
+    for (kit, constrained), count in sorted(diodes.items()):
+        state = "under a port's exception" if constrained else "unconstrained"
+        print(f"  antenna diode pins set aside in {kit}, {state}: {count}")
     for (kit, cell, pin), count in sorted(alone.items()):
         print(f"  only in {kit}, unconstrained: {count} x {cell} pin {pin}")
 
