@@ -152,13 +152,14 @@ row `unit-mutants`, and the rest are weaknesses that no check fails on.
   with the FIFO's new port register has not been worked out
   (`doc/verification.rst`, Unit mutants). Nine survivors of the sign-off's own
   draw are in `runs/006-mutants.rst`.
-- The chip queue follows air time for any placement in which a chip ends at
-  most 16 `clk_fe` cycles later in its period than the chip before it. A chip
-  that ends more than 48 cycles after the previous chip's end is taken one
-  period late until a take finds three entries, and across silent periods a
-  chip that ends more than 16 cycles earlier leaves one mark too few
-  (`doc/plan.rst`, Sample stream and chips). No placement rule of the front
-  end can make the block exact, since it does not see the air chip periods.
+- The chip queue places every chip in its own chip period whatever cycles the
+  front end uses, as long as no sample is lost or added. Across a chip period
+  in which the block stores no sample, a chip moved 12 or more `clk_fe` cycles
+  earlier in its period can be taken one period early, and later chips with
+  it, until a frame's chip completes after its take (`doc/interface.rst`,
+  Samples). Anchors are compared in eighths of a `clk_core` cycle, so a
+  synchronizer that resolves a cycle late can read a distance of exactly 20 or
+  21 `clk_fe` cycles either way (`doc/plan.rst`, Chip queue).
 - That a sample on the `clk_fe` edge at which `rst_fe_n` falls is written
   whole or dropped rests on an argument (commit 4e9355b); no simulation
   without delays can show it, and no test covers it.
