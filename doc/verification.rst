@@ -218,7 +218,7 @@ by a pseudo-random generator that is the same in every simulator.
        builds (below); the ``FINGER`` and ``SAVED_VALID`` reads of the table
        below; a bad tag at period 100 and three silent periods from 300, with
        the chip placement of ``phase``, give ``MISSED_CHIP_COUNT`` 1 and then 4,
-       the chip queue trials below lose exactly their own chips, and the first
+       the chip queue trials below give the counts listed there, and the first
        assignment still finds every path at its delay
      - R1
 
@@ -266,6 +266,9 @@ to 1, ``DROP_COUNT`` to 1, ``TRACK_THRESH`` to 0x1000 and ``MU_SHIFT`` to 3.
 
 Stream period ``k`` is taken by frame ``k``, in period ``k + 1``, so a counter
 read at the start of period ``k + 2`` counts frame ``k`` and not frame ``k + 1``.
+The take falls in cycle 28 of period ``k + 1``. A sample reaches the assembler
+about four cycles after it is sent, so the samples sent up to cycle 24 are
+handled before the take and later ones after it.
 The chips are sent in consecutive cycles, on cycles 20 to 31 in periods 0 and 1
 and on cycles 0 to 11 otherwise, except in the chip queue trials:
 
@@ -303,6 +306,28 @@ and on cycles 0 to 11 otherwise, except in the chip queue trials:
        and 681
      - frames 720 and 721 write zeros (8 and 9), ``BAD_TAG_COUNT`` 3 more, no
        slip
+   * - 760 to 762
+     - 760 on cycles 20 to 31 after chips on 0 to 11, 761 silent, 762 on cycles
+       9 to 20, 11 cycles earlier than 760
+     - frame 761 writes zeros (10 at the starts of periods 763 and 764), so
+       frame 762 takes its own chip
+   * - 800 to 805
+     - 800 on cycles 20 to 31 after chips on 0 to 11, 801 silent, 802 to 804 on
+       cycles 8 to 19, 12 cycles earlier than 800, and 805 on cycles 20 to 31
+     - frames 801 to 803 take chips 802 to 804 (10 at the starts of periods 803
+       and 805); chip 805 is still being assembled at the take of frame 804,
+       which writes zeros (11 at the starts of periods 806 and 807), no slip
+   * - 840 to 842
+     - 840 on cycles 11 to 22 after chips on 0 to 11, 841 silent, 842 on cycles
+       0 to 11, 11 cycles earlier than 840
+     - frame 841 writes zeros (12 at the starts of periods 843 and 844), no slip
+
+The last three trials test the front end's rule for a chip after a period
+without stored samples (``interface.rst``, Samples) at both ends of its bound.
+Chips 760, 800 and 840 each send their first sample before the take of the
+period before their own, so each is placed in the take after next. Chip 840
+also completes before that take, while chips 760 and 800 send samples 5 to 11
+after it.
 
 Every frame from 975 to 1070 writes a chip of the first search, so a frame that
 takes the chip before or after its own after any of these trials moves every path
@@ -515,7 +540,12 @@ tail of ``offsets`` for F03, took 216 s with four runs at a time on a loaded
 machine, and the twelve runs with no mutant took 59 s of run time. In the same
 conditions the testbench of um-3 took 178 s, and 57 s with no mutant (commit
 ``f48601d``). Run um-5 (``make unit-mutants`` at commit ``9b53f59``, release
-1.3) took 140 s with four runs at a time beside two sign-off runs.
+1.3) took 140 s with four runs at a time beside two sign-off runs. Run um-6
+(``make unit-mutants`` at commit ``a35de67``, with the chip queue placed by
+anchors and the manager trials at the ends of its bound) took 93 s with four
+runs at a time, and the twelve runs with no mutant took 26 s of run time. Its
+result is in the table below. It gives the same counts as um-5, in which the
+chip queue and its four mutants were those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +571,9 @@ conditions the testbench of um-3 took 178 s, and 57 s with no mutant (commit
      - 10
      - 9
 
-Five of the six mutants that survived run um-2 are now caught by the tests in
-this table. None of them adds a run, and only the test for F03 lengthens one.
+The mutants in this table are caught by tests written for them. None of these
+tests adds a run. The test for F03 lengthens ``offsets`` and the one for S11
+lengthens ``phase``.
 
 .. list-table::
    :header-rows: 1
@@ -552,17 +583,22 @@ this table. None of them adds a run, and only the test for F03 lengthens one.
      - test
      - caught by
    * - S06
-     - the queue's tail index is not wrapped at 3
-     - three groups of chips ahead of the frames in case ``tagerr``, each queueing
-       three chips at one take and pushing out an old chip, with fingers 0 and 1
-       combining the taken chips (``tests/cases/README.rst``); the head and tail
-       pass through every entry, so a push at a tail sum of 3 is lost in every
-       group
-     - ``tagerr``, beat 1,824
+     - anchors measured against the take after next are one ``clk_fe`` cycle
+       short
+     - chip 842 of the ``manager`` stream, 11 cycles earlier in its period than
+       chip 840 across a silent period; chip 840 completes before the take of
+       the period before its own, so every anchor of the reference comes out a
+       cycle late with the mutant, chip 842 then lies within 20 cycles of it in
+       the period of the next take, and frame 841 takes it instead of writing
+       zeros
+     - ``manager``, period 843
    * - S11
-     - a slip at the take moves the head by one entry instead of two
-     - as S06; the next frame takes the same chip again
-     - ``tagerr``, beat 1,824
+     - a chip goes to the take after next whenever its anchor fits there
+     - the moved placements of ``phase``; and chip 802 of the ``manager``
+       stream, 12 cycles earlier than chip 800 across a silent period, which fits
+       the periods of both takes and goes to its own with the mutant, so that
+       frame 801 writes zeros
+     - ``phase``; ``manager``, period 803
    * - F18
      - the late metric leaves out carrier 2
      - ``TRACK_THRESH`` 24,000 in case ``reassign``, between the margins by which
@@ -591,6 +627,11 @@ this table. None of them adds a run, and only the test for F03 lengthens one.
      - the slew of -67 chips in case ``config``, after which the next period
        starts three frames after the slew, before finger 0's window is full
      - ``config``
+
+The trial of chip 762 catches neither S06 nor S11. Chip 760's samples 5 to 11
+are measured against the next take, which S06 leaves exact, and they hold the
+earliest anchor of the reference against which chip 762 is judged. S11 favours
+the take after next, where chip 762 belongs anyway.
 
 Two mutants survive, and the ``unit-mutants`` row of ``signoff/pending`` names
 both, so the target passes.
