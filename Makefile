@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/eco.mk
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -162,8 +163,16 @@ reset-unknowns-fault: $(CHECK_NETLIST)
 	    { cat $(NETCHECK)/reset_unknowns_fault.txt; echo "reset-unknowns-fault: no unknown APB response was named"; exit 1; }
 	@echo "reset-unknowns-fault: the unreset pready is caught"
 
+# the scripted ECO of the routed layout (ECO_RESIZE in flow/flow.mk)
+$(eval $(call inputs,9_eco,$(RESULTS)/9_detail_route.odb $(filter-out flow/flow.mk,$(FLOW_COMMON)) flow/eco.mk flow/eco.tcl))
+$(RESULTS)/9_eco.odb: $(RESULTS)/9_eco.inputs
+	$(call run,9_eco,$(PLACE_AND_ROUTE) flow/eco.tcl)
+$(RESULTS)/9_eco.v $(RESULTS)/eco_drc.rpt $(RESULTS)/eco_timing.txt: $(RESULTS)/9_eco.odb
+	@:
+eco: $(RESULTS)/9_eco.odb
+
 # fill, the final database and netlist, constraints and parasitics
-$(eval $(call inputs,10_finish,$(RESULTS)/9_detail_route.odb $(FLOW_COMMON) flow/finish.tcl))
+$(eval $(call inputs,10_finish,$(RESULTS)/9_eco.odb $(FLOW_COMMON) flow/finish.tcl))
 $(RESULTS)/final.odb: $(RESULTS)/10_finish.inputs
 	$(call run,10_finish,$(PLACE_AND_ROUTE) flow/finish.tcl)
 $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final_power.v $(RESULTS)/final.sdc $(RESULTS)/final.spef: $(RESULTS)/final.odb

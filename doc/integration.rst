@@ -296,8 +296,8 @@ not have). The views below were written from the database of the closing run
      - ``rake_rx.v`` without fill, decap and tap cells, ``final_power.v`` with
        them and with supply connections
      - ``handoff``
-     - ``make equivalence`` proves the routed netlist (``9_detail_route.v``)
-       equal to the RTL (run ``close-9``, and every CI run). The
+     - ``make equivalence`` proves the routed netlist after the ECO stage
+       (``9_eco.v``) equal to the RTL (run ``close-9``, and every CI run). The
        hand-off files are written from the same database after fill and are
        not run through the equivalence checker themselves.
    * - parasitics

@@ -915,7 +915,11 @@ limits, because the sign-off reads the slow corner at maximum RC while the
 flow extracts with the platform's rules. Each round routes the nets that it
 touched again and is undone if it loses slack. The settings stand in
 ``flow/flow.mk`` (``HOLD_MARGIN``, ``SLEW_MARGIN``, ``CAP_MARGIN``) and the
-router's own command in ``tools/routed_repair.tcl``. Fill and decap follow,
+router's own command in ``tools/routed_repair.tcl``. An ECO stage follows
+(``flow/eco.tcl``): each instance that ``ECO_RESIZE`` in ``flow/eco.mk`` names
+takes another master of the same width in place, the nets on its pins lose
+their wires and are routed again, and every other wire stays as it was. A
+change to ``flow/eco.mk`` starts the flow again from the routed database. Fill and decap follow,
 and the GDS merge leaves out the placement blockages, which the kit does not
 define as a layer.
 

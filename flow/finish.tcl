@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(RESULTS)/9_detail_route.odb
+read_db $::env(RESULTS)/9_eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set_thread_count $::env(THREADS)
