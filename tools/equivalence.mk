@@ -1,4 +1,4 @@
-# eqcheck of the last netlist of the flow against the RTL, with scan held off and the scan outputs
+# eqcheck of the last netlist of the flow (after the routed layout's ECO) against the RTL, with scan held off and the scan outputs
 # taken off both sides; it refuses links and inputs in its own folder, so it runs in the real one
 EQUIVALENCE_REAL = $(realpath $(RESULTS))/equivalence
 EQUIVALENCE_LIBS = $(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))')
@@ -8,7 +8,7 @@ $(RESULTS)/equivalence/in/reference.v: $(RTL) tools/equivalence.mk
 	gatesyn ref --top $(TOP) -G NUM_FINGERS=$(NUM_FINGERS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL)
 
-$(RESULTS)/equivalence/in/netlist.v: $(RESULTS)/9_detail_route.v scripts/remove_port.py
+$(RESULTS)/equivalence/in/netlist.v: $(RESULTS)/9_eco.v scripts/remove_port.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/remove_port.py scan_out $< $@
 
