@@ -29,6 +29,7 @@ EQUIVALENCE_JOB = tools/equivalence.yaml
 # the router's own options and steps that the layout stages call
 export CLOCK_TREE_OPTIONS = -max_skew 0.5 -max_sink_slew 0.27
 export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+export ECO_REPAIR_TCL = tools/eco_repair.tcl
 export ESTIMATE_TCL = tools/estimate.tcl
 
 # the simulator for the netlist checks; the scripts fill in {top} and {sources}
