@@ -164,7 +164,7 @@ reset-unknowns-fault: $(CHECK_NETLIST)
 	@echo "reset-unknowns-fault: the unreset pready is caught"
 
 # the scripted ECO of the routed layout (ECO_RESIZE in flow/flow.mk)
-$(eval $(call inputs,9_eco,$(RESULTS)/9_detail_route.odb $(filter-out flow/flow.mk,$(FLOW_COMMON)) flow/eco.mk flow/eco.tcl))
+$(eval $(call inputs,9_eco,$(RESULTS)/9_detail_route.odb $(filter-out flow/flow.mk,$(FLOW_COMMON)) flow/eco.mk flow/eco.tcl $(ECO_REPAIR_TCL)))
 $(RESULTS)/9_eco.odb: $(RESULTS)/9_eco.inputs
 	$(call run,9_eco,$(PLACE_AND_ROUTE) flow/eco.tcl)
 $(RESULTS)/9_eco.v $(RESULTS)/eco_drc.rpt $(RESULTS)/eco_timing.txt: $(RESULTS)/9_eco.odb

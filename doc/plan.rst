@@ -918,8 +918,12 @@ touched again and is undone if it loses slack. The settings stand in
 router's own command in ``tools/routed_repair.tcl``. An ECO stage follows
 (``flow/eco.tcl``): each instance that ``ECO_RESIZE`` in ``flow/eco.mk`` names
 takes another master of the same width in place, the nets on its pins lose
-their wires and are routed again, and every other wire stays as it was. A
-change to ``flow/eco.mk`` starts the flow again from the routed database. Fill and decap follow,
+their wires and are routed again, and every other wire stays as it was. The
+stage then repairs setup on extracted wires towards ``ECO_SETUP_MARGIN``
+(0.1 ns), as the routed repair does with a margin of 0, because the hand-off
+parasitics and the project's timing sessions read the same layout about 0.05 ns
+worse at ss than the router's own extraction. A change to ``flow/eco.mk``
+starts the flow again from the routed database. Fill and decap follow,
 and the GDS merge leaves out the placement blockages, which the kit does not
 define as a layer.
 

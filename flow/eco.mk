@@ -4,4 +4,7 @@
 # sinks, 0.341 ns after the mean at ss against 0.3 for port registers
 ECO_RESIZE := clkbuf_pad_348 sky130_fd_sc_hd__clkdlybuf4s18_2
 
-export ECO_RESIZE
+# setup slack that a repair of the routed layout aims for (ns); 0 leaves it out
+ECO_SETUP_MARGIN := 0.1
+
+export ECO_RESIZE ECO_SETUP_MARGIN

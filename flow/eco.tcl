@@ -34,6 +34,9 @@ foreach net $touched {
 }
 detailed_route -output_drc $::env(RESULTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
+# setup repair towards ECO_SETUP_MARGIN, which covers the hand-off extraction
+if {$::env(ECO_SETUP_MARGIN) > 0} { source $::env(ECO_REPAIR_TCL) }
+
 # timing on extracted wires after the change
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS)/9_eco.spef
