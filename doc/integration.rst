@@ -5,8 +5,10 @@ The sky130 block keeps the ports, clocks, port budgets and latency of the IHP
 SG13G2 design, so it drops into the same place in the modem. It is one hard
 block with ten SRAM macros, delivered as the views listed at the end of this
 page. Figures below come from the routed layout of the closing run
-``close-9`` (commit ``817490b``) unless a table says otherwise. Release 1.3
-is that layout, with the six RTL mends of commit ``4e9355b``; release 1.2
+``close-13`` (commit ``4c53976``) unless a table says otherwise. Release 1.4
+is that layout, with the chip queue of commit ``4e63c64`` and the ECO stage of
+commits ``4ce1c09`` and ``4c53976``; release 1.3 (commit ``817490b``) is the
+layout of run ``close-9``, release 1.2
 (commit ``d68295b``) is the layout of run ``close-7``, release 1.1 (commit
 ``fd08e11``) that of run ``close-6`` and release 1.0 (commit ``8994fd3``)
 that of run ``close-3``. None is signed off (``README.md``, Status).
@@ -143,7 +145,7 @@ from x = 10.12 to 3,019.44 um, 3.2 um wide, at a pitch of 40.8 um for each net.
 VGND centres lie at y = 31.28 + 40.8 k um (k = 0 to 52) and VPWR centres at
 y = 51.68 + 40.8 k um (k = 0 to 51). The chip's met5 straps of the same nets must
 lie on these lines, which fixes the block's y position on the chip's strap grid.
-The block's static IR drop was measured by the sign-off of run ``close-9`` with
+The block's static IR drop was measured by the sign-off of run ``close-13`` with
 the supply fed at both ends of each met5 strap and each SRAM taken at 5 mW. It
 was 0.32% (5.7 mV) on the worse rail, a ninth of the 3% limit per rail, and an
 estimate, since the SRAMs' power is the figure given for them. Drops add,
@@ -204,7 +206,7 @@ Measured figures
 ~~~~~~~~~~~~~~~~
 
 Clock figures are from the project's clock report (``make clock-report``) on
-the sign-off extraction of run ``close-9`` (release 1.3), without derates. The
+the sign-off extraction of run ``close-13`` (release 1.4), without derates. The
 setup and hold slacks are the sign-off's of the same run. The SRAMs have
 typical timing views only, so figures at ss and ff that include their paths are
 estimates. The ``clk_core`` tree is the designed tree of ``doc/plan.rst``
@@ -222,34 +224,34 @@ collectors, a copy of each clock gate per cluster of its registers, and
      - run
    * - ``clk_core`` insertion delay
      - 4.5 ns
-     - 4.110 ns
-     - 1.588 ns
-     - ``close-9``
+     - 4.051 ns
+     - 1.557 ns
+     - ``close-13``
    * - ``clk_core`` skew
      - 0.7 ns
-     - 0.610 ns
-     - 0.244 ns
-     - ``close-9``
+     - 0.476 ns
+     - 0.200 ns
+     - ``close-13``
    * - ``clk_core`` port registers, worst offset from the mean arrival
      - 0.3 ns
-     - 0.242 ns
-     - 0.110 ns
-     - ``close-9``
+     - 0.247 ns
+     - 0.104 ns
+     - ``close-13``
    * - ``clk_fe`` and ``pclk`` insertion delay
      -
-     - 1.242 ns and 1.028 ns
-     - 0.477 ns and 0.378 ns
-     - ``close-9``
+     - 1.235 ns and 1.077 ns
+     - 0.476 ns and 0.404 ns
+     - ``close-13``
    * - worst setup slack, functional and shift mode
      - 0
-     - +0.349 ns and +1.354 ns
-     - +3.900 ns and +6.692 ns
-     - ``close-9``
+     - +0.216 ns and +0.558 ns
+     - +3.859 ns and +6.353 ns
+     - ``close-13``
    * - worst hold slack, both modes
      - 0
-     - +0.464 ns
-     - +0.110 ns
-     - ``close-9``
+     - +0.500 ns
+     - +0.115 ns
+     - ``close-13``
 
 Hand-off views
 --------------
@@ -260,7 +262,7 @@ checks them, and ``make check-handoff-fault`` shows that each check refuses a
 bad input (a model with one setup arc 0.5 ns longer, an abstract with a pin on
 another side and one on another layer, an SDC that names a port the block does
 not have). The views below were written from the database of the closing run
-``close-9`` (commit ``817490b``), and the figures of their checks come from
+``close-13`` (commit ``4c53976``), and the figures of their checks come from
 ``make check-handoff`` in that run.
 
 .. list-table::
@@ -274,8 +276,9 @@ not have). The views below were written from the database of the closing run
    * - layout
      - ``final.gds``, with the cells' and SRAMs' drawn layouts
      - ``gds``
-     - The sign-off of run ``close-9`` found DRC clean (0 markers), LVS clean
-       and no antenna violation, and ``make antenna-check`` finds none either.
+     - The sign-off of run ``close-13`` found DRC clean (0 markers) and LVS
+       clean. Its antenna check reports two energy RAM address pins under its
+       tool row, and ``make antenna-check`` finds no violation.
    * - abstract
      - ``rake_rx.lef``
      - ``handoff``
@@ -290,14 +293,14 @@ not have). The views below were written from the database of the closing run
      - ``scripts/check_liberty.py`` times each APB, sample and symbol port at
        zero delay from its clock, in the model and in the routed database at
        the same corner. The 282 setup and hold slacks of 144 ports agree within
-       0.007, 0.004 and 0.002 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
+       0.007, 0.004 and 0.004 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
        reach no register.
    * - netlist
      - ``rake_rx.v`` without fill, decap and tap cells, ``final_power.v`` with
        them and with supply connections
      - ``handoff``
      - ``make equivalence`` proves the routed netlist after the ECO stage
-       (``9_eco.v``) equal to the RTL (run ``close-9``, and every CI run). The
+       (``9_eco.v``) equal to the RTL (run ``close-13``, and every CI run). The
        hand-off files are written from the same database after fill and are
        not run through the equivalence checker themselves.
    * - parasitics
@@ -333,18 +336,21 @@ the kit's contact resistances, and the sign-off extracts with OpenROAD from the
 same rules and resistances. The router reads about 10% more capacitance over
 the block (1,454.5 pF against 1,322.0 pF on close-6), more of it to ground and
 less as coupling, so a path reads slower on the hand-off parasitics. The flow
-repairs routed timing on the router's max-rule extraction, so the block closes
-on the worse of the two (``runs/023-extraction.rst``). On the release 1.3
-layout the hand-off parasitics give +0.149 ns of ``clk_core`` setup at
-ss_100C_1v60 in the functional mode and +1.207 ns in shift, TNS 0, and
-+0.112 ns of hold at ff, against +0.349 ns, +1.354 ns and +0.110 ns on the
-sign-off's extraction. The slow model gives ``clk_core`` a minimum period of
-9.540 ns against the 9.688-ns period. On release 1.1 the hand-off parasitics
-gave -0.066 ns and a minimum period of 9.755 ns.
+repairs routed timing on the router's max-rule extraction, and its ECO stage
+repairs setup again towards 0.1 ns, because timing sessions on the hand-off
+parasitics read the release 1.4 layout about 0.05 ns worse at ss than the
+router's own timer (``runs/023-extraction.rst``, ``runs/028-release-1-4.rst``).
+On the release 1.4 layout the hand-off parasitics give +0.055 ns of
+``clk_core`` setup at ss_100C_1v60 in the functional mode and +0.455 ns in
+shift, TNS 0, and +0.122 ns of hold at ff, against +0.216 ns, +0.558 ns and
++0.115 ns on the sign-off's extraction. The slow model gives ``clk_core`` a
+minimum period of 9.634 ns against the 9.688-ns period. Without the setup
+repair the same layout gave -0.044 ns (run hp-4); on release 1.1 the hand-off
+parasitics gave -0.066 ns and a minimum period of 9.755 ns.
 
 ``make handoff-paths`` times both modes at every corner on the hand-off
 parasitics, each with the Liberty of the corner that the models pair with it
-(run hp-3 on the release 1.3 layout, ``runs/027-release-1-3.rst``), TNS 0
+(run hp-5 on the release 1.4 layout, ``runs/028-release-1-4.rst``), TNS 0
 everywhere:
 
 .. list-table::
@@ -355,17 +361,17 @@ everywhere:
      - tt_025C_1v80, nominal RC
      - ff_n40C_1v95, min RC
    * - setup, func
-     - +0.149
-     - +3.012
-     - +3.892
+     - +0.055
+     - +2.828
+     - +3.862
    * - setup, shift
-     - +1.207
-     - +5.127
-     - +6.690
+     - +0.455
+     - +4.661
+     - +6.361
    * - hold, both modes
-     - +0.466
-     - +0.209
-     - +0.112
+     - +0.524
+     - +0.231
+     - +0.122
 
 The timing models are written without the port driving cells, which the top
 supplies. Their setup and hold arcs include the block's 5% OCV derates, while

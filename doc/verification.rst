@@ -433,7 +433,9 @@ the model cases cannot be shortened much. The ``manager`` run needs 5,240
 frames, because each of its four decisions comes one half-slot after the last
 and its NLMS check waits for the metric frame after that. Its chip queue trials
 lie within that stream and add no simulated time, and the moved placements of
-``phase`` add 43 us to that run.
+``phase`` add 43 us to that run. In the closing runs close-10, close-12 and
+close-13 (commits ``bcc1f79``, ``0358916`` and ``4c53976``), beside other runs,
+the twelve runs took 71 s, 73 s and 72 s.
 
 Netlist checks
 --------------
