@@ -270,7 +270,7 @@ CI
 --
 
 ``.ci/run`` from a clean clone with an empty home: 560 s at commit ``0358916``
-(ci-15), beside close-11, and @CI16@.
+(ci-15), beside close-11, and 545 s at commit ``27abc2a`` (ci-16), the docs of release 1.4 on the layout of close-13.
 
 Not run or not checked
 ----------------------

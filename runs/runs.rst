@@ -1073,3 +1073,15 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``028-release-1-4.rst``
+   * - ci-16
+     - 27abc2a
+     - .ci/run from a clean clone, empty home, on release 1.4 with its documents: make check passed in 545 s
+     - 88,429
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,030 x 2,173
+     - ``028-release-1-4.rst``

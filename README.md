@@ -207,8 +207,8 @@ weaknesses that no check fails on.
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
-checkout with an empty home it took 560 s at commit 0358916, beside a closing
-run (run ci-15 in `runs/runs.rst`; 796 s at commit 4b91520 in run ci-14).
+checkout with an empty home it took 545 s at commit 27abc2a (run ci-16 in
+`runs/runs.rst`; 560 s at commit 0358916 in run ci-15, beside a closing run).
 `make signoff` took 61 minutes in run close-13 and 58 minutes in close-12,
 each beside other runs.
 
