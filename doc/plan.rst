@@ -159,8 +159,9 @@ to the take of the sample's period. A sample reaches the assembler on the first
 measured anchor is 21 eighths per ``clk_fe`` cycle plus a rounding of 0 to 7. Two
 anchors 20 cycles apart therefore measure at most 427 eighths apart and two 21
 cycles apart at least 434, and the block takes "within 20 cycles" as at most 430
-eighths. A synchronizer that resolves a cycle late adds 8 eighths to one anchor,
-so in that case a distance of exactly 20 or 21 cycles can be read either way.
+eighths. A synchronizer resolves a cycle late only when the write pointer
+changes at a ``clk_core`` edge, where the rounding is 0, and then reads 8 in its
+place, so 20 cycles still measure at most 428 eighths and 21 at least 433.
 
 Frame
 -----

@@ -166,9 +166,7 @@ weaknesses that no check fails on.
   in which the block stores no sample, a chip moved 12 or more `clk_fe` cycles
   earlier in its period can be taken one period early, and later chips with
   it, until a frame's chip completes after its take (`doc/interface.rst`,
-  Samples). Anchors are compared in eighths of a `clk_core` cycle, so a
-  synchronizer that resolves a cycle late can read a distance of exactly 20 or
-  21 `clk_fe` cycles either way (`doc/plan.rst`, Chip queue).
+  Samples).
 - That a sample on the `clk_fe` edge at which `rst_fe_n` falls is written
   whole or dropped rests on an argument (commit 4e9355b); no simulation
   without delays can show it, and no test covers it.
