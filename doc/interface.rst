@@ -97,16 +97,49 @@ from the third ``clk_fe`` edge.
 
 The block places every chip in its own chip period, whatever cycles the front
 end uses, as long as no sample is lost or added (``plan.rst``, Chip queue). A
-chip period in which the block stores no sample, because its samples were lost
-or carried bad tags, is seen only from where the next chip falls. Across such a
-period the anchor (cycle less index) of the next chip's first stored sample must
-not lie 12 or more cycles earlier in its period than the earliest anchor of the
-last complete chip and of the chips since. If it does and that sample comes
-before the take of the period before its own, the frame of that period takes the
-chip, provided it completes before that take, and later frames take their chips
-one period early in the same way. The first frame whose chip completes after its
-take, or starts after it, writes zeros, and later frames take their own chips
-again.
+chip is lost when the block does not store its 12 samples in order, because
+some were lost, carried bad tags or were added. A sample that the front end adds
+and the block stores, such as an index 0 sent alone, is placed like the first
+sample of a chip. Chips are placed by the anchor (cycle less index) of their
+first stored sample, measured against the reference, which holds the anchors of
+the last complete chip and of the samples stored since, each within its own
+chip period.
+
+A stream that loses or adds samples costs exactly its lost chips, each in the
+frame of its own period, which writes zeros, as long as the first stored sample
+of every chip that follows a lost chip or an added sample keeps two rules:
+
+1. Its anchor lies less than 12 cycles earlier in its period than the earliest
+   anchor of the reference.
+2. Its anchor lies at most 20 cycles later in its period than the earliest
+   anchor of the reference.
+
+A stream that only loses samples and keeps the first rule also keeps the second.
+
+If the first rule is broken and that sample comes before the take of the period
+before its own, the frame of that period takes the chip, provided it completes
+before that take, and later frames take their chips one period early in the same
+way. The first frame whose chip completes after its take, or starts after it,
+writes zeros, and later frames take their own chips again. If the second rule is
+broken, the chip can be placed in the period after its own. Its own frame then
+writes zeros, and later frames take the chip of the period before their own for
+as long as the front end loses and adds no sample.
+
+Some streams that lose or add samples look the same at the ports as others. The
+block follows the one of each pair below that keeps both rules.
+
+* Chips on cycles 0 to 11, one more index 0 on a cycle c from 12 to 31 after
+  one of them, and the later chips on cycles 20 to 31. The added index 0 is
+  placed in the next period with anchor c - 32, so the next chip breaks the
+  second rule and it and every later chip are taken one period late. The block
+  follows the same samples as chips on cycles 20 to 31, of which one sends only
+  its index 0 (on cycle c - 12) and the later ones are on cycles 8 to 19.
+* Chips on cycles 20 to 31, one that sends only its first 6 or 8 samples, and
+  the later chips on cycles 0 to 11. The first later chip breaks the first rule
+  (20 cycles earlier) and is taken one period early, with every later chip. If
+  that chip is whole, the block follows the same samples as chips on cycles 8
+  to 19, 6 or 8 added samples from cycle 8 of the next period, whose chip
+  follows on cycles 20 to 31, and later chips on cycles 20 to 31.
 
 Soft symbols
 ~~~~~~~~~~~~

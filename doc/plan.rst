@@ -138,19 +138,24 @@ placed in none, and if it completes unbroken it is dropped and counted in
 within 20 cycles of every anchor of the reference joins the reference. When a
 placed chip completes unbroken, its own joined anchors become the reference. A
 chip that is still being assembled when its period is taken moves to the next
-period, its anchors so far are dropped, and the reference starts again from its
-next stored sample.
+period. Its own anchors start again from its next stored sample, and the
+reference keeps every anchor that it holds.
 
 When the front end loses and adds no sample, the anchors of every chip lie within
 20 cycles of those of the chip before, so every chip is placed in its own period
-whatever cycles the front end uses. A broken, cut or discarded chip is placed by
-its stored samples like any other and costs only its own period. A chip period
-in which the assembler stores no sample is seen only from where the next chip
-falls. That chip is placed in the period after the previous chip's if its first
-stored sample comes before that period's take and its anchor lies 12 or more
-cycles earlier in its period than every anchor of the reference
-(``interface.rst``, Samples). Before frames start, chips are not placed, and a
-complete chip that is not broken replaces the one held in the first entry.
+whatever cycles the front end uses. A lost chip, whose 12 samples the assembler
+does not store in order, and a sample that the front end adds are placed by
+their stored samples like any other chip. A chip period in which the assembler
+stores no sample is seen only from where the next chip falls. After a lost chip
+or an added sample, the next chip is placed in the period before its own if its
+first stored sample comes before that period's take and its anchor lies 12 or
+more cycles earlier in its period than every anchor of the reference. It can be
+placed in the period after its own if its anchor lies more than 20 cycles after
+an anchor of the reference, which needs an added sample. In a stream that keeps
+the two rules of ``interface.rst`` (Samples), which exclude both, a broken, cut
+or discarded chip costs only its own period. Before frames start, chips are not
+placed, and a complete chip that is not broken replaces the one held in the
+first entry.
 
 The block measures anchors in eighths of a ``clk_core`` cycle from the slot in
 which the assembler takes the sample (a ``clk_fe`` cycle is 21 eighths), relative
@@ -181,7 +186,9 @@ the six chip buffers, and the entry of the next period takes its place. An empty
 entry writes a chip of zeros, and ``MISSED_CHIP_COUNT`` counts it. The chip that
 holds the sample which starts frames is placed in the period of the second take,
 and that sample's anchor is the first reference (Chip queue). The chip counter
-therefore follows air time whatever chips are lost.
+therefore follows air time whatever chips are lost, and in a stream that keeps
+the rules of ``interface.rst`` (Samples) every frame takes the chip of its own
+period or writes zeros.
 
 Counters and time base
 ~~~~~~~~~~~~~~~~~~~~~~

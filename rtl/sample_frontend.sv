@@ -414,14 +414,13 @@ module sample_frontend (
             placed_next = 1'b0;
         end
 
-        // a chip still assembled at its take moves to the next period
+        // a chip still assembled at its take moves to the next period; its own anchors start again there,
+        // and the reference keeps every anchor stored so far
         if (take) begin
             if (floor_next != 2'd0)
                 floor_next = floor_next - 2'd1;
-            if (placed_next && !chip_later_next) begin
-                chip_empty_next      = 1'b1;
-                reference_empty_next = 1'b1;
-            end
+            if (placed_next && !chip_later_next)
+                chip_empty_next = 1'b1;
             chip_later_next = 1'b0;
         end
 
