@@ -106,27 +106,34 @@ the last complete chip and of the samples stored since, each within its own
 chip period.
 
 A stream that loses or adds samples costs exactly its lost chips, each in the
-frame of its own period, which writes zeros, as long as the first stored sample
-of every chip that follows a lost chip or an added sample keeps two rules:
+frame of its own period, which writes zeros, as long as it keeps three rules.
+The first two hold for the first stored sample of every chip that follows a lost
+chip or an added sample.
 
 1. Its anchor lies less than 12 cycles earlier in its period than the earliest
    anchor of the reference.
-2. Its anchor lies at most 20 cycles later in its period than the earliest
-   anchor of the reference.
+2. Its anchor lies within 20 cycles of every anchor of the reference.
+3. After a chip whose last samples are lost, the next sample that the block takes
+   does not carry the index that follows the last one stored of that chip.
 
-A stream that only loses samples and keeps the first rule also keeps the second.
+A stream that only loses samples and keeps the first and third rules also keeps
+the second. A stream that looks the same at the ports as one that loses and adds
+no sample is followed as that one.
 
 If the first rule is broken and that sample comes before the take of the period
 before its own, the frame of that period takes the chip, provided it completes
 before that take, and later frames take their chips one period early in the same
 way. The first frame whose chip completes after its take, or starts after it,
 writes zeros, and later frames take their own chips again. If the second rule is
-broken, the chip can be placed in the period after its own. Its own frame then
-writes zeros, and later frames take the chip of the period before their own for
-as long as the front end loses and adds no sample.
+broken, the chip can be placed in the period before its own, with the same
+outcome, or in the period after its own. Its own frame then writes zeros, and
+later frames take the chip of the period before their own for as long as the
+front end loses and adds no sample. If the third rule is broken, the block
+stores the samples of the two chips as one chip, which the frame of one of their
+periods takes while the other frame writes zeros.
 
 Some streams that lose or add samples look the same at the ports as others. The
-block follows the one of each pair below that keeps both rules.
+block follows the one of each pair below that keeps the rules.
 
 * Chips on cycles 0 to 11, one more index 0 on a cycle c from 12 to 31 after
   one of them, and the later chips on cycles 20 to 31. The added index 0 is

@@ -152,8 +152,8 @@ first stored sample comes before that period's take and its anchor lies 12 or
 more cycles earlier in its period than every anchor of the reference. It can be
 placed in the period after its own if its anchor lies more than 20 cycles after
 an anchor of the reference, which needs an added sample. In a stream that keeps
-the two rules of ``interface.rst`` (Samples), which exclude both, a broken, cut
-or discarded chip costs only its own period. Before frames start, chips are not
+the rules of ``interface.rst`` (Samples), which exclude both, a broken, cut or
+discarded chip costs only its own period. Before frames start, chips are not
 placed, and a complete chip that is not broken replaces the one held in the
 first entry.
 
