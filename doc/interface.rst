@@ -107,8 +107,9 @@ chip period.
 
 A stream that loses or adds samples costs exactly its lost chips, each in the
 frame of its own period, which writes zeros, as long as it keeps three rules.
-The first two hold for the first stored sample of every chip that follows a lost
-chip or an added sample.
+The first two hold for every sample that the front end adds and the block
+stores, measured in the period in which it is sent, and for the first stored
+sample of every chip that follows a lost chip or an added sample.
 
 1. Its anchor lies less than 12 cycles earlier in its period than the earliest
    anchor of the reference.
@@ -117,8 +118,10 @@ chip or an added sample.
    does not carry the index that follows the last one stored of that chip.
 
 A stream that only loses samples and keeps the first and third rules also keeps
-the second. A stream that looks the same at the ports as one that loses and adds
-no sample is followed as that one.
+the second. Samples that look like a whole chip at the ports, 12 in order within
+one chip period, are taken as that chip even where some of them were added, and
+a stream that looks the same at the ports as one that loses and adds no sample
+is followed as that one.
 
 If the first rule is broken and that sample comes before the take of the period
 before its own, the frame of that period takes the chip, provided it completes
