@@ -163,7 +163,7 @@ reset-unknowns-fault: $(CHECK_NETLIST)
 	    { cat $(NETCHECK)/reset_unknowns_fault.txt; echo "reset-unknowns-fault: no unknown APB response was named"; exit 1; }
 	@echo "reset-unknowns-fault: the unreset pready is caught"
 
-# the scripted ECO of the routed layout (ECO_RESIZE in flow/flow.mk)
+# the scripted ECO of the routed layout (ECO_RESIZE in flow/eco.mk)
 $(eval $(call inputs,9_eco,$(RESULTS)/9_detail_route.odb $(filter-out flow/flow.mk,$(FLOW_COMMON)) flow/eco.mk flow/eco.tcl $(ECO_REPAIR_TCL)))
 $(RESULTS)/9_eco.odb: $(RESULTS)/9_eco.inputs
 	$(call run,9_eco,$(PLACE_AND_ROUTE) flow/eco.tcl)
