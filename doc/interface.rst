@@ -114,9 +114,10 @@ sample of every chip that follows a lost chip or an added sample.
 1. Its anchor lies less than 12 cycles earlier in its period than the earliest
    anchor of the reference.
 2. Its anchor lies within 20 cycles of every anchor of the reference.
-3. After a chip whose last samples are lost, or after samples that the front end
-   adds, the next sample of another chip does not carry the index that follows
-   the last one stored, unless both lie in one chip period.
+3. No 12 samples that the block stores in order lie in two chip periods and
+   belong to more than one chip. This can happen only where the next sample of
+   another chip, after a chip whose last samples are lost or after samples that
+   the front end adds, carries the index that follows the last one stored.
 
 A stream that only loses samples and keeps the first and third rules also keeps
 the second. Samples that look like a whole chip at the ports, 12 in order within
@@ -132,9 +133,8 @@ writes zeros, and later frames take their own chips again. If the second rule is
 broken, the chip can be placed in the period before its own, with the same
 outcome, or in the period after its own. Its own frame then writes zeros, and
 later frames take the chip of the period before their own for as long as the
-front end loses and adds no sample. If the third rule is broken, the block
-stores those samples in order as one chip, and a frame takes it in place of the
-zeros of a lost chip.
+front end loses and adds no sample. If the third rule is broken, a frame can
+take those samples as one chip in place of the zeros of a lost chip.
 
 Some streams that lose or add samples look the same at the ports as others. The
 block follows the one of each pair below that keeps the rules.
