@@ -1,7 +1,7 @@
 # antenna ratios of the final layout by the place-and-route tool's own checker, which joins a macro pin's
-# shapes to its net; it stands in where the sign-off's checker reads an SRAM pin apart from its net
-# (signoff/pending, rake_rx:antenna). The bad input is the same layout with the SRAM pins' gate area
-# a hundred times smaller, which must report violations.
+# shapes to its net; it stood in on layouts where the sign-off's checker read an SRAM pin apart from its
+# net, and runs beside it. The bad input is the same layout with the SRAM pins' gate area a hundred
+# times smaller, which must report violations.
 ANTENNA_DIR := $(RESULTS)/antenna
 ANTENNA_RUN = ANTENNA_DEF=$(RESULTS)/final.def ANTENNA_REPORT=$(abspath $(1))/antenna.rpt \
     $(PLACE_AND_ROUTE) tools/antenna.tcl > $(1)/antenna.log 2>&1
