@@ -449,7 +449,6 @@ class RakeModel:
         if self.chip_period == frame:
             self.chip_period = frame + 1
             self.last_period = frame + 1
-            self.reference = None
             self.own = None
             self.moved_time = time
             self.trace.event(frame, self.n, self.c, "chip in assembly moves to the next period")
