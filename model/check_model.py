@@ -167,13 +167,16 @@ def tagged_sample(index, tag):
     return antenna << 19 | carrier << 17 | phase << 16 | (tag & 0x7F) << 8 | index
 
 
-def run_queue(chips, frames, cuts=()):
-    """Chip taken by each frame, MISSED_CHIP_COUNT and SLIP_COUNT for a stream given as
-    {chip: [(cycle, index), ...]}, with cycles counted from the start of the chip's own period
-    and index None for carrier code 3. Each sample's Q carries its chip modulo 128, so a taken
-    chip shows where it came from."""
-    events = [(rm.CHIP_FE_CYCLES * chip + cycle, tagged_sample(index, chip))
-              for chip, samples in chips.items() for cycle, index in samples]
+# tag of samples that belong to no chip
+ADDED = 127
+
+
+def play_queue(samples, frames, cuts=()):
+    """Chip taken by each frame, and the model's counters, for samples given as
+    (clk_fe cycle, index, tag) and index None for carrier code 3. Each sample's Q carries
+    its tag, so a taken chip shows where it came from, or -1 if its samples carry different
+    tags."""
+    events = [(time, tagged_sample(index, tag)) for time, index, tag in samples]
     events += [(time, None) for time in cuts]
     events.sort(key=lambda event: event[0])
     model = rm.RakeModel()
@@ -190,8 +193,22 @@ def run_queue(chips, frames, cuts=()):
             else:
                 model.assemble(sample, frame, time % rm.CHIP_FE_CYCLES, time)
         chip = model.take_chip(frame, take)
-        taken.append(None if chip is None else int(chip[1][0, 0]))
-    return taken, model.counters[rm.REG_MISSED], model.counters[rm.REG_SLIP]
+        if chip is None:
+            taken.append(None)
+        else:
+            tags = set(chip[1].ravel().tolist())
+            taken.append(tags.pop() if len(tags) == 1 else -1)
+    return taken, model.counters
+
+
+def run_queue(chips, frames, cuts=()):
+    """Chip taken by each frame, MISSED_CHIP_COUNT and SLIP_COUNT for a stream given as
+    {chip: [(cycle, index), ...]}, with cycles counted from the start of the chip's own
+    period. A sample's tag is its chip modulo 128."""
+    samples = [(rm.CHIP_FE_CYCLES * chip + cycle, index, chip % 128)
+               for chip, placed in chips.items() for cycle, index in placed]
+    taken, counters = play_queue(samples, frames, cuts)
+    return taken, counters[rm.REG_MISSED], counters[rm.REG_SLIP]
 
 
 def on_cycles(first, count=12):
@@ -294,6 +311,156 @@ def check_queue():
     return None
 
 
+# frames take about two clk_fe cycles after sample 5 of chip 1 at the ports
+TAKE_LAG = 2
+
+
+def port_stream(placement, chips, added=()):
+    """Samples (clk_fe cycle, index, tag) at the ports of chips 0 to chips - 1, each placed
+    by placement(chip) in cycles of its own chip period, and of added samples given as
+    (clk_fe cycle, index)."""
+    samples = [(rm.CHIP_FE_CYCLES * chip + cycle, index, chip % 128)
+               for chip in range(chips) for cycle, index in placement(chip) or ()]
+    samples += [(time, index, ADDED) for time, index in added]
+    return sorted(samples, key=lambda sample: sample[0])
+
+
+def port_take(samples):
+    sample_5 = next(time for time, index, tag in samples if tag == 1 and index == 5)
+    return sample_5 - rm.CHIP_FE_CYCLES + TAKE_LAG
+
+
+def to_model(samples, cuts=()):
+    # the model takes at TAKE_CYCLE, so every cycle moves by the same amount to keep its
+    # place against the takes
+    shift = rm.TAKE_CYCLE - port_take(samples)
+    return ([(time + shift, index, tag) for time, index, tag in samples],
+            [time + shift for time in cuts])
+
+
+def own_chips(frames, zeros=(), moved_from=None, step=0):
+    taken = [None if k in zeros else k for k in range(frames)]
+    if moved_from is not None:
+        taken[moved_from:] = [k + step for k in range(moved_from, frames)]
+    return [None if k is None else k % 128 for k in taken]
+
+
+def same_samples(first, second, end):
+    # the streams number their chips apart, so the end of the shorter one ends the comparison
+    return ([(time, index) for time, index, _ in to_model(first)[0] if time < end]
+            == [(time, index) for time, index, _ in to_model(second)[0] if time < end])
+
+
+def check_queue_rules():
+    frames = 140
+    chips = frames + 2
+
+    def partial_then_silent(later, events=(99,)):
+        def placement(chip):
+            if chip < 2:
+                return on_cycles(20)
+            if chip in events:
+                return on_cycles(later, 6)
+            if chip - 1 in events:
+                return None
+            return on_cycles(later)
+        return placement
+
+    def partial_at(later):
+        def placement(chip):
+            if chip == 99:
+                return on_cycles(15, 6)
+            if chip == 100:
+                return None
+            return on_cycles(later if chip > 100 else 20)
+        return placement
+
+    def lone_index_0(cycle, later):
+        return port_stream(lambda chip: on_cycles(later if chip >= 100 else 0), chips,
+                           [(rm.CHIP_FE_CYCLES * 99 + cycle, 0)])
+
+    def index_0_alone(cycle):
+        def placement(chip):
+            if chip == 100:
+                return [(cycle - 12, 0)]
+            return on_cycles(8 if chip > 100 else 20)
+        return port_stream(placement, chips)
+
+    def partial_then_earlier(count, whole=True):
+        def placement(chip):
+            if chip == 99:
+                return on_cycles(20, count)
+            if chip == 100 and not whole:
+                return on_cycles(0)[1:]
+            return on_cycles(0 if chip > 99 else 20)
+        return port_stream(placement, chips)
+
+    def added_run(count):
+        return port_stream(lambda chip: on_cycles(20 if chip >= 99 else 8), chips,
+                           [(rm.CHIP_FE_CYCLES * 99 + 8 + j, j) for j in range(count)])
+
+    cut = [rm.CHIP_FE_CYCLES * 99 + 27 + rm.CUT_DELAY]
+    runs = [
+        ("chip 99 sends samples 0 to 5 on cycles 0 to 5, period 100 silent",
+         port_stream(partial_then_silent(0), chips), (), own_chips(frames, (99, 100)), 2, 1),
+        ("the same on cycles 5 to 16",
+         port_stream(partial_then_silent(5), chips), (), own_chips(frames, (99, 100)), 2, 1),
+        ("the same at chips 99 and 119",
+         port_stream(partial_then_silent(0, (99, 119)), chips), (),
+         own_chips(frames, (99, 100, 119, 120)), 4, 2),
+        ("chip 99 sends samples 0 to 5 on cycles 15 to 20, period 100 silent, then chips "
+         "11 cycles earlier", port_stream(partial_at(4), chips), (),
+         own_chips(frames, (99, 100)), 2, 1),
+        ("chip 99 on cycles 0 to 5 cut by rst_fe_n from cycle 27",
+         port_stream(partial_then_silent(0), chips), cut, own_chips(frames, (99, 100)), 2, None),
+        ("chip 99 on cycles 15 to 20 cut by rst_fe_n from cycle 27",
+         port_stream(partial_at(4), chips), cut, own_chips(frames, (99, 100)), 2, None),
+        ("chip 99 sends samples 0 to 5 on cycles 15 to 20, period 100 silent, then chips "
+         "12 cycles earlier", port_stream(partial_at(3), chips), (),
+         own_chips(frames, (99,), 100, 1), 1, 1),
+        ("an added index 0 on cycle 24, then chips 12 cycles later",
+         lone_index_0(24, 12), (), own_chips(frames), 0, 1),
+        ("an added index 0 on cycle 24, then chips 13 cycles later",
+         lone_index_0(24, 13), (), own_chips(frames, (100,), 101, -1), 1, 1),
+    ]
+    for cycle in range(12, 32):
+        runs.append((f"an added index 0 on cycle {cycle}, then chips 20 cycles later",
+                     lone_index_0(cycle, 20), (), own_chips(frames, (100,), 101, -1), 1, 1))
+        runs.append((f"chip 100 sends only its index 0 on cycle {cycle - 12}, then chips 12 "
+                     "cycles earlier", index_0_alone(cycle), (), own_chips(frames, (100,)),
+                     1, 1))
+    for count in (6, 8):
+        runs.append((f"chip 99 sends samples 0 to {count - 1}, then chips 20 cycles earlier",
+                     partial_then_earlier(count), (), own_chips(frames, (), 99, 1), 0, 1))
+        runs.append((f"chip 99 sends samples 0 to {count - 1}, then chips 20 cycles earlier, "
+                     "the first without its index 0", partial_then_earlier(count, False), (),
+                     own_chips(frames, (99,), 100, 1), 1, 1))
+        runs.append((f"{count} added samples from cycle 8, then chips 12 cycles later",
+                     added_run(count), (), own_chips(frames), 0, 1))
+
+    end = rm.CHIP_FE_CYCLES * frames
+    for cycle in range(12, 32):
+        if not same_samples(lone_index_0(cycle, 20), index_0_alone(cycle), end):
+            return f"the two streams with an index 0 on cycle {cycle} differ in the model"
+    for count in (6, 8):
+        if not same_samples(partial_then_earlier(count), added_run(count), end):
+            return f"the two streams with {count} samples before a move differ in the model"
+
+    for title, samples, cuts, want, missed, bad_tags in runs:
+        try:
+            moved, moved_cuts = to_model(samples, cuts)
+            taken, counters = play_queue(moved, frames, moved_cuts)
+        except rm.StimulusError as error:
+            return f"{title}: {error}"
+        got = (counters[rm.REG_MISSED], counters[rm.REG_SLIP], counters[rm.REG_BAD_TAG])
+        if taken != want or got[:2] != (missed, 0) or bad_tags not in (None, got[2]):
+            wrong = next((k for k in range(frames) if taken[k] != want[k]), None)
+            where = "" if wrong is None else f"frame {wrong} takes {taken[wrong]}, "
+            return (f"{title}: {where}MISSED_CHIP_COUNT {got[0]}, SLIP_COUNT {got[1]}, "
+                    f"BAD_TAG_COUNT {got[2]}")
+    return None
+
+
 def check_fault(name, fault):
     # the case must tell the model from one with a known fault
     with open(os.path.join(CASE_DIR, name, "stimulus.txt")) as handle:
@@ -312,6 +479,7 @@ def main():
               ("corrupted expected file detected", check_corrupted),
               ("core reset restarts the model", check_core_reset),
               ("chip queue follows every placement of the stream", check_queue),
+              ("chip queue follows the streams at the ends of its rules", check_queue_rules),
               ("reassign detects default taps on a load",
                lambda: check_fault("reassign", "load_default")),
               ("reassign detects a late metric without carrier 2",
