@@ -461,6 +461,314 @@ def check_queue_rules():
     return None
 
 
+# streams drawn for the claims of the sample interface
+STREAM_CHIPS = 14
+LOSSES = ("silent", "tail", "head", "drop", "bad")
+ADDITIONS = ("index 0", "run")
+
+
+def random_placement(rng):
+    if rng.random() < 0.5:
+        return on_cycles(rng.randint(0, 20))
+    cycles = sorted(rng.sample(range(rm.CHIP_FE_CYCLES), 12))
+    return list(zip(cycles, range(12)))
+
+
+def draw_stream(rng, kinds, move_chance):
+    take = rng.randint(7, 27)
+    moves = [(0, on_cycles(take - TAKE_LAG - 5))]
+    for chip in range(2, STREAM_CHIPS + 1):
+        if rng.random() < move_chance:
+            moves.append((chip, random_placement(rng)))
+    changes = []
+    for _ in range(rng.randint(1, 3) if kinds else 0):
+        kind = rng.choice(kinds)
+        chip = rng.randint(3, STREAM_CHIPS - 4)
+        if kind in ("tail", "head"):
+            detail = rng.randint(1, 11)
+        elif kind == "drop":
+            detail = tuple(sorted(rng.sample(range(12), rng.randint(1, 3))))
+        elif kind == "bad":
+            detail = rng.randrange(12)
+        elif kind == "run":
+            detail = rng.randint(2, 8)
+        else:
+            detail = None
+        changes.append((kind, chip, detail, rng.random()))
+    return {"take": take, "moves": moves, "changes": changes}
+
+
+def stream_samples(stream):
+    placed = {}
+    current = None
+    moves = dict(stream["moves"])
+    for chip in range(STREAM_CHIPS + 1):
+        current = moves.get(chip, current)
+        placed[chip] = list(current)
+    for kind, chip, detail, _ in stream["changes"]:
+        samples = placed[chip]
+        if kind == "silent":
+            placed[chip] = []
+        elif kind == "tail":
+            placed[chip] = [(c, i) for c, i in samples if i is None or i < detail]
+        elif kind == "head":
+            placed[chip] = [(c, i) for c, i in samples if i is None or i >= detail]
+        elif kind == "drop":
+            placed[chip] = [(c, i) for c, i in samples if i not in detail]
+        elif kind == "bad":
+            placed[chip] = [(c, None if i == detail else i) for c, i in samples]
+    samples = port_stream(placed.get, STREAM_CHIPS + 1)
+
+    # added samples go on free cycles between two chips
+    added = []
+    for kind, chip, detail, where in stream["changes"]:
+        if kind not in ADDITIONS:
+            continue
+        before = [t for t, _, tag in samples if tag != ADDED and tag <= chip]
+        after = [t for t, _, tag in samples if tag != ADDED and tag > chip]
+        busy = {t for t, _ in added}
+        free = [t for t in range(max(before) + 1, min(after)) if t not in busy]
+        count = 1 if kind == "index 0" else detail
+        if len(free) < count:
+            return None
+        start = int(where * (len(free) - count + 1))
+        added += [(t, j) for j, t in enumerate(free[start:start + count])]
+    return sorted(samples + [(t, j, ADDED) for t, j in added], key=lambda sample: sample[0])
+
+
+def judge_stream(samples, take):
+    """Chips stored whole, and for each chip that follows a lost chip or an added sample, how
+    far its first stored anchor lies after the earliest anchor of the reference, by the
+    definitions of the sample interface."""
+    # assembler
+    whole = set()
+    stored = []
+    ends = {}
+    assembly = 0
+    members = []
+    expected = 0
+    broken = False
+    for time, index, tag in samples:
+        if index is None:
+            broken = True
+            expected += 1
+            continue
+        if index == 0:
+            assembly += 1
+            members = []
+            broken = False
+            expected = 0
+        if index == expected:
+            stored.append((time, index, tag, assembly))
+            members.append((index, tag))
+            expected += 1
+        else:
+            broken = True
+            expected = index + 1
+        if index == 11:
+            ends[assembly] = time
+            if not broken and tag != ADDED and members == [(j, tag) for j in range(12)]:
+                whole.add(tag)
+            assembly += 1
+            members = []
+            broken = False
+            expected = 0
+
+    first_stored = {}
+    for time, _, tag, _ in stored:
+        if tag != ADDED:
+            first_stored.setdefault(tag, time)
+    added_times = [time for time, _, tag in samples if tag == ADDED]
+    follows = set()
+    for chip in [chip for chip in first_stored if chip > 0]:
+        sent_before = [time for time, _, tag in samples if tag != ADDED and tag < chip]
+        last = max(sent_before) if sent_before else -1
+        if (chip - 1 not in whole
+                or any(last < time < first_stored[chip] for time in added_times)):
+            follows.add(chip)
+
+    # reference
+    reference = []
+    anchors = {}
+    periods = {}
+    previous = None
+    distances = {}
+    for time, index, tag, assembly in stored:
+        if assembly not in periods:
+            if tag != ADDED:
+                periods[assembly] = tag
+            else:
+                periods[assembly] = place_added(time - index, take, reference, previous, ends)
+            if periods[assembly] is not None:
+                previous = (periods[assembly], assembly)
+        period = tag if tag != ADDED else periods[assembly]
+        if period is None:
+            continue
+        anchor = time - index - rm.CHIP_FE_CYCLES * period
+        if tag in follows and first_stored[tag] == time:
+            distances[tag] = anchor - min(reference)
+        reference.append(anchor)
+        anchors.setdefault(assembly, []).append(anchor)
+        if index == 11 and tag in whole and ends.get(assembly) == time:
+            reference = list(anchors[assembly])
+    return whole, distances
+
+
+def place_added(anchor, take, reference, previous, ends):
+    """Period of an added sample, placed like the first sample of a chip."""
+    next_take = (anchor - take) // rm.CHIP_FE_CYCLES
+    lowest = next_take
+    if previous is not None:
+        period, assembly = previous
+        lowest = max(lowest, period + int(assembly in ends))
+    options = [p for p in (next_take, next_take + 1) if p >= lowest]
+    for p in options:
+        moved = anchor - rm.CHIP_FE_CYCLES * p
+        if all(abs(moved - r) <= rm.ANCHOR_SPAN for r in reference):
+            return p
+    return options[0] if options else None
+
+
+def claim_outcome(stream, claim):
+    """None if the stream misses the claim's premises, "refused" if the model refuses it,
+    else the list of problems, empty when the claim holds."""
+    samples = stream_samples(stream)
+    if samples is None:
+        return None
+    whole, distances = judge_stream(samples, stream["take"])
+    added = any(tag == ADDED for _, _, tag in samples)
+    lost = [k for k in range(STREAM_CHIPS) if k not in whole]
+    first_rule = all(d > -12 for d in distances.values())
+    second_rule = all(d <= rm.ANCHOR_SPAN for d in distances.values())
+    if claim == "lost" and (added or not first_rule):
+        return None
+    if claim == "lost or added" and not (first_rule and second_rule):
+        return None
+    if claim == "exact" and (added or lost or STREAM_CHIPS not in whole):
+        return None
+    shift = rm.TAKE_CYCLE - stream["take"]
+    try:
+        taken, counters = play_queue([(t + shift, i, tag) for t, i, tag in samples],
+                                     STREAM_CHIPS)
+    except rm.StimulusError:
+        return "refused"
+    problems = []
+    if claim == "lost" and not second_rule:
+        problems.append("the second rule is broken")
+    want = [None if k in lost else k for k in range(STREAM_CHIPS)]
+    for frame, (got, expected) in enumerate(zip(taken, want)):
+        if got != expected:
+            problems.append(f"frame {frame} takes {describe_chip(got)}, expected "
+                            f"{describe_chip(expected)}")
+    if counters[rm.REG_MISSED] != len(lost) or counters[rm.REG_SLIP]:
+        problems.append(f"MISSED_CHIP_COUNT {counters[rm.REG_MISSED]} for {len(lost)} "
+                        f"lost chips, SLIP_COUNT {counters[rm.REG_SLIP]}")
+    return problems
+
+
+def describe_chip(tag):
+    if tag is None:
+        return "zeros"
+    if tag == -1:
+        return "a chip of mixed samples"
+    if tag == ADDED:
+        return "added samples"
+    return f"chip {tag}"
+
+
+def describe_samples(samples):
+    parts = []
+    for cycle, index in samples:
+        if index is None:
+            parts.append([None, cycle, None, cycle])
+        elif (parts and parts[-1][0] is not None and index == parts[-1][2] + 1
+              and cycle == parts[-1][3] + 1):
+            parts[-1][2:] = [index, cycle]
+        else:
+            parts.append([index, cycle, index, cycle])
+    words = []
+    for first, start, last, end in parts:
+        if first is None:
+            words.append(f"code 3 on {start}")
+        elif first == last:
+            words.append(f"{first} on {start}")
+        else:
+            words.append(f"{first}-{last} on {start}-{end}")
+    return ", ".join(words) if words else "none"
+
+
+def stream_listing(stream):
+    samples = stream_samples(stream)
+    lines = [f"    takes on cycle {stream['take']} of the period after their own"]
+    rows = []
+    for chip in range(STREAM_CHIPS + 1):
+        own = [(t - rm.CHIP_FE_CYCLES * chip, i) for t, i, tag in samples if tag == chip]
+        text = describe_samples(own)
+        if rows and rows[-1][2] == text:
+            rows[-1][1] = chip
+        else:
+            rows.append([chip, chip, text])
+    for first, last, text in rows:
+        chips = f"chip {first}" if first == last else f"chips {first} to {last}"
+        lines.append(f"    {chips}: samples {text}")
+    for time, index, tag in samples:
+        if tag == ADDED:
+            period, cycle = divmod(time, rm.CHIP_FE_CYCLES)
+            lines.append(f"    added index {index} on cycle {cycle} of period {period}")
+    return lines
+
+
+def shrink(stream, fails):
+    while True:
+        trials = []
+        for n in range(len(stream["changes"])):
+            trials.append(dict(stream, changes=stream["changes"][:n] + stream["changes"][n + 1:]))
+        for n in range(1, len(stream["moves"])):
+            trials.append(dict(stream, moves=stream["moves"][:n] + stream["moves"][n + 1:]))
+        smaller = next((trial for trial in trials if fails(trial)), None)
+        if smaller is None:
+            return stream
+        stream = smaller
+
+
+def check_claim(claim, count, kinds, move_chance, seed):
+    rng = random.Random(seed)
+    kept = 0
+    refused = 0
+    found = {}
+
+    def fails(stream):
+        outcome = claim_outcome(stream, claim)
+        return isinstance(outcome, list) and bool(outcome)
+
+    for _ in range(count):
+        stream = draw_stream(rng, kinds, move_chance)
+        outcome = claim_outcome(stream, claim)
+        if outcome == "refused":
+            refused += 1
+        elif outcome is not None:
+            kept += 1
+            if outcome:
+                small = shrink(stream, fails)
+                key = "\n".join(stream_listing(small))
+                found.setdefault(key, (small, 0))
+                found[key] = (small, found[key][1] + 1)
+    failed = sum(n for _, n in found.values())
+    print(f"  {count} streams drawn, {kept} meet the premises, {refused} refused by the "
+          f"model for a sample next to a take, {failed} failing")
+    if not kept:
+        return "no stream met the premises"
+    for key, (small, times) in sorted(found.items(), key=lambda item: len(item[0])):
+        shrunk = f", to which {times} drawn streams shrink" if times > 1 else ""
+        print(f"  counterexample{shrunk}:")
+        print(key)
+        for problem in claim_outcome(small, claim)[:4]:
+            print(f"    {problem}")
+    if found:
+        return f"failing streams {failed} of {kept}, {len(found)} different after shrinking"
+    return None
+
+
 def check_fault(name, fault):
     # the case must tell the model from one with a known fault
     with open(os.path.join(CASE_DIR, name, "stimulus.txt")) as handle:
@@ -480,6 +788,12 @@ def main():
               ("core reset restarts the model", check_core_reset),
               ("chip queue follows every placement of the stream", check_queue),
               ("chip queue follows the streams at the ends of its rules", check_queue_rules),
+              ("lost samples under the first rule cost only the lost chips",
+               lambda: check_claim("lost", 2000, LOSSES, 0.3, 151)),
+              ("lost or added samples under both rules cost only the lost chips",
+               lambda: check_claim("lost or added", 3000, LOSSES + ADDITIONS, 0.3, 152)),
+              ("a stream without lost or added samples is followed exactly",
+               lambda: check_claim("exact", 1000, (), 0.6, 153)),
               ("reassign detects default taps on a load",
                lambda: check_fault("reassign", "load_default")),
               ("reassign detects a late metric without carrier 2",
