@@ -15,9 +15,45 @@ Reference model
 The model steps the block one frame at a time and is exact at the beats and the
 registers. ``model/README.rst`` gives its commands, its timing assumptions for
 APB accesses and its readings of the specification.
-``python3 model/check_model.py`` checks the PN sequences, the Walsh despreading
-and the committed cases without the RTL, and ``make cases`` regenerates the cases,
-whose figures are in ``tests/cases/README.rst``.
+``python3 model/check_model.py`` checks the PN sequences, the Walsh despreading,
+the chip queue and the committed cases without the RTL, and ``make cases``
+regenerates the cases, whose figures are in ``tests/cases/README.rst``.
+
+The chip queue checks include randomized streams that lose or add samples,
+judged against what ``interface.rst`` (Samples) states for them
+(``model/README.rst``, Self-checks). Streams without lost or added samples pass
+(811 streams). The statements for streams that lose samples under the first rule
+(1 of 1,587 streams fails) and for streams that lose or add samples under both
+rules (5 of 2,244 fail) do not hold in the model, so ``make model-check`` fails.
+The failing streams are of three kinds, given here by the smallest of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - model
+     - cause
+   * - takes on cycle 26, chips on cycles 19 to 30; chip 6 sends samples 0 to 9
+       and chip 7 only samples 10 and 11
+     - frame 6 writes zeros and frame 7 takes a chip of both chips' samples,
+       ``MISSED_CHIP_COUNT`` 1 for two lost chips
+     - the assembler stores the 12 samples in order, and the chip still in
+       assembly at the take of period 6 moves to period 7
+   * - takes on cycle 24, chips on cycles 17 to 28; chip 7 loses its index 0,
+       and an index 0 is added on cycle 4 of its period
+     - frame 7 takes the added sample with chip 7's samples 1 to 11,
+       ``MISSED_CHIP_COUNT`` 0 for one lost chip
+     - the ports cannot tell this stream from a whole chip 7 with its index 0
+       on cycle 4
+   * - takes on cycle 25, chips on cycles 18 to 29; chip 6 sends samples 0 to 6,
+       samples 0 to 4 are added on cycles 0 to 4 of period 7, and the later
+       chips are on cycles 8 to 19
+     - frame 6 takes chip 7 and every later frame the chip after its own,
+       ``MISSED_CHIP_COUNT`` 0 for one lost chip
+     - the added run is placed in period 6 with anchor 32, within 20 cycles of
+       the reference (18), and joins it; chip 7's anchor (8) keeps both rules
+       but lies within 20 cycles of every anchor in neither period 6 nor period
+       7, so it goes to the earliest allowed period, period 6
 
 Case files
 ----------
