@@ -537,9 +537,9 @@ def stream_samples(stream):
 
 
 def judge_stream(samples, take):
-    """Chips stored whole, and for each chip that follows a lost chip or an added sample, how
-    far its first stored anchor lies after the earliest anchor of the reference, by the
-    definitions of the sample interface."""
+    """Chips stored whole, for each chip that follows a lost chip or an added sample how far
+    its first stored anchor lies after the earliest and after the latest anchor of the
+    reference, and the stored samples, by the definitions of the sample interface."""
     # assembler
     whole = set()
     stored = []
@@ -606,12 +606,46 @@ def judge_stream(samples, take):
             continue
         anchor = time - index - rm.CHIP_FE_CYCLES * period
         if tag in follows and first_stored[tag] == time:
-            distances[tag] = anchor - min(reference)
+            distances[tag] = (anchor - min(reference), anchor - max(reference))
         reference.append(anchor)
         anchors.setdefault(assembly, []).append(anchor)
         if index == 11 and tag in whole and ends.get(assembly) == time:
             reference = list(anchors[assembly])
-    return whole, distances
+    return whole, distances, stored
+
+
+def continues_lost_tail(samples, stored):
+    """True if after a chip whose last samples are lost the next sample carries the index
+    that follows the last one stored of that chip."""
+    for chip in range(STREAM_CHIPS + 1):
+        own = [(time, index) for time, index, tag in samples if tag == chip]
+        kept = [index for _, index, tag, _ in stored if tag == chip]
+        if not kept or 11 in [index for _, index in own]:
+            continue
+        end = max(time for time, _ in own)
+        later = [(time, index) for time, index, _ in samples if time > end]
+        if later and later[0][1] == kept[-1] + 1:
+            return True
+    return False
+
+
+def lossless_reading(samples):
+    """The stream's samples tagged with the chips of a stream without lost or added samples
+    that looks the same at the ports, or None. Such a stream has 12 samples in order for
+    each chip, in consecutive chip periods, and every chip within its own period of one
+    32-cycle grid, which may start on any cycle because the ports do not show it."""
+    if len(samples) % 12 or any(index is None for _, index, _ in samples):
+        return None
+    chips = [samples[start:start + 12] for start in range(0, len(samples), 12)]
+    if len(chips) < STREAM_CHIPS:
+        return None
+    if any([index for _, index, _ in chip] != list(range(12)) for chip in chips):
+        return None
+    first = min(chip[0][0] - rm.CHIP_FE_CYCLES * k for k, chip in enumerate(chips))
+    last = max(chip[-1][0] - rm.CHIP_FE_CYCLES * k for k, chip in enumerate(chips))
+    if last - first >= rm.CHIP_FE_CYCLES:
+        return None
+    return [(time, index, k) for k, chip in enumerate(chips) for time, index, _ in chip]
 
 
 def place_added(anchor, take, reference, previous, ends):
@@ -631,30 +665,40 @@ def place_added(anchor, take, reference, previous, ends):
 
 def claim_outcome(stream, claim):
     """None if the stream misses the claim's premises, "refused" if the model refuses it,
-    else the list of problems, empty when the claim holds."""
+    else the reading it is judged by and the list of problems, empty when the claim holds.
+    A stream that looks like one without lost or added samples is judged as that one."""
     samples = stream_samples(stream)
     if samples is None:
         return None
-    whole, distances = judge_stream(samples, stream["take"])
-    added = any(tag == ADDED for _, _, tag in samples)
-    lost = [k for k in range(STREAM_CHIPS) if k not in whole]
-    first_rule = all(d > -12 for d in distances.values())
-    second_rule = all(d <= rm.ANCHOR_SPAN for d in distances.values())
-    if claim == "lost" and (added or not first_rule):
+    lossless = lossless_reading(samples)
+    problems = []
+    if lossless is not None:
+        reading = "lossless"
+        samples = lossless
+        lost = []
+    elif claim == "exact":
         return None
-    if claim == "lost or added" and not (first_rule and second_rule):
-        return None
-    if claim == "exact" and (added or lost or STREAM_CHIPS not in whole):
-        return None
+    else:
+        reading = "own"
+        whole, distances, stored = judge_stream(samples, stream["take"])
+        added = any(tag == ADDED for _, _, tag in samples)
+        lost = [k for k in range(STREAM_CHIPS) if k not in whole]
+        first_rule = all(earliest > -12 for earliest, _ in distances.values())
+        second_rule = all(earliest <= rm.ANCHOR_SPAN and latest >= -rm.ANCHOR_SPAN
+                          for earliest, latest in distances.values())
+        third_rule = not continues_lost_tail(samples, stored)
+        if claim == "lost" and (added or not first_rule or not third_rule):
+            return None
+        if claim == "lost or added" and not (first_rule and second_rule and third_rule):
+            return None
+        if claim == "lost" and not second_rule:
+            problems.append("the second rule is broken")
     shift = rm.TAKE_CYCLE - stream["take"]
     try:
         taken, counters = play_queue([(t + shift, i, tag) for t, i, tag in samples],
                                      STREAM_CHIPS)
     except rm.StimulusError:
         return "refused"
-    problems = []
-    if claim == "lost" and not second_rule:
-        problems.append("the second rule is broken")
     want = [None if k in lost else k for k in range(STREAM_CHIPS)]
     for frame, (got, expected) in enumerate(zip(taken, want)):
         if got != expected:
@@ -663,7 +707,7 @@ def claim_outcome(stream, claim):
     if counters[rm.REG_MISSED] != len(lost) or counters[rm.REG_SLIP]:
         problems.append(f"MISSED_CHIP_COUNT {counters[rm.REG_MISSED]} for {len(lost)} "
                         f"lost chips, SLIP_COUNT {counters[rm.REG_SLIP]}")
-    return problems
+    return reading, problems
 
 
 def describe_chip(tag):
@@ -733,13 +777,13 @@ def shrink(stream, fails):
 
 def check_claim(claim, count, kinds, move_chance, seed):
     rng = random.Random(seed)
-    kept = 0
+    kept = {"own": 0, "lossless": 0}
     refused = 0
     found = {}
 
     def fails(stream):
         outcome = claim_outcome(stream, claim)
-        return isinstance(outcome, list) and bool(outcome)
+        return isinstance(outcome, tuple) and bool(outcome[1])
 
     for _ in range(count):
         stream = draw_stream(rng, kinds, move_chance)
@@ -747,25 +791,36 @@ def check_claim(claim, count, kinds, move_chance, seed):
         if outcome == "refused":
             refused += 1
         elif outcome is not None:
-            kept += 1
-            if outcome:
+            reading, problems = outcome
+            kept[reading] += 1
+            if problems:
                 small = shrink(stream, fails)
                 key = "\n".join(stream_listing(small))
                 found.setdefault(key, (small, 0))
                 found[key] = (small, found[key][1] + 1)
     failed = sum(n for _, n in found.values())
-    print(f"  {count} streams drawn, {kept} meet the premises, {refused} refused by the "
-          f"model for a sample next to a take, {failed} failing")
-    if not kept:
+    if claim == "exact":
+        print(f"  {count} streams drawn, {kept['lossless']} look like streams without lost or "
+              f"added samples, {refused} refused by the model for a sample next to a take, "
+              f"{failed} failing")
+    else:
+        print(f"  {count} streams drawn, {kept['own']} meet the premises, {kept['lossless']} look "
+              f"like streams without lost or added samples, {refused} refused by the model for "
+              f"a sample next to a take, {failed} failing")
+    judged = kept["own"] + kept["lossless"]
+    if not (kept["lossless"] if claim == "exact" else kept["own"]):
         return "no stream met the premises"
     for key, (small, times) in sorted(found.items(), key=lambda item: len(item[0])):
         shrunk = f", to which {times} drawn streams shrink" if times > 1 else ""
+        reading, problems = claim_outcome(small, claim)
         print(f"  counterexample{shrunk}:")
         print(key)
-        for problem in claim_outcome(small, claim)[:4]:
+        if reading == "lossless":
+            print("    judged as the stream without lost or added samples that it looks like")
+        for problem in problems[:4]:
             print(f"    {problem}")
     if found:
-        return f"failing streams {failed} of {kept}, {len(found)} different after shrinking"
+        return f"failing streams {failed} of {judged}, {len(found)} different after shrinking"
     return None
 
 
@@ -788,9 +843,9 @@ def main():
               ("core reset restarts the model", check_core_reset),
               ("chip queue follows every placement of the stream", check_queue),
               ("chip queue follows the streams at the ends of its rules", check_queue_rules),
-              ("lost samples under the first rule cost only the lost chips",
+              ("lost samples under the first and third rules cost only the lost chips",
                lambda: check_claim("lost", 2000, LOSSES, 0.3, 151)),
-              ("lost or added samples under both rules cost only the lost chips",
+              ("lost or added samples under the three rules cost only the lost chips",
                lambda: check_claim("lost or added", 3000, LOSSES + ADDITIONS, 0.3, 152)),
               ("a stream without lost or added samples is followed exactly",
                lambda: check_claim("exact", 1000, (), 0.6, 153)),
