@@ -21,11 +21,30 @@ regenerates the cases, whose figures are in ``tests/cases/README.rst``.
 
 The chip queue checks include randomized streams that lose or add samples,
 judged against what ``interface.rst`` (Samples) states for them
-(``model/README.rst``, Self-checks). Streams without lost or added samples pass
-(811 streams). The statements for streams that lose samples under the first rule
-(1 of 1,587 streams fails) and for streams that lose or add samples under both
-rules (5 of 2,244 fail) do not hold in the model, so ``make model-check`` fails.
-The failing streams are of three kinds, given here by the smallest of each.
+(``model/README.rst``, Self-checks). A stream that looks like one without lost or
+added samples is judged as that one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - streams
+     - judged
+     - failing
+   * - with lost samples only, under the first and third rules
+     - 1,586, and 1 judged without lost samples
+     - 0
+   * - with lost or added samples, under the three rules
+     - 2,237
+     - 3
+   * - without lost or added samples
+     - 811
+     - 0
+
+The statement for streams that lose or add samples does not hold in the model,
+so ``make model-check`` fails. A run of 20,000 more streams of each check, with
+other seeds, found no failure without added samples and 18 failures in 14,582
+judged streams with them. The failures are of three kinds, given here by the
+smallest stream of each. Only the first kind is among the fixed draws.
 
 .. list-table::
    :header-rows: 1
@@ -33,27 +52,35 @@ The failing streams are of three kinds, given here by the smallest of each.
    * - stream
      - model
      - cause
-   * - takes on cycle 26, chips on cycles 19 to 30; chip 6 sends samples 0 to 9
-       and chip 7 only samples 10 and 11
-     - frame 6 writes zeros and frame 7 takes a chip of both chips' samples,
-       ``MISSED_CHIP_COUNT`` 1 for two lost chips
-     - the assembler stores the 12 samples in order, and the chip still in
-       assembly at the take of period 6 moves to period 7
-   * - takes on cycle 24, chips on cycles 17 to 28; chip 7 loses its index 0,
-       and an index 0 is added on cycle 4 of its period
+   * - takes on cycle 24, chips on cycles 17 to 28, chip 4 without its sample 8,
+       and chip 7 without its index 0, with an index 0 added on cycle 4 of its
+       period
      - frame 7 takes the added sample with chip 7's samples 1 to 11,
+       ``MISSED_CHIP_COUNT`` 1 for two lost chips
+     - the assembler stores the 12 samples in order, and the stream keeps the
+       three rules but does not look like one without lost or added samples,
+       because chip 4 loses a sample
+   * - takes on cycle 25, chips 0 and 1 on cycles 18 to 29, chips 2 to 4 with
+       index 0 on cycle 0 and the rest on cycles 21 to 31, chip 5 silent with an
+       index 0 added on cycle 28 of its period, and the later chips on cycles 10
+       to 21
+     - frame 5 takes chip 6 and every later frame the chip after its own,
        ``MISSED_CHIP_COUNT`` 0 for one lost chip
-     - the ports cannot tell this stream from a whole chip 7 with its index 0
-       on cycle 4
-   * - takes on cycle 25, chips on cycles 18 to 29; chip 6 sends samples 0 to 6,
-       samples 0 to 4 are added on cycles 0 to 4 of period 7, and the later
-       chips are on cycles 8 to 19
-     - frame 6 takes chip 7 and every later frame the chip after its own,
-       ``MISSED_CHIP_COUNT`` 0 for one lost chip
-     - the added run is placed in period 6 with anchor 32, within 20 cycles of
-       the reference (18), and joins it; chip 7's anchor (8) keeps both rules
-       but lies within 20 cycles of every anchor in neither period 6 nor period
-       7, so it goes to the earliest allowed period, period 6
+     - the added sample (anchor 28) lies more than 20 cycles from the
+       reference (0 and 20) in periods 5 and 6, so it is placed in period 5 and
+       starts the reference alone. Chip 6's anchor (10) keeps the rules against
+       the anchors 0, 20 and 28, and in period 5 (42) it lies within 20 cycles of
+       28, so it is placed there
+   * - takes on cycle 14, chips 0 and 1 on cycles 7 to 18 and the later chips
+       on cycles 0 to 11, chip 4 sending only its index 11 on cycle 29, and an
+       index 0 added on cycle 24 of period 4
+     - frame 5 writes zeros, chip 5 is dropped, ``MISSED_CHIP_COUNT`` 2 for one
+       lost chip and ``SLIP_COUNT`` 1
+     - the added sample (anchor 24) lies more than 20 cycles after the
+       reference (0) in period 4 and is placed in period 5 (anchor -8). Chip 4's
+       index 11 completes it broken, so chip 5, whose anchor (0) keeps the
+       rules, must come after period 5, beyond the two takes ahead of it, and
+       is placed in no period
 
 Case files
 ----------
