@@ -537,9 +537,11 @@ def stream_samples(stream):
 
 
 def judge_stream(samples, take):
-    """Chips stored whole, for each chip that follows a lost chip or an added sample how far
-    its first stored anchor lies after the earliest and after the latest anchor of the
-    reference, and the stored samples, by the definitions of the sample interface."""
+    """Chips stored whole, how far the anchor of each sample that the rules judge lies after
+    the earliest and after the latest anchor of the reference, keyed by the sample's cycle,
+    and the stored samples, by the definitions of the sample interface. The rules judge
+    every stored added sample, by its anchor in the period in which it is sent, and the
+    first stored sample of each chip that follows a lost chip or an added sample."""
     # assembler
     whole = set()
     stored = []
@@ -594,6 +596,9 @@ def judge_stream(samples, take):
     previous = None
     distances = {}
     for time, index, tag, assembly in stored:
+        if tag == ADDED and reference:
+            anchor = time - index - rm.CHIP_FE_CYCLES * (time // rm.CHIP_FE_CYCLES)
+            distances[time] = (anchor - min(reference), anchor - max(reference))
         if assembly not in periods:
             if tag != ADDED:
                 periods[assembly] = tag
@@ -606,7 +611,7 @@ def judge_stream(samples, take):
             continue
         anchor = time - index - rm.CHIP_FE_CYCLES * period
         if tag in follows and first_stored[tag] == time:
-            distances[tag] = (anchor - min(reference), anchor - max(reference))
+            distances[time] = (anchor - min(reference), anchor - max(reference))
         reference.append(anchor)
         anchors.setdefault(assembly, []).append(anchor)
         if index == 11 and tag in whole and ends.get(assembly) == time:
@@ -648,6 +653,48 @@ def lossless_reading(samples):
     return [(time, index, k) for k, chip in enumerate(chips) for time, index, _ in chip]
 
 
+def local_reading(samples):
+    """The samples with each run that the assembler stores as 12 samples in order, within
+    one chip period and with added samples among them, tagged as the chip of that period,
+    and the chips so read."""
+    tags = [tag for _, _, tag in samples]
+    read = []
+    members = []
+    expected = 0
+    broken = False
+    for position, (time, index, tag) in enumerate(samples):
+        if index is None:
+            broken = True
+            expected += 1
+            continue
+        if index == 0:
+            members = []
+            broken = False
+            expected = 0
+        if index == expected:
+            members.append(position)
+            expected += 1
+        else:
+            broken = True
+            expected = index + 1
+        if index != 11:
+            continue
+        periods = {samples[p][0] // rm.CHIP_FE_CYCLES for p in members}
+        chip = periods.pop() if len(periods) == 1 else None
+        own = [p for p, (_, _, tag) in enumerate(samples) if tag == chip]
+        if (not broken and len(members) == 12 and chip is not None
+                and any(samples[p][2] == ADDED for p in members)
+                and all(samples[p][2] in (ADDED, chip) for p in members)
+                and set(own) <= set(members)):
+            for p in members:
+                tags[p] = chip
+            read.append(chip)
+        members = []
+        broken = False
+        expected = 0
+    return [(time, index, tag) for (time, index, _), tag in zip(samples, tags)], read
+
+
 def place_added(anchor, take, reference, previous, ends):
     """Period of an added sample, placed like the first sample of a chip."""
     next_take = (anchor - take) // rm.CHIP_FE_CYCLES
@@ -666,7 +713,8 @@ def place_added(anchor, take, reference, previous, ends):
 def claim_outcome(stream, claim):
     """None if the stream misses the claim's premises, "refused" if the model refuses it,
     else the reading it is judged by and the list of problems, empty when the claim holds.
-    A stream that looks like one without lost or added samples is judged as that one."""
+    A stream that looks like one without lost or added samples is judged as that one, and
+    else every run that looks like a whole chip is judged as that chip."""
     samples = stream_samples(stream)
     if samples is None:
         return None
@@ -679,9 +727,10 @@ def claim_outcome(stream, claim):
     elif claim == "exact":
         return None
     else:
-        reading = "own"
-        whole, distances, stored = judge_stream(samples, stream["take"])
         added = any(tag == ADDED for _, _, tag in samples)
+        samples, read = local_reading(samples)
+        reading = "local" if read else "own"
+        whole, distances, stored = judge_stream(samples, stream["take"])
         lost = [k for k in range(STREAM_CHIPS) if k not in whole]
         first_rule = all(earliest > -12 for earliest, _ in distances.values())
         second_rule = all(earliest <= rm.ANCHOR_SPAN and latest >= -rm.ANCHOR_SPAN
@@ -777,7 +826,7 @@ def shrink(stream, fails):
 
 def check_claim(claim, count, kinds, move_chance, seed):
     rng = random.Random(seed)
-    kept = {"own": 0, "lossless": 0}
+    kept = {"own": 0, "local": 0, "lossless": 0}
     refused = 0
     found = {}
 
@@ -804,24 +853,31 @@ def check_claim(claim, count, kinds, move_chance, seed):
               f"added samples, {refused} refused by the model for a sample next to a take, "
               f"{failed} failing")
     else:
-        print(f"  {count} streams drawn, {kept['own']} meet the premises, {kept['lossless']} look "
+        print(f"  {count} streams drawn, {kept['own'] + kept['local']} meet the premises "
+              f"({kept['local']} with a chip read from added samples), {kept['lossless']} look "
               f"like streams without lost or added samples, {refused} refused by the model for "
               f"a sample next to a take, {failed} failing")
-    judged = kept["own"] + kept["lossless"]
-    if not (kept["lossless"] if claim == "exact" else kept["own"]):
+    judged = sum(kept.values())
+    if not (kept["lossless"] if claim == "exact" else kept["own"] + kept["local"]):
         return "no stream met the premises"
     for key, (small, times) in sorted(found.items(), key=lambda item: len(item[0])):
         shrunk = f", to which {times} drawn streams shrink" if times > 1 else ""
-        reading, problems = claim_outcome(small, claim)
-        print(f"  counterexample{shrunk}:")
-        print(key)
-        if reading == "lossless":
-            print("    judged as the stream without lost or added samples that it looks like")
-        for problem in problems[:4]:
-            print(f"    {problem}")
+        print_counterexample(small, claim, shrunk)
     if found:
         return f"failing streams {failed} of {judged}, {len(found)} different after shrinking"
     return None
+
+
+def print_counterexample(stream, claim, note=""):
+    reading, problems = claim_outcome(stream, claim)
+    print(f"  counterexample{note}:")
+    print("\n".join(stream_listing(stream)))
+    if reading == "lossless":
+        print("    judged as the stream without lost or added samples that it looks like")
+    if reading == "local":
+        print("    added samples judged as the chip of their period where 12 are in order")
+    for problem in problems[:4]:
+        print(f"    {problem}")
 
 
 def check_fault(name, fault):
