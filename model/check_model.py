@@ -880,6 +880,33 @@ def print_counterexample(stream, claim, note=""):
         print(f"    {problem}")
 
 
+# the spread chips keep the first stream from looking like one without lost or added samples
+SPREAD = [(0, 0), (5, 1), (10, 2), (12, 3), (14, 4), (16, 5), (17, 6), (18, 7), (19, 8), (21, 9),
+          (23, 10), (27, 11)]
+INDEX_0_BEFORE = [
+    {"take": 7, "moves": [(0, on_cycles(0)), (11, SPREAD)],
+     "changes": [("index 0", 5, None, 0.2), ("head", 6, 1, 0.0)]},
+    {"take": 7, "moves": [(0, on_cycles(0)), (4, on_cycles(13))],
+     "changes": [("silent", 6, None, 0.0), ("head", 7, 1, 0.0), ("index 0", 5, None, 0.25)]},
+]
+
+
+def check_streams(claim, streams):
+    failed = 0
+    for stream in streams:
+        outcome = claim_outcome(stream, claim)
+        if outcome is None:
+            return "a stream misses the premises"
+        if outcome == "refused":
+            return "the model refuses a stream"
+        if outcome[1]:
+            failed += 1
+            print_counterexample(stream, claim)
+    if failed:
+        return f"failing streams {failed} of {len(streams)}"
+    return None
+
+
 def check_fault(name, fault):
     # the case must tell the model from one with a known fault
     with open(os.path.join(CASE_DIR, name, "stimulus.txt")) as handle:
@@ -903,6 +930,9 @@ def main():
                lambda: check_claim("lost", 2000, LOSSES, 0.3, 151)),
               ("lost or added samples under the three rules cost only the lost chips",
                lambda: check_claim("lost or added", 3000, LOSSES + ADDITIONS, 0.3, 152)),
+              ("an added index 0 in the period before a chip without its own index 0, under the "
+               "three rules, costs only the lost chips",
+               lambda: check_streams("lost or added", INDEX_0_BEFORE)),
               ("a stream without lost or added samples is followed exactly",
                lambda: check_claim("exact", 1000, (), 0.6, 153)),
               ("reassign detects default taps on a load",
