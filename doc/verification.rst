@@ -22,7 +22,8 @@ regenerates the cases, whose figures are in ``tests/cases/README.rst``.
 The chip queue checks include randomized streams that lose or add samples,
 judged against what ``interface.rst`` (Samples) states for them
 (``model/README.rst``, Self-checks). A stream that looks like one without lost or
-added samples is judged as that one.
+added samples is judged as that one, and 12 samples stored in order within one
+chip period are judged as the chip of that period.
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +35,22 @@ added samples is judged as that one.
      - 1,586, and 1 judged without lost samples
      - 0
    * - with lost or added samples, under the three rules
-     - 2,237
-     - 3
+     - 1,781, of which 2 with a chip read from added samples
+     - 0
    * - without lost or added samples
      - 811
      - 0
 
-The statement for streams that lose or add samples does not hold in the model,
-so ``make model-check`` fails. A run of 20,000 more streams of each check, with
-other seeds, found no failure without added samples and 18 failures in 14,582
-judged streams with them. The failures are of three kinds, given here by the
-smallest stream of each. Only the first kind is among the fixed draws.
+A run of 20,000 more streams of each check, at seeds 1151 to 1153, found no
+failure without added samples (15,757 streams and 1 judged without lost samples,
+16,217 without lost or added samples) and 2 failures in 11,571 judged streams
+with them. In both, an index 0 added in the period before a chip that loses its
+own index 0 keeps the three rules, and the assembler stores it with that chip's
+samples 1 to 11 as 12 samples in order. They span two chip periods, so they are
+not read as one chip, yet a frame takes them in place of zeros and
+``MISSED_CHIP_COUNT`` is one short. The statement for streams that lose or add
+samples therefore does not hold in the model. ``check_model.py`` judges the two
+streams in a self-check of their own, so ``make model-check`` fails.
 
 .. list-table::
    :header-rows: 1
@@ -52,35 +58,29 @@ smallest stream of each. Only the first kind is among the fixed draws.
    * - stream
      - model
      - cause
-   * - takes on cycle 24, chips on cycles 17 to 28, chip 4 without its sample 8,
-       and chip 7 without its index 0, with an index 0 added on cycle 4 of its
-       period
-     - frame 7 takes the added sample with chip 7's samples 1 to 11,
-       ``MISSED_CHIP_COUNT`` 1 for two lost chips
-     - the assembler stores the 12 samples in order, and the stream keeps the
-       three rules but does not look like one without lost or added samples,
-       because chip 4 loses a sample
-   * - takes on cycle 25, chips 0 and 1 on cycles 18 to 29, chips 2 to 4 with
-       index 0 on cycle 0 and the rest on cycles 21 to 31, chip 5 silent with an
-       index 0 added on cycle 28 of its period, and the later chips on cycles 10
-       to 21
-     - frame 5 takes chip 6 and every later frame the chip after its own,
+   * - takes on cycle 7, chips on cycles 0 to 11, an index 0 added on cycle 16
+       of period 5, chip 6 without its index 0, and chips 11 to 14 on cycles 0,
+       5, 10, 12, 14, 16 to 19, 21, 23 and 27
+     - frame 6 takes the added sample with chip 6's samples 1 to 11,
        ``MISSED_CHIP_COUNT`` 0 for one lost chip
-     - the added sample (anchor 28) lies more than 20 cycles from the
-       reference (0 and 20) in periods 5 and 6, so it is placed in period 5 and
-       starts the reference alone. Chip 6's anchor (10) keeps the rules against
-       the anchors 0, 20 and 28, and in period 5 (42) it lies within 20 cycles of
-       28, so it is placed there
-   * - takes on cycle 14, chips 0 and 1 on cycles 7 to 18 and the later chips
-       on cycles 0 to 11, chip 4 sending only its index 11 on cycle 29, and an
-       index 0 added on cycle 24 of period 4
-     - frame 5 writes zeros, chip 5 is dropped, ``MISSED_CHIP_COUNT`` 2 for one
-       lost chip and ``SLIP_COUNT`` 1
-     - the added sample (anchor 24) lies more than 20 cycles after the
-       reference (0) in period 4 and is placed in period 5 (anchor -8). Chip 4's
-       index 11 completes it broken, so chip 5, whose anchor (0) keeps the
-       rules, must come after period 5, beyond the two takes ahead of it, and
-       is placed in no period
+     - the added sample (anchor 16) lies within 20 cycles of the reference (0)
+       in period 5. It is placed in period 6 after chip 5 (anchor -16), and
+       chip 6's samples (anchor 0) keep the rules and complete it. The later
+       chips keep the stream from looking like one without lost or added
+       samples on a grid that starts on cycle 12 to 16
+   * - takes on cycle 7, chips 0 to 3 on cycles 0 to 11 and the later chips on
+       cycles 13 to 24, chip 6 silent with an index 0 added on its cycle 6, and
+       chip 7 without its index 0
+     - frame 6 writes zeros and frame 7 takes the added sample with chip 7's
+       samples 1 to 11, ``MISSED_CHIP_COUNT`` 1 for two lost chips
+     - the added sample (anchor 6) keeps both rules against the reference (13)
+       and is placed in period 6. Chip 7's sample 1 comes after frame 6's take,
+       which moves the chip in assembly to period 7, and chip 7's samples
+       (anchor 13) keep the rules and complete it
+
+If 12 samples within any 32 cycles were read as a whole chip, the first stream
+would be read as chip 6 and pass. The 12 samples of the second stream reach from
+cycle 6 of period 6 to cycle 24 of period 7, so it fails under either reading.
 
 Case files
 ----------
