@@ -619,18 +619,24 @@ def judge_stream(samples, take):
     return whole, distances, stored
 
 
-def continues_lost_tail(samples, stored):
-    """True if after a chip whose last samples are lost the next sample carries the index
-    that follows the last one stored of that chip."""
-    for chip in range(STREAM_CHIPS + 1):
-        own = [(time, index) for time, index, tag in samples if tag == chip]
-        kept = [index for _, index, tag, _ in stored if tag == chip]
-        if not kept or 11 in [index for _, index in own]:
-            continue
-        end = max(time for time, _ in own)
-        later = [(time, index) for time, index, _ in samples if time > end]
-        if later and later[0][1] == kept[-1] + 1:
-            return True
+def breaks_third_rule(samples, stored):
+    """True if, after a chip whose last samples are lost or after added samples, the next
+    sample of another chip carries the index that follows the last one stored, and the two
+    lie in different chip periods."""
+    stored_times = {time for time, _, _, _ in stored}
+    sent = {}
+    for time, index, tag in samples:
+        sent.setdefault(tag, []).append(index)
+    last = None
+    for position, (time, index, tag) in enumerate(samples):
+        before = samples[position - 1][2] if position else None
+        if tag != ADDED and before is not None and before != tag and last is not None:
+            lost_tail = before != ADDED and 11 not in sent[before] and last[2] == before
+            if ((before == ADDED or lost_tail) and index == last[1] + 1
+                    and last[0] // rm.CHIP_FE_CYCLES != time // rm.CHIP_FE_CYCLES):
+                return True
+        if time in stored_times:
+            last = (time, index, tag)
     return False
 
 
@@ -719,6 +725,8 @@ def claim_outcome(stream, claim):
     if samples is None:
         return None
     lossless = lossless_reading(samples)
+    if lossless is not None and claim == "third rule broken":
+        return None
     problems = []
     if lossless is not None:
         reading = "lossless"
@@ -735,10 +743,12 @@ def claim_outcome(stream, claim):
         first_rule = all(earliest > -12 for earliest, _ in distances.values())
         second_rule = all(earliest <= rm.ANCHOR_SPAN and latest >= -rm.ANCHOR_SPAN
                           for earliest, latest in distances.values())
-        third_rule = not continues_lost_tail(samples, stored)
+        third_rule = not breaks_third_rule(samples, stored)
         if claim == "lost" and (added or not first_rule or not third_rule):
             return None
         if claim == "lost or added" and not (first_rule and second_rule and third_rule):
+            return None
+        if claim == "third rule broken" and (third_rule or not (first_rule and second_rule)):
             return None
         if claim == "lost" and not second_rule:
             problems.append("the second rule is broken")
@@ -749,11 +759,22 @@ def claim_outcome(stream, claim):
     except rm.StimulusError:
         return "refused"
     want = [None if k in lost else k for k in range(STREAM_CHIPS)]
+    missed = len(lost)
+
+    # one lost chip's frame takes the samples stored as one chip
+    if claim == "third rule broken":
+        merged = [frame for frame in lost if taken[frame] == -1]
+        if len(merged) == 1:
+            want[merged[0]] = -1
+            missed -= 1
+        else:
+            problems.append(f"{len(merged)} frames of lost chips take a chip of mixed samples")
+
     for frame, (got, expected) in enumerate(zip(taken, want)):
         if got != expected:
             problems.append(f"frame {frame} takes {describe_chip(got)}, expected "
                             f"{describe_chip(expected)}")
-    if counters[rm.REG_MISSED] != len(lost) or counters[rm.REG_SLIP]:
+    if counters[rm.REG_MISSED] != missed or counters[rm.REG_SLIP]:
         problems.append(f"MISSED_CHIP_COUNT {counters[rm.REG_MISSED]} for {len(lost)} "
                         f"lost chips, SLIP_COUNT {counters[rm.REG_SLIP]}")
     return reading, problems
@@ -930,9 +951,9 @@ def main():
                lambda: check_claim("lost", 2000, LOSSES, 0.3, 151)),
               ("lost or added samples under the three rules cost only the lost chips",
                lambda: check_claim("lost or added", 3000, LOSSES + ADDITIONS, 0.3, 152)),
-              ("an added index 0 in the period before a chip without its own index 0, under the "
-               "three rules, costs only the lost chips",
-               lambda: check_streams("lost or added", INDEX_0_BEFORE)),
+              ("an added index 0 in the period before a chip without its own index 0 breaks "
+               "the third rule and is taken with that chip in place of zeros",
+               lambda: check_streams("third rule broken", INDEX_0_BEFORE)),
               ("a stream without lost or added samples is followed exactly",
                lambda: check_claim("exact", 1000, (), 0.6, 153)),
               ("reassign detects default taps on a load",
