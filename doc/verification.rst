@@ -35,52 +35,44 @@ chip period are judged as the chip of that period.
      - 1,586, and 1 judged without lost samples
      - 0
    * - with lost or added samples, under the three rules
-     - 1,781, of which 2 with a chip read from added samples
+     - 1,780, of which 2 with a chip read from added samples
      - 0
    * - without lost or added samples
      - 811
      - 0
 
 A run of 20,000 more streams of each check, at seeds 1151 to 1153, found no
-failure without added samples (15,757 streams and 1 judged without lost samples,
-16,217 without lost or added samples) and 2 failures in 11,571 judged streams
-with them. In both, an index 0 added in the period before a chip that loses its
-own index 0 keeps the three rules, and the assembler stores it with that chip's
-samples 1 to 11 as 12 samples in order. They span two chip periods, so they are
-not read as one chip, yet a frame takes them in place of zeros and
-``MISSED_CHIP_COUNT`` is one short. The statement for streams that lose or add
-samples therefore does not hold in the model. ``check_model.py`` judges the two
-streams in a self-check of their own, so ``make model-check`` fails.
+failure either (15,757 streams and 1 judged without lost samples, 11,562 and 6
+judged without lost or added samples, and 16,217 without lost or added samples).
+
+Two given streams break the third rule and keep the first two. Each has an index
+0 added in the period before a chip that loses its own index 0, and that chip's
+sample 1 is sent in the next period. Both give what ``interface.rst`` states for
+a broken third rule.
 
 .. list-table::
    :header-rows: 1
 
    * - stream
      - model
-     - cause
    * - takes on cycle 7, chips on cycles 0 to 11, an index 0 added on cycle 16
        of period 5, chip 6 without its index 0, and chips 11 to 14 on cycles 0,
        5, 10, 12, 14, 16 to 19, 21, 23 and 27
      - frame 6 takes the added sample with chip 6's samples 1 to 11,
        ``MISSED_CHIP_COUNT`` 0 for one lost chip
-     - the added sample (anchor 16) lies within 20 cycles of the reference (0)
-       in period 5. It is placed in period 6 after chip 5 (anchor -16), and
-       chip 6's samples (anchor 0) keep the rules and complete it. The later
-       chips keep the stream from looking like one without lost or added
-       samples on a grid that starts on cycle 12 to 16
    * - takes on cycle 7, chips 0 to 3 on cycles 0 to 11 and the later chips on
        cycles 13 to 24, chip 6 silent with an index 0 added on its cycle 6, and
        chip 7 without its index 0
      - frame 6 writes zeros and frame 7 takes the added sample with chip 7's
        samples 1 to 11, ``MISSED_CHIP_COUNT`` 1 for two lost chips
-     - the added sample (anchor 6) keeps both rules against the reference (13)
-       and is placed in period 6. Chip 7's sample 1 comes after frame 6's take,
-       which moves the chip in assembly to period 7, and chip 7's samples
-       (anchor 13) keep the rules and complete it
 
-If 12 samples within any 32 cycles were read as a whole chip, the first stream
-would be read as chip 6 and pass. The 12 samples of the second stream reach from
-cycle 6 of period 6 to cycle 24 of period 7, so it fails under either reading.
+The randomized checks do not judge streams that break the third rule. Where
+another sample of the two chips is lost as well, the assembler stores no 12
+samples in order and every lost chip's frame writes zeros, unlike what
+``interface.rst`` states for a broken third rule. An example takes on cycle 8
+with chips on cycles 1 to 12, chip 9 sends samples 0, 1 and 3 to 10, and chip 10
+sends only its index 11 on cycle 12. Frames 9 and 10 write zeros and
+``MISSED_CHIP_COUNT`` is 2.
 
 Case files
 ----------
