@@ -911,6 +911,14 @@ INDEX_0_BEFORE = [
      "changes": [("silent", 6, None, 0.0), ("head", 7, 1, 0.0), ("index 0", 5, None, 0.25)]},
 ]
 
+# added runs of 2 and 8 samples that start on the last cycle of period 5, before chip 6 sends
+# the rest of its samples
+RUN_ACROSS = [
+    {"take": 27, "moves": [(0, on_cycles(20)), (2, on_cycles(11))],
+     "changes": [("run", 5, count, 0.4), ("head", 6, count, 0.0)]}
+    for count in (2, 8)
+]
+
 
 def check_streams(claim, streams):
     failed = 0
@@ -954,6 +962,9 @@ def main():
               ("an added index 0 in the period before a chip without its own index 0 breaks "
                "the third rule and is taken with that chip in place of zeros",
                lambda: check_streams("third rule broken", INDEX_0_BEFORE)),
+              ("an added run from the last cycle of the period before a chip that loses its "
+               "first samples, under the three rules, costs only the lost chips",
+               lambda: check_streams("lost or added", RUN_ACROSS)),
               ("a stream without lost or added samples is followed exactly",
                lambda: check_claim("exact", 1000, (), 0.6, 153)),
               ("reassign detects default taps on a load",
