@@ -45,6 +45,35 @@ A run of 20,000 more streams of each check, at seeds 1151 to 1153, found no
 failure either (15,757 streams and 1 judged without lost samples, 11,562 and 6
 judged without lost or added samples, and 16,217 without lost or added samples).
 
+The statement for streams that lose or add samples still does not hold in the
+model for an added run that starts on the last cycle of the period before a chip
+that loses the run's indices, and continues in that chip's period. The last
+added sample and the chip's next sample lie in one chip period, so the third
+rule holds, but the 12 samples in order reach into the period before and are not
+read as a whole chip. The assembler stores them as one chip, which a frame takes
+in place of zeros, so ``MISSED_CHIP_COUNT`` is one short. The randomized draws
+contain no such stream. ``check_model.py`` judges two in a self-check of their
+own, so ``make model-check`` fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - model
+   * - takes on cycle 27, chips 0 and 1 on cycles 20 to 31 and the later chips
+       on cycles 11 to 22, an index 0 added on cycle 31 of period 5 and an
+       index 1 on cycle 0 of period 6, and chip 6 without its samples 0 and 1
+     - frame 6 takes the added samples with chip 6's samples 2 to 11,
+       ``MISSED_CHIP_COUNT`` 0 for one lost chip
+   * - the same with 8 added samples, on cycle 31 of period 5 and cycles 0 to 6
+       of period 6, and chip 6 without its samples 0 to 7
+     - frame 6 takes the added samples with chip 6's samples 8 to 11,
+       ``MISSED_CHIP_COUNT`` 0 for one lost chip
+
+Chips 0 and 1 keep both streams from looking like ones without lost or added
+samples. If any 32 cycles were read as one chip period, the 12 samples would be
+read as chip 6 and both streams would pass.
+
 Two given streams break the third rule and keep the first two. Each has an index
 0 added in the period before a chip that loses its own index 0, and that chip's
 sample 1 is sent in the next period. Both give what ``interface.rst`` states for
