@@ -539,11 +539,13 @@ def stream_samples(stream):
 def judge_stream(samples, take):
     """Chips stored whole, how far the anchor of each sample that the rules judge lies after
     the earliest and after the latest anchor of the reference, keyed by the sample's cycle,
-    and the stored samples, by the definitions of the sample interface. The rules judge
+    the stored samples, and the assemblies stored in order as one chip, by the definitions
+    of the sample interface. The rules judge
     every stored added sample, by its anchor in the period in which it is sent, and the
     first stored sample of each chip that follows a lost chip or an added sample."""
     # assembler
     whole = set()
+    in_order = set()
     stored = []
     ends = {}
     assembly = 0
@@ -569,6 +571,8 @@ def judge_stream(samples, take):
             expected = index + 1
         if index == 11:
             ends[assembly] = time
+            if not broken and [j for j, _ in members] == list(range(12)):
+                in_order.add(assembly)
             if not broken and tag != ADDED and members == [(j, tag) for j in range(12)]:
                 whole.add(tag)
             assembly += 1
@@ -616,28 +620,23 @@ def judge_stream(samples, take):
         anchors.setdefault(assembly, []).append(anchor)
         if index == 11 and tag in whole and ends.get(assembly) == time:
             reference = list(anchors[assembly])
-    return whole, distances, stored
+    return whole, distances, stored, in_order
 
 
-def breaks_third_rule(samples, stored):
-    """True if, after a chip whose last samples are lost or after added samples, the next
-    sample of another chip carries the index that follows the last one stored, and the two
-    lie in different chip periods."""
-    stored_times = {time for time, _, _, _ in stored}
-    sent = {}
-    for time, index, tag in samples:
-        sent.setdefault(tag, []).append(index)
-    last = None
-    for position, (time, index, tag) in enumerate(samples):
-        before = samples[position - 1][2] if position else None
-        if tag != ADDED and before is not None and before != tag and last is not None:
-            lost_tail = before != ADDED and 11 not in sent[before] and last[2] == before
-            if ((before == ADDED or lost_tail) and index == last[1] + 1
-                    and last[0] // rm.CHIP_FE_CYCLES != time // rm.CHIP_FE_CYCLES):
-                return True
-        if time in stored_times:
-            last = (time, index, tag)
-    return False
+def mixed_chips(stored, in_order):
+    """How many times the assembler stores 12 samples in order as one chip that are sent in
+    two chip periods and do not all belong to one chip, which the third rule excludes.
+    Added samples belong to no chip."""
+    assemblies = {}
+    for time, index, tag, assembly in stored:
+        if assembly in in_order:
+            assemblies.setdefault(assembly, []).append((time, index, tag))
+    count = 0
+    for members in assemblies.values():
+        periods = {time // rm.CHIP_FE_CYCLES for time, _, _ in members}
+        tags = {tag for _, _, tag in members}
+        count += len(periods) > 1 and len(tags) > 1
+    return count
 
 
 def lossless_reading(samples):
@@ -738,12 +737,13 @@ def claim_outcome(stream, claim):
         added = any(tag == ADDED for _, _, tag in samples)
         samples, read = local_reading(samples)
         reading = "local" if read else "own"
-        whole, distances, stored = judge_stream(samples, stream["take"])
+        whole, distances, stored, in_order = judge_stream(samples, stream["take"])
         lost = [k for k in range(STREAM_CHIPS) if k not in whole]
         first_rule = all(earliest > -12 for earliest, _ in distances.values())
         second_rule = all(earliest <= rm.ANCHOR_SPAN and latest >= -rm.ANCHOR_SPAN
                           for earliest, latest in distances.values())
-        third_rule = not breaks_third_rule(samples, stored)
+        mixed = mixed_chips(stored, in_order)
+        third_rule = not mixed
         if claim == "lost" and (added or not first_rule or not third_rule):
             return None
         if claim == "lost or added" and not (first_rule and second_rule and third_rule):
@@ -760,21 +760,24 @@ def claim_outcome(stream, claim):
         return "refused"
     want = [None if k in lost else k for k in range(STREAM_CHIPS)]
     missed = len(lost)
+    slips = 0
 
-    # one lost chip's frame takes the samples stored as one chip
+    # frames of lost chips may take the samples stored as one chip in place of zeros
     if claim == "third rule broken":
         merged = [frame for frame in lost if taken[frame] == -1]
-        if len(merged) == 1:
-            want[merged[0]] = -1
+        if len(merged) > mixed:
+            problems.append(f"{len(merged)} frames of lost chips take a chip of mixed samples, "
+                            f"of which {mixed} are stored")
+        for frame in merged[:mixed]:
+            want[frame] = -1
             missed -= 1
-        else:
-            problems.append(f"{len(merged)} frames of lost chips take a chip of mixed samples")
+        slips = max(0, mixed - len(merged))
 
     for frame, (got, expected) in enumerate(zip(taken, want)):
         if got != expected:
             problems.append(f"frame {frame} takes {describe_chip(got)}, expected "
                             f"{describe_chip(expected)}")
-    if counters[rm.REG_MISSED] != missed or counters[rm.REG_SLIP]:
+    if counters[rm.REG_MISSED] != missed or counters[rm.REG_SLIP] != slips:
         problems.append(f"MISSED_CHIP_COUNT {counters[rm.REG_MISSED]} for {len(lost)} "
                         f"lost chips, SLIP_COUNT {counters[rm.REG_SLIP]}")
     return reading, problems
@@ -963,8 +966,8 @@ def main():
                "the third rule and is taken with that chip in place of zeros",
                lambda: check_streams("third rule broken", INDEX_0_BEFORE)),
               ("an added run from the last cycle of the period before a chip that loses its "
-               "first samples, under the three rules, costs only the lost chips",
-               lambda: check_streams("lost or added", RUN_ACROSS)),
+               "first samples breaks the third rule and is taken with that chip in place of "
+               "zeros", lambda: check_streams("third rule broken", RUN_ACROSS)),
               ("a stream without lost or added samples is followed exactly",
                lambda: check_claim("exact", 1000, (), 0.6, 153)),
               ("reassign detects default taps on a load",
