@@ -939,6 +939,55 @@ def check_streams(claim, streams):
     return None
 
 
+def run_sweep(takes):
+    # every start of an added run of 2 to 8 samples after chip 5, whose indices chip 6 loses
+    for take in takes:
+        for placement in range(21):
+            for count in range(2, 9):
+                for start in range(21):
+                    yield {"take": take,
+                           "moves": [(0, on_cycles(take - TAKE_LAG - 5)),
+                                     (2, on_cycles(placement))],
+                           "changes": [("run", 5, count, (start + 0.5) / 21),
+                                       ("head", 6, count, 0.0)]}
+
+
+def check_sweep(takes):
+    judged = {"lost or added": 0, "third rule broken": 0}
+    lossless = 0
+    refused = 0
+    failed = []
+    streams = 0
+    for stream in run_sweep(takes):
+        streams += 1
+        for claim in judged:
+            outcome = claim_outcome(stream, claim)
+            if outcome is None:
+                continue
+            if outcome == "refused":
+                refused += 1
+                break
+            reading, problems = outcome
+            if reading == "lossless":
+                lossless += 1
+            else:
+                judged[claim] += 1
+            if problems:
+                failed.append((stream, claim))
+            break
+    print(f"  {streams} streams, {judged['lost or added']} keep the three rules, {lossless} look "
+          f"like streams without lost or added samples, {judged['third rule broken']} break "
+          f"only the third rule, {refused} refused by the model for a sample next to a take, "
+          f"{len(failed)} failing")
+    if not judged["third rule broken"]:
+        return "no stream breaks the third rule"
+    for stream, claim in failed[:2]:
+        print_counterexample(stream, claim)
+    if failed:
+        return f"failing streams {len(failed)}"
+    return None
+
+
 def check_fault(name, fault):
     # the case must tell the model from one with a known fault
     with open(os.path.join(CASE_DIR, name, "stimulus.txt")) as handle:
@@ -968,6 +1017,9 @@ def main():
               ("an added run from the last cycle of the period before a chip that loses its "
                "first samples breaks the third rule and is taken with that chip in place of "
                "zeros", lambda: check_streams("third rule broken", RUN_ACROSS)),
+              ("added runs before a chip that loses their indices give what their rules "
+               "state, takes on cycles 7, 17 and 27",
+               lambda: check_sweep((7, 17, 27))),
               ("a stream without lost or added samples is followed exactly",
                lambda: check_claim("exact", 1000, (), 0.6, 153)),
               ("reassign detects default taps on a load",
