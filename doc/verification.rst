@@ -35,54 +35,24 @@ chip period are judged as the chip of that period.
      - 1,586, and 1 judged without lost samples
      - 0
    * - with lost or added samples, under the three rules
-     - 1,780, of which 2 with a chip read from added samples
+     - 1,781, of which 2 with a chip read from added samples
      - 0
    * - without lost or added samples
      - 811
      - 0
 
 A run of 20,000 more streams of each check, at seeds 1151 to 1153, found no
-failure either (15,757 streams and 1 judged without lost samples, 11,562 and 6
+failure either (15,767 streams and 1 judged without lost samples, 11,568 and 6
 judged without lost or added samples, and 16,217 without lost or added samples).
 
-The statement for streams that lose or add samples still does not hold in the
-model for an added run that starts on the last cycle of the period before a chip
-that loses the run's indices, and continues in that chip's period. The last
-added sample and the chip's next sample lie in one chip period, so the third
-rule holds, but the 12 samples in order reach into the period before and are not
-read as a whole chip. The assembler stores them as one chip, which a frame takes
-in place of zeros, so ``MISSED_CHIP_COUNT`` is one short. The randomized draws
-contain no such stream. ``check_model.py`` judges two in a self-check of their
-own, so ``make model-check`` fails.
+Streams that break the third rule are judged by what ``interface.rst`` states
+for them, in four given streams and a sweep of added runs before a chip that
+loses their indices. None fails.
 
 .. list-table::
    :header-rows: 1
 
-   * - stream
-     - model
-   * - takes on cycle 27, chips 0 and 1 on cycles 20 to 31 and the later chips
-       on cycles 11 to 22, an index 0 added on cycle 31 of period 5 and an
-       index 1 on cycle 0 of period 6, and chip 6 without its samples 0 and 1
-     - frame 6 takes the added samples with chip 6's samples 2 to 11,
-       ``MISSED_CHIP_COUNT`` 0 for one lost chip
-   * - the same with 8 added samples, on cycle 31 of period 5 and cycles 0 to 6
-       of period 6, and chip 6 without its samples 0 to 7
-     - frame 6 takes the added samples with chip 6's samples 8 to 11,
-       ``MISSED_CHIP_COUNT`` 0 for one lost chip
-
-Chips 0 and 1 keep both streams from looking like ones without lost or added
-samples. If any 32 cycles were read as one chip period, the 12 samples would be
-read as chip 6 and both streams would pass.
-
-Two given streams break the third rule and keep the first two. Each has an index
-0 added in the period before a chip that loses its own index 0, and that chip's
-sample 1 is sent in the next period. Both give what ``interface.rst`` states for
-a broken third rule.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stream
+   * - streams
      - model
    * - takes on cycle 7, chips on cycles 0 to 11, an index 0 added on cycle 16
        of period 5, chip 6 without its index 0, and chips 11 to 14 on cycles 0,
@@ -94,14 +64,19 @@ a broken third rule.
        chip 7 without its index 0
      - frame 6 writes zeros and frame 7 takes the added sample with chip 7's
        samples 1 to 11, ``MISSED_CHIP_COUNT`` 1 for two lost chips
+   * - takes on cycle 27, chips 0 and 1 on cycles 20 to 31 and the later chips
+       on cycles 11 to 22, a run of 2 or 8 samples added from cycle 31 of
+       period 5, and chip 6 without the run's indices
+     - frame 6 takes the added samples with chip 6's other samples,
+       ``MISSED_CHIP_COUNT`` 0 for one lost chip
+   * - sweep with the takes on cycles 7, 17 and 27: 834 of 9,261 streams
+     - 63 as the row above, the others drop the 12 samples (``SLIP_COUNT`` 1)
+       and frame 6 writes zeros (``MISSED_CHIP_COUNT`` 1)
 
-The randomized checks do not judge streams that break the third rule. Where
-another sample of the two chips is lost as well, the assembler stores no 12
-samples in order and every lost chip's frame writes zeros, unlike what
-``interface.rst`` states for a broken third rule. An example takes on cycle 8
-with chips on cycles 1 to 12, chip 9 sends samples 0, 1 and 3 to 10, and chip 10
-sends only its index 11 on cycle 12. Frames 9 and 10 write zeros and
-``MISSED_CHIP_COUNT`` is 2.
+Over every take from cycle 7 to 27 the sweep holds 4,395 streams that break
+only the third rule, and none fails. Drawn as in the check with lost or added
+samples, 1 of the 3,000 streams and 4 of 20,000 at seed 1152 break only the
+third rule, and they also give what the text states.
 
 Case files
 ----------
