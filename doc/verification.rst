@@ -15,9 +15,68 @@ Reference model
 The model steps the block one frame at a time and is exact at the beats and the
 registers. ``model/README.rst`` gives its commands, its timing assumptions for
 APB accesses and its readings of the specification.
-``python3 model/check_model.py`` checks the PN sequences, the Walsh despreading
-and the committed cases without the RTL, and ``make cases`` regenerates the cases,
-whose figures are in ``tests/cases/README.rst``.
+``python3 model/check_model.py`` checks the PN sequences, the Walsh despreading,
+the chip queue and the committed cases without the RTL, and ``make cases``
+regenerates the cases, whose figures are in ``tests/cases/README.rst``.
+
+The chip queue checks include randomized streams that lose or add samples,
+judged against what ``interface.rst`` (Samples) states for them
+(``model/README.rst``, Self-checks). A stream that looks like one without lost or
+added samples is judged as that one, and 12 samples stored in order within one
+chip period are judged as the chip of that period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - streams
+     - judged
+     - failing
+   * - with lost samples only, under the first and third rules
+     - 1,586, and 1 judged without lost samples
+     - 0
+   * - with lost or added samples, under the three rules
+     - 1,781, of which 2 with a chip read from added samples
+     - 0
+   * - without lost or added samples
+     - 811
+     - 0
+
+A run of 20,000 more streams of each check, at seeds 1151 to 1153, found no
+failure either (15,767 streams and 1 judged without lost samples, 11,568 and 6
+judged without lost or added samples, and 16,217 without lost or added samples).
+
+Streams that break the third rule are judged by what ``interface.rst`` states
+for them, in four given streams and a sweep of added runs before a chip that
+loses their indices. None fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - streams
+     - model
+   * - takes on cycle 7, chips on cycles 0 to 11, an index 0 added on cycle 16
+       of period 5, chip 6 without its index 0, and chips 11 to 14 on cycles 0,
+       5, 10, 12, 14, 16 to 19, 21, 23 and 27
+     - frame 6 takes the added sample with chip 6's samples 1 to 11,
+       ``MISSED_CHIP_COUNT`` 0 for one lost chip
+   * - takes on cycle 7, chips 0 to 3 on cycles 0 to 11 and the later chips on
+       cycles 13 to 24, chip 6 silent with an index 0 added on its cycle 6, and
+       chip 7 without its index 0
+     - frame 6 writes zeros and frame 7 takes the added sample with chip 7's
+       samples 1 to 11, ``MISSED_CHIP_COUNT`` 1 for two lost chips
+   * - takes on cycle 27, chips 0 and 1 on cycles 20 to 31 and the later chips
+       on cycles 11 to 22, a run of 2 or 8 samples added from cycle 31 of
+       period 5, and chip 6 without the run's indices
+     - frame 6 takes the added samples with chip 6's other samples,
+       ``MISSED_CHIP_COUNT`` 0 for one lost chip
+   * - sweep with the takes on cycles 7, 17 and 27: 834 of 9,261 streams
+     - 63 as the row above, the others drop the 12 samples (``SLIP_COUNT`` 1)
+       and frame 6 writes zeros (``MISSED_CHIP_COUNT`` 1)
+
+Over every take from cycle 7 to 27 the sweep holds 4,395 streams that break
+only the third rule, and none fails. Drawn as in the check with lost or added
+samples, 1 of the 3,000 streams and 4 of 20,000 at seed 1152 break only the
+third rule, and they also give what the text states.
 
 Case files
 ----------
