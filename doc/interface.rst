@@ -134,7 +134,9 @@ broken, the chip can be placed in the period before its own, with the same
 outcome, or in the period after its own. Its own frame then writes zeros, and
 later frames take the chip of the period before their own for as long as the
 front end loses and adds no sample. If the third rule is broken, a frame can
-take those samples as one chip in place of the zeros of a lost chip.
+take those samples as one chip in place of the zeros of a lost chip, or the
+block drops them as a chip that fits no period and counts it in
+``SLIP_COUNT``.
 
 Some streams that lose or add samples look the same at the ports as others. The
 block follows the one of each pair below that keeps the rules.
