@@ -144,12 +144,15 @@ block follows the one of each pair below that keeps the rules.
 * Chips on cycles 0 to 11, one more index 0 on a cycle c from 12 to 31 after
   one of them, and the later chips on cycles 20 to 31. The added index 0 is
   placed in the next period with anchor c - 32, so the next chip breaks the
-  second rule and it and every later chip are taken one period late. The block
+  second rule. If its first sample comes after the take of the period before
+  its own, it and every later chip are taken one period late. The block
   follows the same samples as chips on cycles 20 to 31, of which one sends only
   its index 0 (on cycle c - 12) and the later ones are on cycles 8 to 19.
 * Chips on cycles 20 to 31, one that sends only its first 6 or 8 samples, and
   the later chips on cycles 0 to 11. The first later chip breaks the first rule
-  (20 cycles earlier) and is taken one period early, with every later chip. If
+  (20 cycles earlier), and its index 0 on cycle 0 always comes before the take
+  of the period before its own, so it is taken one period early, with every
+  later chip. If
   that chip is whole, the block follows the same samples as chips on cycles 8
   to 19, 6 or 8 added samples from cycle 8 of the next period, whose chip
   follows on cycles 20 to 31, and later chips on cycles 20 to 31.
