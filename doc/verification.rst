@@ -208,7 +208,9 @@ by a pseudo-random generator that is the same in every simulator.
        on chips at cycles 0 to 11, so that the take falls before cycle 20, every
        other chip and then every chip moved to cycles 20 to 31 lose no chip, and
        after them a chip that ends after sample 7, followed by one whose sample 5
-       carries index 9, costs the frames of these two chips alone
+       carries index 9, costs the frames of these two chips alone; with the same
+       start after one more core reset, an index 0 sent alone after a chip
+       (added samples, below)
      - R1
    * - ``random_start``
      - case ``short`` from a random start state
@@ -321,18 +323,88 @@ and on cycles 0 to 11 otherwise, except in the chip queue trials:
      - 840 on cycles 11 to 22 after chips on 0 to 11, 841 silent, 842 on cycles
        0 to 11, 11 cycles earlier than 840
      - frame 841 writes zeros (12 at the starts of periods 843 and 844), no slip
+   * - 850 to 852
+     - chips on cycles 0 to 11, 850 sends samples 0 to 5 in cycles 0 to 5, 851
+       silent
+     - frames 850 and 851 write zeros (13 and 14 at the starts of periods 852
+       and 853), frame 852 takes its own chip
+   * - 860 to 862
+     - the same, with chips 858 to 864 on cycles 5 to 16
+     - frames 860 and 861 write zeros (16 and 17)
+   * - 870 to 874
+     - 868 and 869 on cycles 20 to 31, 870 sends samples 0 to 5 in cycles 15 to
+       20, 871 silent, 872 to 874 on cycles 4 to 15, 11 cycles earlier than 870
+     - frames 870 and 871 write zeros (19 and 20)
+   * - 880 to 884
+     - as 870 to 874, but 882 and 883 on cycles 3 to 14, 12 cycles earlier than
+       880, and 884 on cycles 20 to 31
+     - frame 880 writes zeros (22), frames 881 and 882 take chips 882 and 883,
+       and chip 884 completes after the take of frame 883, which writes zeros
+       (23 at the start of period 885)
+   * - 890 to 894
+     - 888 to 890 on cycles 20 to 31, 890 ends after sample 7, 891 to 893 on
+       cycles 0 to 11, 894 on cycles 20 to 31
+     - frames 890 to 892 take chips 891 to 893, and frame 893 writes zeros (24
+       at the start of period 894, 25 at 895)
+   * - 900 to 904
+     - as 890 to 894, but 901 lacks its index 0
+     - chip 901's later samples complete chip 900 broken, so frame 900 writes
+       zeros (27), frames 901 and 902 take chips 902 and 903, and frame 903
+       writes zeros (28)
+   * - 910 to 914
+     - 908 and 909 on cycles 8 to 19, eight more samples with indices 0 to 7 in
+       cycles 8 to 15 of period 910, then 910 to 913 on cycles 20 to 31
+     - no chip lost (29)
+   * - 920 to 924
+     - as 910 to 914, with six added samples
+     - no chip lost (30)
+   * - 930 to 933
+     - 928 and 929 on cycles 20 to 31, 930 sends its index 0 alone in cycle 16,
+       931 to 933 on cycles 8 to 19
+     - frame 930 writes zeros (32 at the start of period 932)
+   * - 940 to 943
+     - chips on cycles 0 to 11, one more index 0 in cycle 28 after chip 940, 941
+       to 943 on cycles 20 to 31
+     - no chip lost (33)
+   * - 856 to 946, every tenth
+     - a bad tag in sample 3
+     - that frame alone writes zeros, and each of the ten trials before it adds
+       2 to ``BAD_TAG_COUNT``, with no slip
 
-The last three trials test the front end's rule for a chip after a period
+Trials 760, 800 and 840 test the front end's rule for a chip after a period
 without stored samples (``interface.rst``, Samples) at both ends of its bound.
 Chips 760, 800 and 840 each send their first sample before the take of the
 period before their own, so each is placed in the take after next. Chip 840
 also completes before that take, while chips 760 and 800 send samples 5 to 11
 after it.
 
-Every frame from 975 to 1070 writes a chip of the first search, so a frame that
-takes the chip before or after its own after any of these trials moves every path
-by two half-chips, and one that writes zeros leaves the weakest path below its
-threshold. The accesses in traffic are:
+The trials from 850 on test the two rules of ``interface.rst`` (Samples) for
+streams that lose or add samples, and those streams of its two pairs that the
+take of the manager stream can show. With X the first period of a trial's row,
+``MISSED_CHIP_COUNT`` is read at the start of every period from X + 1 to X + 8.
+In trials 850, 860 and 870 the partial chip is still being assembled at the take
+of its period and moves to the next, and the reference keeps its anchors, so
+chip X + 2 fits only its own period. Chip 872 lies 11 cycles before the partial
+chip, the first rule's end point, and chip 882 lies 12 cycles before it. Trials
+890 and 900 are the stream of the second pair that the block does not follow,
+and trials 910 and 920 the stream that it follows. Trial 930 is the stream of
+the first pair that the block follows. In trial 940 chip 941 sends its first
+sample before the take, so period 941, which holds the added index 0 (anchor
+-4), is the only one that it may use. It lies 24 cycles after that anchor, so it
+is placed there by its own anchor, which alone starts the reference again, and
+no chip is lost. The other stream of the first pair, in which the later chips
+are taken a period late, and the second rule's end point need the take between
+the added index 0 and the next chip's first sample, and are tested in the
+``phase`` run (below). The bad tag six periods after each trial costs that frame
+alone only while every frame takes its own chip.
+
+The first search reads the chips of frames 464 to 1,070, and the three paths'
+energies come from frames 514 to 649 (path 0 from 514 to 609, path 2 from 554 to
+649), so the trials from 760 on change only hypotheses far from the paths. A
+frame that takes the chip before or after its own from a trial to the end of the
+stream moves every path by two half-chips at the fingers, and the ``FINGER1``
+read at period 2,200 then finds another delay than 141 (139 when every frame
+takes the chip after its own). The accesses in traffic are:
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +439,43 @@ threshold. The accesses in traffic are:
    * - 5,230
      - finger 0 still at 180 after the metric at ``c = 4696``, because without
        NLMS its taps keep their defaults, whose early and late metrics are 0
+
+The last placement trial of ``phase`` starts frames after a core reset on chips
+on cycles 0 to 11, as the moved placements do, so that the take falls in cycle 8
+of the period after a frame's own and an index 0 sent alone in cycle 12 or later
+is placed in the next period. Its chips are numbered from the first one after
+the reset, and ``MISSED_CHIP_COUNT`` is read in cycle 16 of every period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chips
+     - stream
+     - expected
+   * - 6 to 11
+     - chips on cycles 0 to 11, one more index 0 in cycle 24 after chip 6
+       (anchor -8 in period 7), 7 to 9 on cycles 12 to 23, 20 cycles after it
+     - every frame takes its own chip
+   * - 12 to 23
+     - the same with 13 to 17 on cycles 13 to 24, 21 cycles after it, a bad tag
+       in 16, 18 silent, 19 on cycles 1 to 12, 12 cycles earlier than 17
+     - frame 13 writes zeros, frames 14 to 16 take chips 13 to 15, frame 17
+       writes zeros for the bad tag, frame 18 takes chip 17, and frame 19 its
+       own chip
+   * - 24 to 30
+     - one more index 0 in cycle 28 after chip 24, 25 to 27 on cycles 20 to 31,
+       28 silent, 29 on cycles 8 to 19, 12 cycles earlier than 27
+     - frame 25 writes zeros, frames 26 to 28 take chips 25 to 27, and frame 29
+       its own chip
+   * - 21 and 31
+     - a bad tag in sample 3
+     - each costs its own frame alone; ``MISSED_CHIP_COUNT`` ends at 5,
+       ``BAD_TAG_COUNT`` at 6 and ``SLIP_COUNT`` at 0
+
+The second row is the second rule's end point and the third the stream of the
+first pair that the block does not follow. A chip taken a period late completes
+long before its take, so only a lost chip ends that, and a silent period
+followed by a chip 12 cycles earlier places the next chip in its own period.
 
 Not covered at the ports: counter saturation at 65,535 (too long to reach), a
 counter clear in the same cycle as a counted event, an APB write aimed at the
@@ -436,6 +545,16 @@ lie within that stream and add no simulated time, and the moved placements of
 ``phase`` add 43 us to that run. In the closing runs close-10, close-12 and
 close-13 (commits ``bcc1f79``, ``0358916`` and ``4c53976``), beside other runs,
 the twelve runs took 71 s, 73 s and 72 s.
+
+The trials of lost and added samples add no simulated time to ``manager``
+(4,273.4 us) and 35.1 us to ``phase`` (2,195.6 to 2,230.7 us). In the sign-off's
+bench check on four cores the twelve runs took 76 s before and after them
+(commits ``81b26fd`` and ``363f583``), and run alone in the sign-off's simulator
+``manager`` took 13.0 to 13.2 s and ``phase`` 6.4 s with either testbench. In that
+simulator each call site of a task that waits adds to the time of every run,
+also of runs that never reach it, so each trial reads its counts from one call
+site in a loop. With a call site per read, ``crossing`` took 1.92 s instead of
+1.58 s.
 
 Netlist checks
 --------------
@@ -545,9 +664,12 @@ conditions the testbench of um-3 took 178 s, and 57 s with no mutant (commit
 1.3) took 140 s with four runs at a time beside two sign-off runs. Run um-6
 (``make unit-mutants`` at commit ``a35de67``, with the chip queue placed by
 anchors and the manager trials at the ends of its bound) took 93 s with four
-runs at a time, and the twelve runs with no mutant took 26 s of run time. Its
-result is in the table below. It gives the same counts as um-5, in which the
-chip queue and its four mutants were those of release 1.3.
+runs at a time, and the twelve runs with no mutant took 26 s of run time. It
+gave the same counts as um-5, in which the chip queue and its four mutants were
+those of release 1.3. Run um-7 (``make unit-mutants`` at commit ``363f583``,
+with S17 and the trials of lost and added samples) took 89 s with four runs at a
+time, and the twelve runs with no mutant took 25 s of run time. Its result is in
+the table below.
 
 .. list-table::
    :header-rows: 1
@@ -570,12 +692,13 @@ chip queue and its four mutants were those of release 1.3.
      - 6
    * - ``sample_frontend``
      - control
+     - 11
      - 10
-     - 9
 
 The mutants in this table are caught by tests written for them. None of these
-tests adds a run. The test for F03 lengthens ``offsets`` and the one for S11
-lengthens ``phase``.
+tests adds a run. The test for F03 lengthens ``offsets``, and the moved
+placements and added samples of ``phase``, which catch S11 and S06 first,
+lengthen that run.
 
 .. list-table::
    :header-rows: 1
@@ -592,8 +715,11 @@ lengthens ``phase``.
        the period before its own, so every anchor of the reference comes out a
        cycle late with the mutant, chip 842 then lies within 20 cycles of it in
        the period of the next take, and frame 841 takes it instead of writing
-       zeros
-     - ``manager``, period 843
+       zeros; and chip 13 of the added samples of ``phase``, 21 cycles after an
+       index 0 sent alone and placed in the take after next, which the mutant
+       measures 20 cycles after it, so that frame 13 takes chip 13 instead of
+       writing zeros
+     - ``phase``, period 14; ``manager``, period 843
    * - S11
      - a chip goes to the take after next whenever its anchor fits there
      - the moved placements of ``phase``; and chip 802 of the ``manager``
@@ -601,6 +727,13 @@ lengthens ``phase``.
        the periods of both takes and goes to its own with the mutant, so that
        frame 801 writes zeros
      - ``phase``; ``manager``, period 803
+   * - S17
+     - a take that moves a chip still in assembly also empties the reference
+     - chip 852 of the ``manager`` stream, after chip 850 stops after sample 5
+       and period 851 is silent; chip 850 moves at the take of its period, and
+       on the emptied reference chip 852 fits period 851, whose frame takes it
+       instead of writing zeros
+     - ``manager``, period 853
    * - F18
      - the late metric leaves out carrier 2
      - ``TRACK_THRESH`` 24,000 in case ``reassign``, between the margins by which
