@@ -102,8 +102,8 @@ some were lost, carried bad tags or were added. A sample that the front end adds
 and the block stores, such as an index 0 sent alone, is placed like the first
 sample of a chip. Chips are placed by the anchor (cycle less index) of their
 first stored sample, measured against the reference, which holds the anchors of
-the last complete chip and of the samples stored since, each within its own
-chip period.
+the last complete chip and of the placed samples stored since, each within its
+own chip period (``plan.rst``, Chip queue, gives which samples join it).
 
 A stream that loses or adds samples costs exactly its lost chips, each in the
 frame of its own period, which writes zeros, as long as it keeps three rules.

@@ -138,8 +138,8 @@ placed in none, and if it completes unbroken it is dropped and counted in
 within 20 cycles of every anchor of the reference joins the reference. When a
 placed chip completes unbroken, its own joined anchors become the reference. A
 chip that is still being assembled when its period is taken moves to the next
-period. Its own anchors start again from its next stored sample, and the
-reference keeps every anchor that it holds.
+period. Its own anchors are dropped and made anew from its later stored samples
+that join the reference, and the reference keeps every anchor that it holds.
 
 When the front end loses and adds no sample, the anchors of every chip lie within
 20 cycles of those of the chip before, so every chip is placed in its own period
