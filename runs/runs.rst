@@ -907,6 +907,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``027-release-1-3.rst``, ``release-5-signoff.txt``
    * - lay-1
      - 28b11fa
+     - 4
      - make signoff in a scratch clone with the new chip queue and the old cases, ended at 18:00 after its project checks: bench and gatesim failed on the old tagerr case, antenna on two energy RAM pins, ihp-endpoints on three antenna diodes of presetn; slack 45 of 45
      - 88,429
      - +0.146
@@ -919,6 +920,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - um-6
      - a35de67
+     - 4
      - make unit-mutants with the chip queue placed by anchors and the manager trials at the ends of its bound: 32 of 34 caught in 93 s, F12 and S16 survived under their row
      - -
      - -
@@ -931,6 +933,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - close-10
      - bcc1f79
+     - 4
      - make signoff from a clean clone, 56 minutes: SIGNOFF FAIL, 27 passed, failed record (release 1.3 figures), open rtl and antenna; clock-report failed (port register +0.341 ns), reset-unknowns-fault (unknown on pslverr) and unit-mutants (S06); the same final.def as lay-1
      - 88,429
      - +0.146
@@ -943,6 +946,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``, ``close-10-signoff.txt``
    * - rec-14
      - bcc1f79
+     - 4
      - signoff run --record --only bench,size,placement,parasitics,slack,constrained,exceptions,routing,power -j 4 on the layout of lay-1 (25 minutes): 9 passed, wrote all 14 figures to runs/signoff.csv
      - 88,429
      - +0.146
@@ -955,6 +959,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``, ``rec-14-signoff.txt``
    * - release-6
      - 474cee7
+     - 4
      - signoff run --release -j 8 on the layout of lay-1: ended after 25 minutes for the ECO runs, with bench (17 of 17), coverage, slack and nine other checks passed and antenna failed
      - 88,429
      - -
@@ -967,6 +972,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - eco-2
      - 4ce1c09
+     - 4
      - the ECO stage with pad 348 resized, on close-10's routed database, then make gds handoff clock-report: 2 nets routed again, 0 violations; clock report PASS (port registers +0.247 ns at ss)
      - 88,429
      - -
@@ -979,6 +985,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - hp-4
      - 4ce1c09
+     - 4
      - make handoff-paths on the layout of eco-2: func setup -0.044 ns at ss (TNS -0.073 ns, four endpoints), hold +0.122 ns at ff
      - 88,429
      - -0.044
@@ -991,6 +998,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - eco-3
      - -
+     - 4
      - trial: pad 286 slowed to clkdlybuf4s25_2 as well; make handoff-paths func setup -0.021 ns at ss (three finger paths behind gated leaves); not kept
      - 88,429
      - -0.021
@@ -1003,6 +1011,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - eco-4
      - 4c53976
+     - 4
      - the ECO stage with the setup repair towards 0.1 ns, on close-10's routed database: one round kept, router setup +0.106 ns, hold +0.135 ns; make handoff-paths func setup +0.055 ns at ss, TNS 0
      - 88,429
      - +0.055
@@ -1015,6 +1024,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - ci-15
      - 0358916
+     - 4
      - .ci/run from a clean clone, empty home, with the ECO stage before equivalence: make check passed in 560 s, beside the first try of close-11
      - 88,429
      - -
@@ -1027,6 +1037,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - close-11
      - 0358916
+     - 4
      - make signoff from a clean clone: ended by a full disk during gatesim and the project checks; every check that had reported before had passed (antenna open)
      - 88,429
      - -
@@ -1039,6 +1050,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - close-12
      - 0358916
+     - 4
      - make signoff from a clean clone, the pad ECO alone, 58 minutes: SIGNOFF OPEN, 28 passed, open rtl and antenna under their tool rows, record 16 of 16; every project check passed, clock report with port registers within +0.247 ns
      - 88,429
      - +0.146
@@ -1051,6 +1063,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``, ``close-12-signoff.txt``
    * - close-13
      - 4c53976
+     - 4
      - make signoff from a clean clone with the ECO stage's setup repair, 61 minutes: SIGNOFF OPEN, 28 passed, open rtl (fell back, 8,302 of 20,234 registers) and antenna under their tool rows, record 16 of 16; every project check passed, clock report with insertion 4.051 ns, skew 0.476 ns and port registers within +0.247 ns at ss; release 1.4
      - 88,429
      - +0.216
@@ -1063,6 +1076,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``, ``close-13-signoff.txt``
    * - hp-5
      - 4c53976
+     - 4
      - make handoff-paths on the release 1.4 layout: both modes at every corner on the hand-off parasitics, TNS 0; func setup +0.055 ns at ss, hold +0.122 ns at ff
      - 88,429
      - +0.055
@@ -1075,6 +1089,7 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - ``028-release-1-4.rst``
    * - ci-16
      - 27abc2a
+     - 4
      - .ci/run from a clean clone, empty home, on release 1.4 with its documents: make check passed in 545 s
      - 88,429
      - -
