@@ -152,10 +152,10 @@ block follows the one of each pair below that keeps the rules.
   the later chips on cycles 0 to 11. The first later chip breaks the first rule
   (20 cycles earlier), and its index 0 on cycle 0 always comes before the take
   of the period before its own, so it is taken one period early, with every
-  later chip. If
-  that chip is whole, the block follows the same samples as chips on cycles 8
-  to 19, 6 or 8 added samples from cycle 8 of the next period, whose chip
-  follows on cycles 20 to 31, and later chips on cycles 20 to 31.
+  later chip. If that chip is whole, the block follows the same samples as
+  chips on cycles 8 to 19, 6 or 8 added samples from cycle 8 of the next
+  period, whose chip follows on cycles 20 to 31, and later chips on cycles 20
+  to 31.
 
 Soft symbols
 ~~~~~~~~~~~~

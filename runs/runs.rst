@@ -12,6 +12,11 @@ simulation without delays can show (``027-release-1-3.rst``). Commit
 ``4e63c64`` (release 1.4) replaces the chip queue after four cases of legal
 input, reported from directed simulations at the ports, left frames on the
 wrong air chip, with a failing test for each (``028-release-1-4.rst``).
+Commit ``81b26fd`` (release 1.5) mends the chip queue's take, which emptied
+the reference when it moved a chip still in assembly. After a partial chip and
+a silent period, a case reported from directed simulations at the ports, every
+later frame took the chip after its own. Each of three placements of that case
+has a failing test (``029-release-1-5.rst``).
 
 One line a run that decided something. Slacks are at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold) in the functional mode. Up to ci-1 the parasitics are
@@ -1100,3 +1105,68 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,030 x 2,173
      - ``028-release-1-4.rst``
+   * - lay-2
+     - 81b26fd
+     - 4
+     - make signoff in a scratch clone with the RTL of 81b26fd and ECO_RESIZE empty, 64 minutes: SIGNOFF FAIL, record (excepted_endpoints 13,458 against 13,466) and open rtl (fell back, 8,318 of 20,249 registers); antenna passed with nothing under its row, clock report passed without the release 1.4 resize (port registers within +0.220 ns at ss)
+     - 88,994
+     - +0.214
+     - 0
+     - +0.134
+     - 0
+     - 0 / 0
+     - 62.7% routed
+     - 3,031 x 2,173
+     - ``029-release-1-5.rst``
+   * - um-7
+     - 363f583
+     - 4
+     - make unit-mutants with the trials of lost and added samples and mutant S17: 33 of 35 caught in 89 s, S17 by manager at period 853, F12 and S16 survived under their row
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``029-release-1-5.rst``
+   * - rec-15
+     - 236f833
+     - 4
+     - signoff run --record --only bench,size,placement,parasitics,slack,constrained,exceptions,routing,power -j 4 on the layout of lay-2 after the ECO stage (18 minutes): 9 passed, wrote all 14 figures to runs/signoff.csv
+     - 88,994
+     - +0.214
+     - 0
+     - +0.134
+     - -
+     - 0 / -
+     - 62.7% routed
+     - 3,031 x 2,173
+     - ``029-release-1-5.rst``, ``rec-15-signoff.txt``
+   * - hp-6
+     - 236f833
+     - 4
+     - make handoff-paths on the layout of lay-2: both modes at every corner on the hand-off parasitics, TNS 0; func setup +0.055 ns at ss, hold +0.139 ns at ff
+     - 88,994
+     - +0.055
+     - 0
+     - +0.139
+     - -
+     - -
+     - -
+     - 3,031 x 2,173
+     - ``029-release-1-5.rst``
+   * - ci-17
+     - 5e9eb31
+     - 4
+     - .ci/run from a clean clone, empty home, with the mended chip queue, its trials and the model's rule checks: make check passed in 770 s, beside closing run close-14
+     - 88,994
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,031 x 2,173
+     - ``029-release-1-5.rst``
