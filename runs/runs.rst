@@ -1170,3 +1170,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,031 x 2,173
      - ``029-release-1-5.rst``
+   * - close-14
+     - d56ec94
+     - 4
+     - make signoff from a clean clone with the mended chip queue, its trials and the new layout, 72 minutes beside ci-17: SIGNOFF OPEN, 29 passed, open rtl (fell back, 8,318 of 20,249 registers) under its tool row, antenna passed, record 16 of 16; every project check passed, clock report with insertion 4.131 ns, skew 0.563 ns and port registers within +0.220 ns at ss; release 1.5
+     - 88,994
+     - +0.214
+     - 0
+     - +0.134
+     - 0
+     - 0 / 0
+     - 62.7% routed
+     - 3,031 x 2,173
+     - ``029-release-1-5.rst``, ``close-14-signoff.txt``
