@@ -5,10 +5,10 @@ The sky130 block keeps the ports, clocks, port budgets and latency of the IHP
 SG13G2 design, so it drops into the same place in the modem. It is one hard
 block with ten SRAM macros, delivered as the views listed at the end of this
 page. Figures below come from the routed layout of the closing run
-``close-13`` (commit ``4c53976``) unless a table says otherwise. Release 1.4
-is that layout, with the chip queue of commit ``4e63c64`` and the ECO stage of
-commits ``4ce1c09`` and ``4c53976``; release 1.3 (commit ``817490b``) is the
-layout of run ``close-9``, release 1.2
+``close-14`` (commit ``d56ec94``) unless a table says otherwise. Release 1.5
+is that layout, with the chip queue of commit ``81b26fd``; release 1.4 (commit
+``4c53976``) is the layout of run ``close-13``, release 1.3 (commit
+``817490b``) that of run ``close-9``, release 1.2
 (commit ``d68295b``) is the layout of run ``close-7``, release 1.1 (commit
 ``fd08e11``) that of run ``close-6`` and release 1.0 (commit ``8994fd3``)
 that of run ``close-3``. None is signed off (``README.md``, Status).
@@ -145,9 +145,9 @@ from x = 10.12 to 3,019.44 um, 3.2 um wide, at a pitch of 40.8 um for each net.
 VGND centres lie at y = 31.28 + 40.8 k um (k = 0 to 52) and VPWR centres at
 y = 51.68 + 40.8 k um (k = 0 to 51). The chip's met5 straps of the same nets must
 lie on these lines, which fixes the block's y position on the chip's strap grid.
-The block's static IR drop was measured by the sign-off of run ``close-13`` with
+The block's static IR drop was measured by the sign-off of run ``close-14`` with
 the supply fed at both ends of each met5 strap and each SRAM taken at 5 mW. It
-was 0.32% (5.7 mV) on the worse rail, a ninth of the 3% limit per rail, and an
+was 0.31% (5.6 mV) on the worse rail, a ninth of the 3% limit per rail, and an
 estimate, since the SRAMs' power is the figure given for them. Drops add,
 so the chip's grid may lose at most 2.7% per rail up to the strap ends.
 
@@ -192,11 +192,11 @@ functional mode both are held at 0. Scan ports have 40% of the shift period
    * - 0 to 13
      - ``clk_core``
      - ``scan_in[13:0]``, ``scan_out[13:0]``
-     - 1,606 or 1,607 (22,494 in all)
+     - 1,601 or 1,602 (22,417 in all)
    * - 14
      - ``clk_fe``
      - ``scan_in[14]``, ``scan_out[14]``
-     - 344
+     - 366
    * - 15
      - ``pclk``
      - ``scan_in[15]``, ``scan_out[15]``
@@ -206,7 +206,7 @@ Measured figures
 ~~~~~~~~~~~~~~~~
 
 Clock figures are from the project's clock report (``make clock-report``) on
-the sign-off extraction of run ``close-13`` (release 1.4), without derates. The
+the sign-off extraction of run ``close-14`` (release 1.5), without derates. The
 setup and hold slacks are the sign-off's of the same run. The SRAMs have
 typical timing views only, so figures at ss and ff that include their paths are
 estimates. The ``clk_core`` tree is the designed tree of ``doc/plan.rst``
@@ -224,34 +224,34 @@ collectors, a copy of each clock gate per cluster of its registers, and
      - run
    * - ``clk_core`` insertion delay
      - 4.5 ns
-     - 4.051 ns
-     - 1.557 ns
-     - ``close-13``
+     - 4.131 ns
+     - 1.588 ns
+     - ``close-14``
    * - ``clk_core`` skew
      - 0.7 ns
-     - 0.476 ns
-     - 0.200 ns
-     - ``close-13``
+     - 0.563 ns
+     - 0.235 ns
+     - ``close-14``
    * - ``clk_core`` port registers, worst offset from the mean arrival
      - 0.3 ns
-     - 0.247 ns
+     - 0.220 ns
      - 0.104 ns
-     - ``close-13``
+     - ``close-14``
    * - ``clk_fe`` and ``pclk`` insertion delay
      -
-     - 1.235 ns and 1.077 ns
-     - 0.476 ns and 0.404 ns
-     - ``close-13``
+     - 1.206 ns and 1.021 ns
+     - 0.463 ns and 0.387 ns
+     - ``close-14``
    * - worst setup slack, functional and shift mode
      - 0
-     - +0.216 ns and +0.558 ns
-     - +3.859 ns and +6.353 ns
-     - ``close-13``
+     - +0.214 ns and +1.219 ns
+     - +3.760 ns and +6.645 ns
+     - ``close-14``
    * - worst hold slack, both modes
      - 0
-     - +0.500 ns
-     - +0.115 ns
-     - ``close-13``
+     - +0.499 ns
+     - +0.134 ns
+     - ``close-14``
 
 Hand-off views
 --------------
@@ -262,7 +262,7 @@ checks them, and ``make check-handoff-fault`` shows that each check refuses a
 bad input (a model with one setup arc 0.5 ns longer, an abstract with a pin on
 another side and one on another layer, an SDC that names a port the block does
 not have). The views below were written from the database of the closing run
-``close-13`` (commit ``4c53976``), and the figures of their checks come from
+``close-14`` (commit ``d56ec94``), and the figures of their checks come from
 ``make check-handoff`` in that run.
 
 .. list-table::
@@ -276,9 +276,9 @@ not have). The views below were written from the database of the closing run
    * - layout
      - ``final.gds``, with the cells' and SRAMs' drawn layouts
      - ``gds``
-     - The sign-off of run ``close-13`` found DRC clean (0 markers) and LVS
-       clean. Its antenna check reports two energy RAM address pins under its
-       tool row, and ``make antenna-check`` finds no violation.
+     - The sign-off of run ``close-14`` found DRC clean (0 markers), LVS
+       clean and no antenna violation, and ``make antenna-check`` finds none
+       either.
    * - abstract
      - ``rake_rx.lef``
      - ``handoff``
@@ -293,14 +293,14 @@ not have). The views below were written from the database of the closing run
      - ``scripts/check_liberty.py`` times each APB, sample and symbol port at
        zero delay from its clock, in the model and in the routed database at
        the same corner. The 282 setup and hold slacks of 144 ports agree within
-       0.007, 0.004 and 0.004 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
+       0.007, 0.004 and 0.002 ns (limit 0.02 ns). ``paddr[1:0]`` and ``penable``
        reach no register.
    * - netlist
      - ``rake_rx.v`` without fill, decap and tap cells, ``final_power.v`` with
        them and with supply connections
      - ``handoff``
      - ``make equivalence`` proves the routed netlist after the ECO stage
-       (``9_eco.v``) equal to the RTL (run ``close-13``, and every CI run). The
+       (``9_eco.v``) equal to the RTL (run ``close-14``, and every CI run). The
        hand-off files are written from the same database after fill and are
        not run through the equivalence checker themselves.
    * - parasitics
@@ -338,19 +338,20 @@ the block (1,454.5 pF against 1,322.0 pF on close-6), more of it to ground and
 less as coupling, so a path reads slower on the hand-off parasitics. The flow
 repairs routed timing on the router's max-rule extraction, and its ECO stage
 repairs setup again towards 0.1 ns, because timing sessions on the hand-off
-parasitics read the release 1.4 layout about 0.05 ns worse at ss than the
-router's own timer (``runs/023-extraction.rst``, ``runs/028-release-1-4.rst``).
-On the release 1.4 layout the hand-off parasitics give +0.055 ns of
-``clk_core`` setup at ss_100C_1v60 in the functional mode and +0.455 ns in
-shift, TNS 0, and +0.122 ns of hold at ff, against +0.216 ns, +0.558 ns and
-+0.115 ns on the sign-off's extraction. The slow model gives ``clk_core`` a
-minimum period of 9.634 ns against the 9.688-ns period. Without the setup
-repair the same layout gave -0.044 ns (run hp-4); on release 1.1 the hand-off
-parasitics gave -0.066 ns and a minimum period of 9.755 ns.
+parasitics read the release 1.5 layout about 0.07 ns worse at ss than the
+router's own timer (``runs/023-extraction.rst``, ``runs/029-release-1-5.rst``).
+On the release 1.5 layout the hand-off parasitics give +0.055 ns of
+``clk_core`` setup at ss_100C_1v60 in the functional mode and +1.007 ns in
+shift, TNS 0, and +0.139 ns of hold at ff, against +0.214 ns, +1.219 ns and
++0.134 ns on the sign-off's extraction. The slow model gives ``clk_core`` a
+minimum period of 9.633 ns against the 9.688-ns period. The router's own timer
+read +0.040 ns before the ECO stage's repair and +0.125 ns after it; on
+release 1.1 the hand-off parasitics gave -0.066 ns and a minimum period of
+9.755 ns.
 
 ``make handoff-paths`` times both modes at every corner on the hand-off
 parasitics, each with the Liberty of the corner that the models pair with it
-(run hp-5 on the release 1.4 layout, ``runs/028-release-1-4.rst``), TNS 0
+(run hp-6 on the release 1.5 layout, ``runs/029-release-1-5.rst``), TNS 0
 everywhere:
 
 .. list-table::
@@ -362,16 +363,16 @@ everywhere:
      - ff_n40C_1v95, min RC
    * - setup, func
      - +0.055
-     - +2.828
-     - +3.862
+     - +2.986
+     - +3.776
    * - setup, shift
-     - +0.455
-     - +4.661
-     - +6.361
+     - +1.007
+     - +4.972
+     - +6.619
    * - hold, both modes
-     - +0.524
-     - +0.231
-     - +0.122
+     - +0.534
+     - +0.263
+     - +0.139
 
 The timing models are written without the port driving cells, which the top
 supplies. Their setup and hold arcs include the block's 5% OCV derates, while

@@ -613,7 +613,8 @@ bench check on four cores the twelve runs took 76 s before and after them
 simulator each call site of a task that waits adds to the time of every run,
 also of runs that never reach it, so each trial reads its counts from one call
 site in a loop. With a call site per read, ``crossing`` took 1.92 s instead of
-1.58 s.
+1.58 s. In the closing run close-14 (commit ``d56ec94``), beside CI run ci-17,
+the twelve runs took 92 s.
 
 Netlist checks
 --------------

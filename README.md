@@ -12,7 +12,7 @@ reference netlist.
 
 ![routed layout at four fingers](doc/img/routed.png)
 
-The picture is the routed layout of run close-13, release 1.4 (`flow/picture.tcl`
+The picture is the routed layout of run close-14, release 1.5 (`flow/picture.tcl`
 with `PICTURE_WIDTH=640`): chip buffers in the north and south rows, tap
 RAMs at their east ends, energy RAMs on the east edge, logic in the central
 band, and the symbol channel between the energy RAMs and the tap channels
@@ -20,111 +20,104 @@ beside them kept free of logic.
 
 ## Targets and results
 
-The block is at release 1.4: the layout of the closing run close-13 (`make
-signoff` from a clean checkout at commit 4c53976). Release 1.4 replaces the
-chip queue, which now places every chip in its own chip period by the cycles
-of its samples, with a test for each of the four faults of the release 1.3
-queue and for both end points of the limit that the interface states. The
-block was laid out once more in a new run of the flow, and a new scripted ECO
-stage on the routed database resizes one pad of the clock trim and repairs
-setup towards 0.1 ns (`runs/028-release-1-4.rst`). It is not signed off (see
-Status): the register and antenna checks stay open under their tool rows. The
-figures below come from close-13 unless the run column names another run.
-Timing is the sign-off's, on its own extraction, with 5% OCV and the
-specification's clock uncertainty (0.29 ns setup, 50 ps hold); the hand-off
-parasitics give the figures named as such. The SRAMs have typical timing views
-only, so slacks of paths through them at ss and ff are estimates. Release 1.3
-is commit 817490b (close-9), release 1.2 commit d68295b (close-7), release 1.1
+The block is at release 1.5: the layout of the closing run close-14 (`make
+signoff` from a clean checkout at commit d56ec94). Release 1.5 mends the chip
+queue, whose take no longer empties the reference when it moves a chip still in
+assembly (commit 81b26fd, with the specification text that it changes), and
+states the rules under which a stream that loses or adds samples costs exactly
+its lost chips (`doc/interface.rst`, Samples). The block was laid out once more
+in a new run of the flow, and the ECO stage now only repairs setup towards
+0.1 ns (`runs/029-release-1-5.rst`). It is not signed off (see Status): the
+register check stays open under its tool row. The figures below come from
+close-14 unless the run column names another run. Timing is the sign-off's, on
+its own extraction, with 5% OCV and the specification's clock uncertainty
+(0.29 ns setup, 50 ps hold); the hand-off parasitics give the figures named as
+such. The SRAMs have typical timing views only, so slacks of paths through them
+at ss and ff are estimates. Release 1.4 is commit 4c53976 (close-13), release
+1.3 commit 817490b (close-9), release 1.2 commit d68295b (close-7), release 1.1
 commit fd08e11 (close-6) and release 1.0 commit 8994fd3 (close-3); none was
 signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core` 103.2192 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.216 ns, TNS 0 (+2.848 ns at tt, +3.859 ns at ff); on the hand-off parasitics +0.055 ns, TNS 0 (+2.828 ns at tt, +3.862 ns at ff), and the slow Liberty model's minimum period 9.634 ns | close-13; hand-off: hp-5 (`make handoff-paths`) |
-| scan shift at 25 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.558 ns, TNS 0 (+4.660 ns at tt, +6.353 ns at ff); on the hand-off parasitics +0.455 ns, TNS 0 (+4.661 ns at tt, +6.361 ns at ff) | close-13; hand-off: hp-5 |
-| hold, both modes | slack >= 0 | +0.115 ns at ff_n40C_1v95, +0.220 ns at tt, +0.500 ns at ss; on the hand-off parasitics +0.122 ns at ff, +0.231 ns at tt, +0.524 ns at ss, in both modes | close-13; hand-off: hp-5 |
-| `clk_fe` 39.3216 MHz and `pclk` 50 MHz, asynchronous | slack >= 0, crossings bounded | met in every mode and corner; the sign-off's crossing check passes | close-13 |
-| port budgets: samples 11.4 ns in, symbols 3.9 ns out, ready 4.3 ns in, APB 10 ns | slack >= 0 | met in every mode and corner; the hand-off Liberty within 0.007 ns of the block's port timing | close-13, `make check-handoff` |
-| `clk_core` insertion delay | <= 4.5 ns | 4.051 ns at ss_100C_1v60, 1.557 ns at ff_n40C_1v95 | close-13, `make clock-report` |
-| `clk_core` skew | <= 0.7 ns | 0.476 ns at ss_100C_1v60, 0.200 ns at ff_n40C_1v95 | close-13, `make clock-report` |
-| port registers of `clk_core` | within 0.3 ns of the mean arrival | within 0.247 ns at ss, 0.104 ns at ff | close-13, `make clock-report` |
-| clock pins at tt_025C_1v80 | slew <= 150 ps | worst 125.3 ps; the sign-off's clock check 22 of 22 items, its electrical check 19 of 19 | close-13 |
-| clock power | at most 24.0 mW | open: 40.54 mW of 164.39 mW; three routed trees of release 1.2 reached 24.56 to 25.84 mW but missed the skew | close-13; r1 to r3 |
-| pin sides | `clk_core` southwest, samples and scan west, symbols east, APB north | 184 pins on their sides | close-13, `make check-floorplan` |
-| outline | rectangle, 1.4:1 | die 3,029.56 x 2,173.28 um (1.394:1), 6,584,082 um2 against the goal of 6,620,000 | close-13 |
-| utilization | 56% at the start | 56.0% at the floorplan, 60.5% placed, 62.6% routed | close-13 |
-| layers | signals on met1 to met4, met5 power only | 0 nets above met4; met5 carries VPWR and VGND only | close-13 |
-| static IR drop, each SRAM at 5 mW | <= 3% per rail | 0.32% (5.7 mV) worst rail (estimate) | close-13 |
-| cells | about 90,000 | 88,429 synthesized, 22,872 registers; 111,207 placed with the tree, repair and physical cells | close-13 |
-| SRAM macros | ten | ten | close-13 |
-| throughput | one soft symbol per carrier every 84 `clk_core` cycles | 84 | close-13 |
-| routing | no open, short or violation | 0 open nets, 0 violations | close-13 |
-| DRC and LVS | clean | DRC 0 markers, LVS clean | close-13 |
-| antenna | no violation | open under a tool row: the sign-off's check reports two energy RAM address pins (addr0[5] 622.80 and addr0[8] 2229.07 against 400); `make antenna-check` finds 0 nets and stands in | close-13 |
-| equivalence of the routed netlist to the RTL | proved | equivalent, scan held off | close-13 (`make equivalence`) |
-| register check against the RTL | every register matches | open under a tool row: on close-13 the check fell back to its flattening reading (8,302 of 20,234 registers and 18 energy RAM address inputs reported as differing); `make equivalence` stands in | close-13 |
-| testbench on RTL and netlist | passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four start states each | close-13 |
-| RTL coverage | 90% lines and branches | 98.71% lines, 98.07% branches | close-13 |
-| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80.0% (16 of 20) | close-13 |
-| mutants of `finger` and `sample_frontend` (own check, standing in for the sign-off's) | every mutant caught, or a better test | 32 of 34 caught; F12 (equivalent) and S16 survive under the `unit-mutants` row | close-13, `make unit-mutants` |
-| scan chains | every chain shifts | 16 of 16 chains on the final netlist | close-13, `make scan-shift` |
-| control outputs after reset | never unknown | 5 of 5 resets pass on the final netlist | close-13, `make reset-unknowns` |
-| IHP reference from the same RTL | synthesizes with no unmapped cell, same endpoints, bench cycle for cycle | no unmapped cell; 12 of 12 runs; beats identical; endpoints timed alike | close-13, `make ihp-bench ihp-beats ihp-endpoints` |
-| power | (no limit) | 164.39 mW in the workload, 40.54 mW of it in the clock tree, SRAMs included (estimate) | close-13 |
+| `clk_core` 103.2192 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.214 ns, TNS 0 (+2.967 ns at tt, +3.760 ns at ff); on the hand-off parasitics +0.055 ns, TNS 0 (+2.986 ns at tt, +3.776 ns at ff), and the slow Liberty model's minimum period 9.633 ns | close-14; hand-off: hp-6 (`make handoff-paths`) |
+| scan shift at 25 MHz, setup at ss_100C_1v60 | slack >= 0 | +1.219 ns, TNS 0 (+5.058 ns at tt, +6.645 ns at ff); on the hand-off parasitics +1.007 ns, TNS 0 (+4.972 ns at tt, +6.619 ns at ff) | close-14; hand-off: hp-6 |
+| hold, both modes | slack >= 0 | +0.134 ns at ff_n40C_1v95, +0.255 ns at tt, +0.499 ns at ss; on the hand-off parasitics +0.139 ns at ff, +0.263 ns at tt, +0.534 ns at ss, in both modes | close-14; hand-off: hp-6 |
+| `clk_fe` 39.3216 MHz and `pclk` 50 MHz, asynchronous | slack >= 0, crossings bounded | met in every mode and corner; the sign-off's crossing check passes | close-14 |
+| port budgets: samples 11.4 ns in, symbols 3.9 ns out, ready 4.3 ns in, APB 10 ns | slack >= 0 | met in every mode and corner; the hand-off Liberty within 0.007 ns of the block's port timing | close-14, `make check-handoff` |
+| `clk_core` insertion delay | <= 4.5 ns | 4.131 ns at ss_100C_1v60, 1.588 ns at ff_n40C_1v95 | close-14, `make clock-report` |
+| `clk_core` skew | <= 0.7 ns | 0.563 ns at ss_100C_1v60, 0.235 ns at ff_n40C_1v95 | close-14, `make clock-report` |
+| port registers of `clk_core` | within 0.3 ns of the mean arrival | within 0.220 ns at ss, 0.104 ns at ff | close-14, `make clock-report` |
+| clock pins at tt_025C_1v80 | slew <= 150 ps | worst 128.2 ps; the sign-off's clock check 22 of 22 items, its electrical check 19 of 19 | close-14 |
+| clock power | at most 24.0 mW | open: 40.07 mW of 164.05 mW; three routed trees of release 1.2 reached 24.56 to 25.84 mW but missed the skew | close-14; r1 to r3 |
+| pin sides | `clk_core` southwest, samples and scan west, symbols east, APB north | 184 pins on their sides | close-14, `make check-floorplan` |
+| outline | rectangle, 1.4:1 | die 3,030.94 x 2,173.28 um (1.395:1), 6,587,081 um2 against the goal of 6,620,000 | close-14 |
+| utilization | 56% at the start | 56.0% at the floorplan, 60.6% placed, 62.7% routed | close-14 |
+| layers | signals on met1 to met4, met5 power only | 0 nets above met4; met5 carries VPWR and VGND only | close-14 |
+| static IR drop, each SRAM at 5 mW | <= 3% per rail | 0.31% (5.6 mV) worst rail (estimate) | close-14 |
+| cells | about 90,000 | 88,994 synthesized, 22,872 registers; 112,207 placed with the tree, repair and physical cells | close-14 |
+| SRAM macros | ten | ten | close-14 |
+| throughput | one soft symbol per carrier every 84 `clk_core` cycles | 84 | close-14 |
+| routing | no open, short or violation | 0 open nets, 0 violations | close-14 |
+| DRC and LVS | clean | DRC 0 markers, LVS clean | close-14 |
+| antenna | no violation | the sign-off's check passes; `make antenna-check` finds 0 nets | close-14 |
+| equivalence of the routed netlist to the RTL | proved | equivalent, scan held off | close-14 (`make equivalence`) |
+| register check against the RTL | every register matches | open under a tool row: on close-14 the check fell back to its flattening reading (8,318 of 20,249 registers and 18 energy RAM address inputs reported as differing); `make equivalence` stands in | close-14 |
+| testbench on RTL and netlist | passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four start states each | close-14 |
+| RTL coverage | 90% lines and branches | 98.92% lines, 98.20% branches | close-14 |
+| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80.0% (16 of 20) | close-14 |
+| mutants of `finger` and `sample_frontend` (own check, standing in for the sign-off's) | every mutant caught, or a better test | 33 of 35 caught; F12 (equivalent) and S16 survive under the `unit-mutants` row | close-14, `make unit-mutants` |
+| scan chains | every chain shifts | 16 of 16 chains on the final netlist | close-14, `make scan-shift` |
+| control outputs after reset | never unknown | 5 of 5 resets pass on the final netlist | close-14, `make reset-unknowns` |
+| IHP reference from the same RTL | synthesizes with no unmapped cell, same endpoints, bench cycle for cycle | no unmapped cell; 12 of 12 runs; beats identical; endpoints timed alike | close-14, `make ihp-bench ihp-beats ihp-endpoints` |
+| power | (no limit) | 164.05 mW in the workload, 40.07 mW of it in the clock tree, SRAMs included (estimate) | close-14 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst) with a record of each, the
-check lines of the closing runs of this release in
-[runs/close-13-signoff.txt](runs/close-13-signoff.txt),
-[runs/close-12-signoff.txt](runs/close-12-signoff.txt) and
-[runs/close-10-signoff.txt](runs/close-10-signoff.txt), and their record in
-[runs/028-release-1-4.rst](runs/028-release-1-4.rst). The sign-off's main
+check lines of the closing run of this release in
+[runs/close-14-signoff.txt](runs/close-14-signoff.txt), and its record in
+[runs/029-release-1-5.rst](runs/029-release-1-5.rst). The sign-off's main
 figures are in [runs/signoff.csv](runs/signoff.csv), written by the sign-off
-command's `--record`, all fourteen by run rec-14 on the layout of close-10,
-before the ECO stage ([runs/rec-14-signoff.txt](runs/rec-14-signoff.txt));
-close-13's record check passed 16 of 16 against them.
+command's `--record`, all fourteen by run rec-15 on the release 1.5 layout
+after the ECO stage ([runs/rec-15-signoff.txt](runs/rec-15-signoff.txt));
+close-14's record check passed 16 of 16 against them.
 
 ## Status
 
-The block is not signed off. It is at release 1.4, the layout of the closing
-run close-13 (`make signoff` from a clean checkout at commit 4c53976), which
+The block is not signed off. It is at release 1.5, the layout of the closing
+run close-14 (`make signoff` from a clean checkout at commit d56ec94), which
 ended:
 
-    SIGNOFF OPEN rake_rx (not signed off): 28 passed; open: rtl, antenna; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN rake_rx (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults
 
-The 28 checks that passed include DRC, LVS, timing in both modes at every
-corner, the clock, electrical, crossing, power and IR checks, bench, coverage,
-gatesim, mutants and the record (16 of 16 against `runs/signoff.csv`). The
-register and antenna checks stay open under their tool rows, and a release
-allows no open item. Every project check of `make signoff` passed: clock
-report, scan shift, reset check, IHP comparisons, unit mutants under their
-pending row, hand-off checks, antenna check and equivalence, each with its
-fault test. Closing run close-12 at commit 0358916, before the ECO stage's
-setup repair, had the same verdict, and close-10 at commit bcc1f79, before the
-ECO stage, failed the clock report, the reset check's fault test and the unit
-mutants (`runs/028-release-1-4.rst`). No release run was made on this layout.
+The 29 checks that passed include DRC, LVS, antenna, timing in both modes at
+every corner, the clock, electrical, crossing, power and IR checks, bench,
+coverage, gatesim, mutants and the record (16 of 16 against
+`runs/signoff.csv`). The register check stays open under its tool row, and a
+release allows no open item. Every project check of `make signoff` passed:
+clock report, scan shift, reset check, IHP comparisons, unit mutants under
+their pending row, hand-off checks, antenna check and equivalence, each with
+its fault test. Scratch run lay-2 built the same layout from the same RTL
+(`final.def` md5 9319b2d8339b1b3d24f8fc785625b893, `runs/029-release-1-5.rst`).
+No release run was made on this layout.
 
-Release 1.4 replaces the chip queue of release 1.3 (commit 4e63c64, with the
-specification text that it changes). Release 1.3 made queue entries from
-assembler events and a silence counter and guessed which chip period each
-stood for; with legal input it left frames on the wrong air chip when the
-placement moved by up to 20 cycles, after an extra sample between two chips,
-after a discarded chip followed by a broken one, and after a chip cut by
-`rst_fe_n`. Now every chip is placed in a chip period by the anchors of its
+The chip queue places every chip in a chip period by the anchors of its
 samples (`doc/plan.rst`, Chip queue), so a stream that loses and adds no
-sample is followed exactly for every placement, and a lost chip costs only its
-own period. The testbench has a test for each case, each failing on release
-1.3, and tests at both end points of the limit stated in `doc/interface.rst`
-(Samples). The layout is a new run of the flow, followed by a new scripted ECO
-stage (`flow/eco.tcl`, list and margin in `flow/eco.mk`), which runs at every
-commit from 4ce1c09 on: it resizes one pad of the clock trim that made the tap
-RAM 0 read registers 0.341 ns late against the mean of the port registers, and
-repairs setup on the routed layout towards 0.1 ns, which the hand-off
-parasitics had missed by 0.044 ns at ss (`runs/028-release-1-4.rst`). No
-metal-only change was made.
+sample is followed exactly for every placement. A stream that loses or adds
+samples costs exactly its lost chips, each at its own frame, as long as it
+keeps the three rules of `doc/interface.rst` (Samples), which also gives what
+follows when a rule is broken and, for the streams that the ports cannot tell
+apart, which of them the block follows. The testbench has trials of those
+streams and of the rules' end points, and the model checks the rules on
+randomized streams (`doc/verification.rst`). The layout is a new run of the
+flow. Its ECO stage (`flow/eco.tcl`, margin in `flow/eco.mk`) repairs setup
+on the routed layout towards 0.1 ns and resizes no cell. The resize list of
+release 1.4, which slowed one pad of that layout's clock trim, is kept outside
+the build in `flow/eco-release-1-4.mk`; it runs at commit 4c53976, where
+`flow/eco.mk` holds it. No metal-only change was made.
 
 Closed: the specification, the bit-exact model and its cases, the RTL of every
 unit at full size (frozen at commit ae03a62; changed since by 287577f, which
-qualifies six assertions with reset, by 4e9355b and by 4e63c64), the testbench,
+qualifies six assertions with reset, by 4e9355b, by 4e63c64 and by 81b26fd), the testbench,
 the constraints of both modes, the flow from synthesis to GDS with its ECO
 stage, and the hand-off views with their checks. Timing is met in both modes at every corner on both
 extractions, DRC and LVS are clean, the `clk_core` tree meets its insertion
@@ -132,22 +125,17 @@ delay, skew, port-register and clock-pin slew limits, and the IHP reference
 synthesizes from the same RTL and passes the same testbench with the same
 beats and timed endpoints.
 
-Open items follow. The register and antenna checks have the tool rows
-`rake_rx:rtl` and `rake_rx:antenna` in `signoff/pending`, the clock power the
-row `clock-power`, the unit mutants the row `unit-mutants`, and the rest are
-weaknesses that no check fails on.
+Open items follow. The register check has the tool row `rake_rx:rtl` in
+`signoff/pending`, the clock power the row `clock-power`, the unit mutants the
+row `unit-mutants`, and the rest are weaknesses that no check fails on.
 
-- Register check (tool row): on close-13, as on close-10, close-12 and most
-  layouts before, the check fell back to a reading that flattens unpacked
-  arrays (8,302 of 20,234 registers and 18 energy RAM address inputs
-  reported). On close-7 it had kept its first reading. Its folder keeps no
-  record of the first reading when it falls back. `make equivalence` proves
-  the routed netlist equivalent and stands in.
-- Antenna check (tool row): on the release 1.4 layout the sign-off's check
-  reads energy RAM 0's `addr0[5]` and `addr0[8]` apart from their nets, as on
-  the layouts before release 1.3. `make antenna-check` finds no violation and
-  stands in.
-- Clock power: 40.54 mW against the aim of 24.0 mW. Three routed trees of
+- Register check (tool row): on close-14, as on every layout since release
+  1.3, the check fell back to a reading that flattens unpacked arrays
+  (8,318 of 20,249 registers and 18 energy RAM address inputs reported). On close-7
+  it had kept its first reading. Its folder keeps no record of the first
+  reading when it falls back. `make equivalence` proves the routed netlist
+  equivalent and stands in.
+- Clock power: 40.07 mW against the aim of 24.0 mW. Three routed trees of
   release 1.2 with few gate copies, a buffer behind each gate and leaves sized
   to their loads reached 24.56 to 25.84 mW but missed the `clk_core` skew
   (0.769 to 0.933 ns), because their trim left weak buffers on long leaf wires
@@ -156,33 +144,37 @@ weaknesses that no check fails on.
 - `finger` and `sample_frontend` carry no mutant of the sign-off, because its
   mutant flow rewrites their variable part-select stores into selects that its
   simulator evaluates wrongly. `make unit-mutants` stands in, in CI too, and
-  catches 32 of 34 hand-written mutants. F12 is equivalent under the
+  catches 33 of 35 hand-written mutants. F12 is equivalent under the
   Walsh-period inclusion. S16 survives, and why it is equivalent at the ports
   with the FIFO's new port register has not been worked out
   (`doc/verification.rst`, Unit mutants). Nine survivors of the sign-off's own
   draw are in `runs/006-mutants.rst`.
-- The chip queue places every chip in its own chip period whatever cycles the
-  front end uses, as long as no sample is lost or added. Across a chip period
-  in which the block stores no sample, a chip moved 12 or more `clk_fe` cycles
-  earlier in its period can be taken one period early, and later chips with
-  it, until a frame's chip completes after its take (`doc/interface.rst`,
-  Samples).
+- The chip queue follows a stream that loses or adds samples only under the
+  three rules of `doc/interface.rst` (Samples). Where the ports cannot tell two
+  such streams apart, it follows the one that keeps the rules, and the other
+  is taken a period early or late until the stream changes as that section
+  says. The rules were checked on the model's randomized streams and a sweep of
+  added runs, and the testbench holds trials at their end points and of both
+  streams of each pair named there; a stream of another shape is covered only
+  by the model's draws. The testbench observes which chip a frame takes
+  through the counters and a bad tag after each trial, since the manager
+  stream's chips cannot be told apart by content.
 - That a sample on the `clk_fe` edge at which `rst_fe_n` falls is written
   whole or dropped rests on an argument (commit 4e9355b); no simulation
   without delays can show it, and no test covers it.
 - The router's extraction reads about 10% more capacitance than the
   sign-off's on the same layout, and the project's timing sessions on the
-  hand-off parasitics read the release 1.4 layout about 0.05 ns worse at ss
-  than the router's own timer. The ECO stage therefore repairs setup towards
-  0.1 ns, and the hand-off parasitics give +0.055 ns, against +0.216 ns on the
-  sign-off's extraction (`doc/integration.rst`).
+  hand-off parasitics read the release 1.5 layout about 0.07 ns worse at ss
+  than the router's own timer after the ECO stage. The ECO stage therefore
+  repairs setup towards 0.1 ns, and the hand-off parasitics give +0.055 ns,
+  against +0.214 ns on the sign-off's extraction (`doc/integration.rst`).
 - The searcher's PN load strobes and generators stay listed under `[[retimed]]`
   with a tool reason. The register check failed without the entry (run rtl-2:
   8,447 of 20,430 registers' next states differ).
-- The testbench's twelve runs took 72 s in the sign-off's bench check of
-  close-13, against an aim of 40 s (`doc/verification.rst`, Run time). The
-  tests of release 1.4 add 43 us of simulated time, in `phase`; those in the
-  `manager` stream add none.
+- The testbench's twelve runs took 92 s in the sign-off's bench check of
+  close-14, against an aim of 40 s (`doc/verification.rst`, Run time). The
+  trials of release 1.5 add 35.1 us of simulated time, in `phase`; those in
+  the `manager` stream add none.
 - Units are not fenced; the placer puts them in the plan's order from west to
   east (`doc/plan.rst`, Floorplan).
 
@@ -205,10 +197,9 @@ weaknesses that no check fails on.
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
-checkout with an empty home it took 545 s at commit 27abc2a (run ci-16 in
-`runs/runs.rst`; 560 s at commit 0358916 in run ci-15, beside a closing run).
-`make signoff` took 61 minutes in run close-13 and 58 minutes in close-12,
-each beside other runs.
+checkout with an empty home it took 770 s at commit 5e9eb31 (run ci-17 in
+`runs/runs.rst`, beside a closing run; 545 s at commit 27abc2a in run ci-16).
+`make signoff` took 72 minutes in run close-14, beside CI.
 
 Needed on the machine: the sign-off command `signoff`, which is the project's
 sign-off, the synthesis, place-and-route, simulation and equivalence tools
