@@ -60,7 +60,12 @@ findings:
        to 11
      - the third rule is stated for the 12 samples stored in order
 
-At the end, ``make model-check`` passed 23 of 23, with no failing stream among
+Three smaller corrections followed from the sweep and the trials: a broken
+third rule can also drop the samples as a chip without a period
+(``b6e5056``), the stream with an added index 0 is taken late only where the
+next chip starts after the take of the period before its own (``71c1d9a``),
+and a moved chip's own anchors and the reference are defined as the block keeps
+them (``1127e4e``). At the end, ``make model-check`` passed 23 of 23, with no failing stream among
 1,586 streams that only lose samples, 1,781 that lose or add them and 811 that
 do neither, nor among 20,000 more drawn for each at other seeds, and the sweep
 of added runs found every stream that breaks the third rule giving what the
