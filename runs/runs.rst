@@ -1183,3 +1183,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 62.7% routed
      - 3,031 x 2,173
      - ``029-release-1-5.rst``, ``close-14-signoff.txt``
+   * - ci-18
+     - ebcf3b1
+     - 4
+     - .ci/run from a clean clone, empty home, on release 1.5 with its documents: make check passed in 562 s
+     - 88,994
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,031 x 2,173
+     - ``029-release-1-5.rst``

@@ -197,8 +197,8 @@ row `unit-mutants`, and the rest are weaknesses that no check fails on.
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
-checkout with an empty home it took 770 s at commit 5e9eb31 (run ci-17 in
-`runs/runs.rst`, beside a closing run; 545 s at commit 27abc2a in run ci-16).
+checkout with an empty home it took 562 s at commit ebcf3b1 (run ci-18 in
+`runs/runs.rst`; 770 s at commit 5e9eb31 in run ci-17, beside a closing run).
 `make signoff` took 72 minutes in run close-14, beside CI.
 
 Needed on the machine: the sign-off command `signoff`, which is the project's
