@@ -478,14 +478,23 @@ takes the chip after its own). The accesses in traffic are:
      - finger 1 at 141, moved later by its early-late metric at ``c = 1624``,
        and the delays of fingers 0 and 2, which may have moved there too, then
        ``CTRL`` written to 0x3 (tracking off from frame 2559)
+   * - 2,553
+     - fingers 0 to 2 active with no miss and ``SAVED_VALID`` 0: the decision of
+       frame 2,543, which drops fingers 0 and 2, is made about six periods
+       earlier but shows only from its apply frame 2,559
    * - 2,620
      - fingers 0 and 2 dropped, each keeping its delay and the miss count 1 that
        dropped it, finger 1 active with no miss, ``SAVED_VALID`` 0x3 (the two
-       saves take sets 0 and 1)
+       saves take sets 0 and 1); then ``SLEW`` written to 5 and back to 0 and
+       ``PN_OFFSET1`` to 1 and back to 0, after which ``SAVED_VALID`` is still
+       0x3, as a change written back before the apply frame changes nothing
    * - 2,700
-     - ``PN_OFFSET1`` written to 1 and both thresholds to 0x20000, because
-       carrier 1 then shows path 2 at 128 half-chips less with a third of its
+     - both thresholds written to 0x20000 for the search from frame 3,583, in
+       which carrier 1 shows path 2 at 128 half-chips less with a third of its
        energy
+   * - 3,575
+     - ``PN_OFFSET1`` written to 1, after the decision of frame 3,567, in which
+       finger 1 misses, and before its apply frame 3,583
    * - 3,640
      - the offset change dropped every finger and discarded the decision in
        which finger 1 missed, so fingers 0 to 2 are inactive with their delays
