@@ -185,7 +185,10 @@ frame (``plan.rst``, Apply frames and shadow registers). A read returns the last
 written value. Bits above a register's field are ignored and read as 0, and the
 range rules apply to the field. Counters are 16 bits, stop at 65,535 and are
 cleared by a write of any value. ``rst_core_n`` returns every register to its
-reset value, and ``presetn`` changes none.
+reset value, and ``presetn`` changes none. The miss counts of ``FINGER0`` to
+``FINGER7`` and ``SAVED_VALID`` change only at apply frames: an assignment shows
+from the apply frame that carries it out, and one that a slew or a PN offset
+change discards does not show.
 
 .. list-table::
    :header-rows: 1
