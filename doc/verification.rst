@@ -878,3 +878,23 @@ difference of one in a Walsh sum is either clipped or rounded away by
 ``SCALE``. That holds at a normalized step near 1, where the loop lets a
 difference in the error decay. A step near 2 keeps it, and the taps then swing
 far enough for the estimates and errors to reach their limits.
+
+Apply-frame status of the finger manager
+----------------------------------------
+
+``finger_manager`` is in the sign-off's mutant check, which draws its own
+mutants. A fault of one line in it passed every test of the bench of release
+1.5: the guard of the update of the miss counts and the saved sets' valid bits,
+tags and pointer inverted (``end else if (!(apply_next)) begin``), so that the
+update runs in every cycle except that of ``apply_next``. The ``manager`` run
+now catches it three ways (the accesses of periods 2,553, 2,620 and 3,575 in
+the table of the ``manager`` stream above): it reads the status between a
+decision and its apply frame, writes a slew and a PN offset and writes each
+back before the apply frame, and writes a PN offset change after the decision
+that it discards. Each of the three fails alone with the fault planted in the
+project's simulator, and the whole bench fails on it at period 2,553 in the
+sign-off's (``runs/030-release-1-5-1.rst``). No check of the project plants
+this fault again: ``scripts/unit_mutants.toml`` holds no mutant of
+``finger_manager``, since the script needs at least ten mutants of both kinds
+for each unit that it holds, and the faulty line has the same text as another
+line of the file, which a line pattern cannot tell apart.

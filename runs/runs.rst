@@ -1196,3 +1196,42 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - 3,031 x 2,173
      - ``029-release-1-5.rst``
+   * - fm-1
+     - 49f9c35
+     - 4
+     - the manager run in the project's simulator with line 619 of finger_manager.sv inverted (apply_next) and without: each of the three new checks fails alone on the fault, the testbench of b828a8d passes on it, every variant passes without it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``030-release-1-5-1.rst``
+   * - fm-2
+     - 49f9c35
+     - 4
+     - signoff run --only lock,design,bench on a clone of b828a8d with the testbench of 49f9c35 and the same fault planted: bench failed in manager at period 2,553 (FINGER0 reads 0xc0010063), the other 16 items passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``030-release-1-5-1.rst``
+   * - bench-1
+     - 49f9c35
+     - 4
+     - signoff run --only lock,design,bench,coverage,mutants with the new manager checks, 11 minutes: 5 passed, runs 125 s, coverage 98.92% / 98.20%, mutants 86.7% / 80.0%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``030-release-1-5-1.rst``
