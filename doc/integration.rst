@@ -6,7 +6,10 @@ SG13G2 design, so it drops into the same place in the modem. It is one hard
 block with ten SRAM macros, delivered as the views listed at the end of this
 page. Figures below come from the routed layout of the closing run
 ``close-14`` (commit ``d56ec94``) unless a table says otherwise. Release 1.5
-is that layout, with the chip queue of commit ``81b26fd``; release 1.4 (commit
+is that layout, with the chip queue of commit ``81b26fd``. Release 1.5.1
+(commit ``a617eb7``) has the same RTL and layout and three more checks in the
+testbench; its closing run ``close-15`` built the same ``final.def`` and gave
+the same figures. Release 1.4 (commit
 ``4c53976``) is the layout of run ``close-13``, release 1.3 (commit
 ``817490b``) that of run ``close-9``, release 1.2
 (commit ``d68295b``) is the layout of run ``close-7``, release 1.1 (commit

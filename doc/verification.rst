@@ -623,7 +623,8 @@ simulator each call site of a task that waits adds to the time of every run,
 also of runs that never reach it, so each trial reads its counts from one call
 site in a loop. With a call site per read, ``crossing`` took 1.92 s instead of
 1.58 s. In the closing run close-14 (commit ``d56ec94``), beside CI run ci-17,
-the twelve runs took 92 s.
+the twelve runs took 92 s, and in close-15 (commit ``a617eb7``, with the checks
+of the finger manager's apply-frame status), beside CI run ci-19, 79 s.
 
 Netlist checks
 --------------

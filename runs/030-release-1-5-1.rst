@@ -77,3 +77,30 @@ Run bench-1 (the sign-off's lock, design, bench, coverage and mutants checks on
 the files of ``49f9c35``, as CI runs them, 11 minutes) passed: the twelve runs
 took 125 s in its bench check, beside run fm-2, coverage was 98.92% of lines and
 98.20% of branches and mutants 86.7% and 80.0% of control, as in close-14.
+
+Layout and sign-off
+-------------------
+
+Closing run close-15 (``make signoff`` from a clean clone at ``a617eb7``, 77
+minutes beside CI run ci-19, exit 0) built the same ``final.def`` as close-14
+(md5 9319b2d8339b1b3d24f8fc785625b893) and ended ``SIGNOFF OPEN rake_rx (not
+signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels,
+faults`` (``close-15-signoff.txt``). Its figures are those of close-14: slack in
+every mode and corner, the record check 16 of 16, the register check's fall-back
+(8,318 of 20,249 registers and 18 energy RAM 1 address inputs), coverage 98.92%
+and 98.20%, mutants 86.7% and 80.0% (eight survivors), the clock
+report (``clk_core`` insertion 4.131 ns, skew 0.563 ns, port registers within
++0.220 ns at ss), and every project check passed with its fault test, the unit
+mutants 33 of 35 with F12 and S16 under their row. The twelve runs took 79 s in
+its bench check, and the testbench on the RTL and on both netlists passed (gatesim
+24 of 24; IHP bench 12 of 12).
+
+CI run ci-19 (``.ci/run`` from a clean clone at ``a617eb7`` with an empty home)
+passed in 819 s beside close-15; its unit mutants caught 33 of 35 in 107 s.
+
+Open
+----
+
+No check of the project plants the fault of this release again (above). The
+eight survivors of the sign-off's own mutant draw, six of them inside
+``finger_manager``, were not examined. No release run was made.

@@ -1235,3 +1235,29 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - -
      - -
      - ``030-release-1-5-1.rst``
+   * - ci-19
+     - a617eb7
+     - 4
+     - .ci/run from a clean clone, empty home, with the finger manager's status checks: make check passed in 819 s, beside closing run close-15; unit mutants 33 of 35 in 107 s
+     - 88,994
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,031 x 2,173
+     - ``030-release-1-5-1.rst``
+   * - close-15
+     - a617eb7
+     - 4
+     - make signoff from a clean clone with the finger manager's status checks, 77 minutes beside ci-19: the same final.def as close-14 and the same figures, SIGNOFF OPEN, 29 passed, open rtl (fell back, 8,318 of 20,249 registers) under its tool row, record 16 of 16, bench 79 s; every project check passed; release 1.5.1
+     - 88,994
+     - +0.214
+     - 0
+     - +0.134
+     - 0
+     - 0 / 0
+     - 62.7% routed
+     - 3,031 x 2,173
+     - ``030-release-1-5-1.rst``, ``close-15-signoff.txt``
