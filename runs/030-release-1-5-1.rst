@@ -96,7 +96,9 @@ its bench check, and the testbench on the RTL and on both netlists passed (gates
 24 of 24; IHP bench 12 of 12).
 
 CI run ci-19 (``.ci/run`` from a clean clone at ``a617eb7`` with an empty home)
-passed in 819 s beside close-15; its unit mutants caught 33 of 35 in 107 s.
+passed in 819 s beside close-15; its unit mutants caught 33 of 35 in 107 s. CI
+run ci-20 at ``acd9c94``, which adds the records of these runs, passed in 780 s
+alone.
 
 Open
 ----

@@ -1261,3 +1261,16 @@ rules for routed-1 and by the sign-off for full-1 and full-2.
      - 62.7% routed
      - 3,031 x 2,173
      - ``030-release-1-5-1.rst``, ``close-15-signoff.txt``
+   * - ci-20
+     - acd9c94
+     - 4
+     - .ci/run from a clean clone, empty home, on release 1.5.1 with its documents: make check passed in 780 s, alone
+     - 88,994
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,031 x 2,173
+     - ``030-release-1-5-1.rst``

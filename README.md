@@ -218,9 +218,9 @@ row `unit-mutants`, and the rest are weaknesses that no check fails on.
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `bash .ci/run` installs what CI needs and runs `make check`; from a clean
-checkout with an empty home it took 819 s at commit a617eb7 (run ci-19 in
-`runs/runs.rst`, beside a closing run; 562 s at commit ebcf3b1 in run ci-18,
-alone). `make signoff` took 77 minutes in run close-15, beside CI.
+checkout with an empty home it took 780 s at commit acd9c94 (run ci-20 in
+`runs/runs.rst`, alone; 819 s at commit a617eb7 in run ci-19, beside a closing
+run). `make signoff` took 77 minutes in run close-15, beside CI.
 
 Needed on the machine: the sign-off command `signoff`, which is the project's
 sign-off, the synthesis, place-and-route, simulation and equivalence tools
